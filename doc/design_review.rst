@@ -1,0 +1,269 @@
+.. =============================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. =============================================================================
+
+#######################
+Nettle-L2 Design Review
+#######################
+
+1 Scope
+=======
+
+The plan of Nettle-L2, the L2 cluster of eight slices described in the
+Nettle-L2 Specification, was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show with a
+failing case. That review gave findings R1 to R12. The plan with those fixes
+was reviewed a second time, which gave cases C1 to C6. The fixes are part of
+the Nettle-L2 Specification and the Nettle-L2 Interface Specification.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Reads hitting at one a cycle, or ``rsp_ready`` held low, overflow the
+       response queue, because at most six entries are busy and ``req_ready``
+       never falls. Eight slices missing together offer four upgrades a cycle,
+       and holding DP on ``lnk_req_`` would block probes behind upgrades.
+     - serious
+     - Stall 7 reserves output space at LK. Upgrades leave from a pending bit
+       in each entry, so ``lnk_req_`` never holds the pipeline.
+     - run ``test=backpressure``
+   * - R2
+     - An atomic with three stages in one DP stage reaches WB in the same
+       cycle as a partial write two cycles younger on the same bank, and one
+       result is lost. Holding DP for three cycles gives one atomic in three
+       cycles against the limit of 2.0.
+     - serious
+     - DP1 to DP3 for all operations, WB always seven cycles after LK. Beats
+       still leave at DP1.
+     - model ``slice_pipeline``, runs ``test=collide_pipe`` and
+       ``test=protocol``
+   * - R3
+     - A miss takes as victim the way that a partial write is updating between
+       its LK and WB, writes back the old bytes, and the write then lands in a
+       row that belongs to another line.
+     - serious
+     - Stall 6 skips any way with a sector held by an entry between TG and
+       WB, and the miss is woken by a retire as well as a fill.
+     - model ``slice_pipeline``, runs ``test=collide_pipe`` and
+       ``test=protocol``
+   * - R4
+     - Reads of one hot sector wait for each other's WB, one every six
+       cycles, so the 32 entries fill and ``req_ready`` falls for the whole
+       slice.
+     - serious
+     - A read waits only behind a write, atomic, probe or pending fill. The
+       order among reads is free.
+     - run ``test=stream``, ``read_interval_cycles`` at most 2.0
+   * - R5
+     - A probe to I that links behind a write waiting for O deadlocks with
+       the host, and one that passes it lets the write merge into stale data
+       under a dataless grant. A probe can also overtake the grant before it.
+     - serious
+     - A probe never links behind a request and passes entries that wait on
+       the link. A probe to I turns an upgrade from S into one from I. Grants
+       are acknowledged, and no probe is sent between a grant and its
+       acknowledge.
+     - model ``link_messages``, runs ``test=collide_probe`` and
+       ``test=protocol``
+   * - R6
+     - The tag macro is not reset, so after a core reset about 22% of sets
+       hold four P ways and a miss there waits for ever, and random O sectors
+       are written back. A grant sent before the reset is applied to the new
+       request in its entry.
+     - serious
+     - A tag sweep to I before any port is ready. Tracker tags carry an epoch
+       bit that changes at each core reset, and stale grants are dropped and
+       counted.
+     - run ``test=core_reset``, gate simulation from random starts
+   * - R7
+     - An APB read of a core register during a core reset waits for an
+       acknowledge that never comes, and a toggle handshake cleared by the
+       reset later pairs a new request with an old acknowledge.
+     - serious
+     - A core-ready flag synchronized into ``apb_clk``. While it is low a
+       core-register access ends at once with ``pslverr``. The crossing uses a
+       four-phase handshake.
+     - runs ``test=apb_poll`` and ``test=apb_reset``
+   * - R8
+     - Read data of two banks, the write bus, response beats, the outgoing
+       link message and control need about 1,150 east-west nets over an
+       upright macro, against about 1,150 usable M6 tracks.
+     - serious
+     - One 256-bit read bus a half, muxed in the bank channels, and one write
+       bus. Evictions drain over the half buses (stall 8). About 900 nets
+       remain.
+     - the slice's first global route, with its congestion map
+   * - R9
+     - Thirty-two full writes to I lines each hold 288 bits through a link
+       round trip, 9,216 bits that no unit holds, or 86% of the planned cell
+       area as flops.
+     - serious
+     - Superseded by C3: the data waits in the register files and the entry
+       keeps a 32-bit byte mask.
+     - model ``slice_pipeline``, run ``test=collide_probe``
+   * - R10
+     - One M9 strap under a bump column touches VDD and VSS bumps in turn.
+       Drawn per rail, the top's own drop is about 2.0% against a 1.6% share,
+       while a slice drops 0.1 to 0.2% against 0.8%.
+     - serious
+     - VDD and VSS straps per bump column and row, each tied only to its own
+       bumps, at least two 1.6 um straps a rail. The 2.4% at peak power is
+       split 2.0% top and 0.4% slice, and bumps are pad-sized sources.
+     - IR runs of both levels at the peak workload, with their IR maps
+   * - R11
+     - The outgoing link buses of eight slices, about 1,776 wires, do not fit
+       the east strip's 1,500 free tracks.
+     - minor
+     - These buses run north on M7 over the slices.
+     - the top's first global route
+   * - R12
+     - Probes aimed at one slice at one every other cycle fill its single tag
+       port, and its requests stop.
+     - minor
+     - The peak workload spreads probes evenly, and a probe is not admitted
+       at LK in two cycles in a row while a request waits.
+     - run ``test=probe_burst``, with the watchdog checking progress
+
+3 Second review
+===============
+
+The second review worked cases through the plan as fixed after the first. All
+six cases held for that plan. Each was shown by reasoning step by step, and
+later also as a counterexample of a Murphi model with its fix switched off.
+The fixes were made before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 14 22 18
+
+   * - case
+     - failing case
+     - severity
+     - held for the plan
+     - fix
+     - covered by
+   * - C1
+     - An owned sector is evicted and its WRITEBACK waits on ``lnk_rsp_``,
+       with no entry left for the sector. A new write to it misses and sends
+       UPGRADE_O on ``lnk_req_``, which the link takes first. The controller
+       sees an upgrade from its owner, and serving it from memory would lose
+       the written-back data.
+     - serious
+     - yes, and in ``link_messages``
+     - An eviction holds a write-back entry until WB_ACK. Requests to the
+       sector wait behind it, and probes pass it. A victim with O sectors is
+       taken only when a write-back entry is free for each.
+     - model ``link_messages``, runs ``test=collide_pipe`` and
+       ``test=protocol``
+   * - C2
+     - A write on an S sector sends UPGRADE_O with the tag still S. A miss to
+       another line of the set sees no P sector and takes the way, dropping
+       the S copy. O_NODATA then merges the write into the row of another
+       line.
+     - serious
+     - yes, and in both models
+     - An upgrade from S writes P into the sector state, so stall 6 keeps the
+       way. The entry remembers whether it still holds the copy.
+     - models ``link_messages`` and ``slice_pipeline``, runs
+       ``test=collide_pipe`` and ``test=protocol``
+   * - C3
+     - A write held behind an atomic miss on its sector has no storage of its
+       own. When it is woken it takes the data in the input register, which
+       by then holds the next request's beat, and writes that instead of its
+       own data.
+     - serious
+     - yes, and in ``slice_pipeline``
+     - Every WRITE and atomic keeps its request data in the two register
+       files at its entry's rows, so the tracker has at most 32 entries. The
+       entry keeps the byte mask, and the fill merges the held bytes over the
+       granted data.
+     - model ``slice_pipeline``, runs ``test=collide_probe`` and
+       ``test=protocol``
+   * - C4
+     - An upgrade is outstanding when the core is reset twice before the link
+       answers. The one-bit epoch is back at its old value, so the late grant
+       is taken as current by the new request in that entry. After a single
+       reset the stale grant is dropped without GRANT_ACK, and the link waits
+       for it for ever.
+     - serious
+     - yes, and in ``link_messages``
+     - After the sweep the top sends RESET and waits for RESET_ACK before it
+       enables the slices. The controller acts on RESET ahead of the
+       cluster's earlier requests and discards its state for the cluster.
+       The epoch stays as a second guard.
+     - model ``link_messages``, runs ``test=core_reset`` and ``test=protocol``
+   * - C5
+     - An S sector is evicted without a message, so the directory still lists
+       the slice as a sharer. A write to the sector then sends an upgrade from
+       I, and the controller, seeing a sharer, answers O_NODATA. The slice has
+       no data to merge into.
+     - serious
+     - yes, and in both models
+     - UPGRADE_O carries a copy bit. O_NODATA is allowed only with copy 1 and
+       while the directory lists the slice as a sharer. An O_NODATA for an
+       upgrade without its copy is unexpected, counted, and the entry keeps
+       waiting for O_DATA.
+     - models ``link_messages`` and ``slice_pipeline``, runs
+       ``test=collide_probe``, ``test=unexpected`` and ``test=protocol``
+   * - C6
+     - A probe to I is in flight on a shared sector. A write and then a read of
+       the sector both link behind the probe, their youngest conflicting
+       entry, and both wake when it retires. The read has the lower entry and
+       issues first, misses, and returns the host's value without the older
+       write.
+     - serious
+     - yes, and in ``slice_pipeline``
+     - Every request links behind the youngest older entry of its sector. A
+       read behind a held read is woken when that read issues from LK, and
+       every other link is woken on retire, so operations of one sector enter
+       LK in arrival order.
+     - model ``slice_pipeline``, runs ``test=collide_pipe`` and
+       ``test=protocol``
+
+4 Counterexamples of the plan
+=============================
+
+The models also give the counterexamples of three first-review findings with
+their fixes switched off, and of one rule of the link controller. They are
+listed below and are directed cases of run ``test=protocol``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - case
+     - model
+     - counterexample
+   * - R2
+     - ``slice_pipeline``
+     - Without the fixed depth, a read fill that skips DP2 and DP3 and an
+       atomic leaving DP3 write one bank in the same cycle.
+   * - R3
+     - ``slice_pipeline``
+     - Without the victim rule, a miss takes as victim the way whose owned
+       fill is between TG and WB. The write-back reads the row before the fill
+       writes it, and the fill then lands in the new line's row.
+   * - R5
+     - ``link_messages``
+     - A probe held behind an upgrade from S deadlocks with a controller that
+       holds the upgrade until its probe is answered. A probe that overtakes a
+       grant on the other channel finds the sector P and answers without data
+       while the controller records the slice as owner.
+   * - reset order
+     - ``link_messages``
+     - A controller that serves an earlier upgrade before RESET grants it and
+       waits for a GRANT_ACK that the reset cluster never sends, and RESET is
+       never answered.

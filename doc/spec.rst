@@ -1,0 +1,823 @@
+.. =============================================================================
+.. spec.rst : design specification of the L2 cluster
+.. =============================================================================
+
+#######################
+Nettle-L2 Specification
+#######################
+
+1 Design
+========
+
+Nettle-L2 is one cluster of the GPU's L2 cache. The GPU carries twelve such
+clusters, 96 slices in all, and a coherent link to a host CPU. A cluster holds
+eight identical slices and a cluster top. Each slice is the home of its own
+32-byte sectors. It caches them in 128-byte lines, serves reads, writes and far
+atomics from the crossbar, and keeps coherence with the host over the link.
+The cluster is built in the ASAP7 PDK at 900 MHz, with 88 SRAM macros and
+about 425,000 cells at first synthesis, and its power grid is drawn from the
+bump array down to the rails.
+
+The names below are used by the constraints, the flow and the sign-off limits.
+
+==============  ===========================================================
+item            names
+==============  ===========================================================
+levels          ``nettle_l2`` (cluster top), ``l2_slice`` (placed 8 times)
+clocks          ``clk`` (core, 1.111 ns), ``apb_clk`` (APB3, 10 ns)
+resets          ``rst_n``, ``apb_rst_n``, both active low
+modes           ``func``, ``shift``
+port prefixes   ``req_``, ``rsp_``, ``lnk_``, ``apb_``, ``scan_``
+==============  ===========================================================
+
+What is seen at the ports and registers, including encodings, ordering, link
+messages and reset behaviour, is given in the Nettle-L2 Interface
+Specification. This document gives the implementation, and derives its sizes
+and margins.
+
+Each slice sustains one sector read or write every two cycles, a 128-bit beat
+a cycle in each direction, and one far atomic every two cycles to distinct
+sectors. A read hit on an S or O sector returns its first beat 8 cycles after
+the request is taken, against the specification's limit of 10.
+
+2 Units and memories
+====================
+
+2.1 Units
+---------
+
+The slice is hardened once and placed eight times, each copy in the same
+orientation. The top is flat logic around the slices. The units are listed
+below with their first cell estimates.
+
+=====  ======================  ===============================================  ======
+level  unit                    function                                         cells
+=====  ======================  ===============================================  ======
+slice  ``tracker``             32 in-flight sector entries, request and probe   6,000
+                               matched against all of them in one cycle
+slice  ``atomic_unit``         integer and FP32 atomics, three stages           5,000
+slice  ``tag_pipe``            tag read, way compare, state update, victim      3,000
+                               choice (tree PLRU), tag bypass
+slice  ``data_path``           bank scheduling, sector merge, beat assembly     5,000
+slice  ``req_in``,             request decode, response beat queue              4,000
+       ``rsp_out``
+slice  ``msg_builder``,        outgoing link messages, probe buffer, grant      3,000
+       ``link_in``             receive
+top    ``port_regs``           request and response port registers of each      5,000
+                               slice, at the west and east edges
+top    ``link_agent``          link arbitration, probe and grant routing,       7,000
+                               reset handshake
+top    ``apb_regs``,           APB3 registers, their clock crossings and the    2,000
+       ``event_counters``      core counters
+top    ``reset_sync``, scan    reset synchronizers and distribution, scan       2,000
+                               wiring, clock gates
+=====  ======================  ===============================================  ======
+
+The first estimates give about 26,000 cells a slice, about 16,000 for the top
+and about 224,000 for the cluster. The first synthesis counts replace them,
+as below.
+
+======  ======  ======  ====  =========  ==========================================
+level   cells   flops   ICGs  area um2   synthesis
+======  ======  ======  ====  =========  ==========================================
+slice   48,947  10,137  86    6,737      ORFS, SS, RVT, LVT and SLVT, macros apart
+top     19,479  6,860   53    3,338      Yosys, ASAP7 RVT SS, slices as black boxes
+top     33,571  11,694  91    5,255      ORFS, SS, slices as black boxes
+======  ======  ======  ====  =========  ==========================================
+
+The cluster therefore comes to about 425,000 cells, far above the first
+estimate. In the top, the port registers take most of the cells, because every
+port bit with a registered ``ready`` needs a second register beside its main
+register. SRAMs, clock gates and synchronizers are used only
+through the wrappers ``sram_256x128``, ``sram_64x256``, ``rf_64x64``,
+``clock_gate`` and ``sync_2ff``.
+
+2.2 Memories
+------------
+
+Each slice contains the eleven macros below, 88 in the cluster.
+
+=====================  =====  ==============================================  ================
+macro                  count  use                                             size (um)
+=====================  =====  ==============================================  ================
+``fakeram_256x128``    8      data, four banks of two macros, 32 KB           16.72 x 84.00
+``fakeram7_64x256``    1      tags and sector states, one row a set           33.25 x 46.80
+``fakeregfile_64x64``  2      request data of writes and atomics              8.36 x 28.00
+=====================  =====  ==============================================  ================
+
+A byte address is used as follows.
+
+=====================  ==========================================================
+bits                   use
+=====================  ==========================================================
+[4:0]                  byte in the sector
+[6:5]                  sector in the line, and the bank
+[12:7] XOR [18:13]     set index (64 sets)
+[39:13]                tag, 27 bits
+=====================  ==========================================================
+
+The tag is the whole of bits [39:13], so two lines that share a set index never
+share a tag. A data row is set x 4 + way. Bank k holds sector k of each line,
+so the four sectors of a line are in four banks and a whole line can be read in
+one cycle for an eviction. The low macro of a bank holds bytes 0 to 15 (beat 0)
+and the high macro bytes 16 to 31 (beat 1). A tag row holds the four ways of a
+set, 64 bits a way, each with its 27-bit tag and four 2-bit sector states. The
+data macros have no byte mask, so a partial write is a read, a merge and a
+write.
+
+Each WRITE and atomic writes its request data into the two register files when
+it is taken, at the rows of its tracker entry. Register file A holds bits
+[63:0] of a beat and register file B bits [127:64]. The row is
+``{beat, entry}``, so beat 0 uses rows 0 to 31 and beat 1 rows 32 to 63, and
+the tracker can have at most 32 entries. It has exactly 32, of which 28 serve
+requests and 4 serve evictions. An atomic keeps its operand in file A and its
+compare value in file B. A write that waits for ownership keeps
+its data there and its 32-bit byte mask in its tracker entry, and the fill
+merges those bytes over the granted data.
+
+3 Slice pipeline
+================
+
+3.1 Stages
+----------
+
+One operation enters the pipeline a cycle. Its stages are listed below.
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+IN     slice input registers for request, probe and grant
+LK     arbitration, tracker match and decide, tag read issued
+TG     tag word or bypassed word, way compare, new states, victim, PLRU
+BK     tag write when states change, bank read or write issued
+RD     bank data registered (256 bits)
+DP1    response beats queued, forward data to ``msg_builder``, merge
+       or atomic stage A1
+DP2    atomic stage A2, a merge passes through
+DP3    atomic stage A3, a merge passes through
+WB     bank write of a merged sector, atomic result or fill, entry retires
+=====  ==============================================================
+
+Every operation takes exactly seven cycles from LK to WB, so two bank writes
+never meet in one WB slot.
+
+3.2 Admission at LK
+-------------------
+
+LK takes one operation a cycle from these sources, in priority order:
+
+1. a grant, whose entry is read and checked in the cycle after its last beat
+   is registered
+2. a woken entry, picked round robin one cycle ahead
+3. the oldest unissued probe of the two-entry probe buffer
+4. a new read, atomic or illegal request from IN
+
+A WRITE stays in its entry until its second beat is in, and then issues as a
+woken entry. LK admits nothing in a cycle in which BK writes the tag macro
+(stall 1) or TG holds. A probe or fill is also not admitted while TG holds a
+request, because TG may reserve ``lnk_rsp_`` slots for write-backs in that
+cycle, so LK admits nothing and the probe or fill wins the next cycle.
+
+A probe burst must not stop requests, so a probe is not issued in the cycle
+after a probe issue while a new request waits at IN. A probe is also not issued
+in the cycle after the head of the probe buffer changes, because its match
+against the tracker is registered. With two buffer entries, each held from
+arrival to DP1, probes take at most about two tag-port slots in five cycles.
+Probes never wait for a tracker entry.
+
+3.3 Stalls and bypass
+---------------------
+
+The pipeline has only the stalls and the bypass below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - rule
+     - action
+   * - stall 1
+     - LK issues no tag read in a cycle in which BK writes the tag macro,
+       because the macro has one port.
+   * - stall 2
+     - An operation in BK waits when a bank it reads is written by WB in the
+       same cycle, or when the operation in RD drains two sectors over one
+       half read bus. TG and LK hold behind it, and TG keeps its tag word in a
+       hold register.
+   * - stall 3
+     - A new request is matched against the youngest tracker entry of its
+       sector and waits in its own entry as in section 3.4. A read waits only
+       behind a write, atomic, probe, pending fill or write-back entry. A fill
+       counts as a write until its WB, because it writes the tag at BK but the
+       bank only at WB. At TG, an operation whose predecessor has not
+       committed (it is held, ready, waits on the link or fills) parks behind
+       it and is woken when it retires, and a request whose sector is held by
+       a write-back entry parks behind that entry until its WB_ACK.
+   * - stall 4
+     - A probe never links behind a request. It waits at LK while a request
+       entry of its sector is issued (between LK and WB) or filling. It passes
+       entries that are held, ready or waiting on the link and write-back
+       entries, answers at DP1 and retires at WB.
+   * - stall 5
+     - A new request that matches a probe still in the buffer is not issued
+       before that probe issues. Operations behind an issued probe follow it
+       down the pipeline, so they see its tag write through bypass 1 and
+       cannot write the bank before the probe reads it.
+   * - stall 6
+     - A way is eligible as victim when it has no P sector, no operation in
+       BK to WB uses it, the write-back entry of each of its O sectors is free
+       and enough ``lnk_rsp_`` slots are left for their write-backs. The miss
+       takes a way whose sectors are all I, else the PLRU way, else the lowest
+       eligible way, and reserves the write-back entries at TG. Without an
+       eligible way it waits, and is woken by the next retire, ``lnk_rsp_``
+       departure or probe completion. A fill uses the way recorded in its
+       entry at the miss or upgrade and compares no tags.
+   * - stall 7
+     - LK admits an operation only when its output space is reserved, which
+       is two response beats for a read, one for a write or atomic, and one
+       slot of the slice's ``lnk_rsp_`` queue for a probe answer, a grant
+       acknowledge or a write-back. The response queue holds 8 beats besides
+       its output register, and the ``lnk_rsp_`` queue 4 messages of up to
+       two beats. Write-back slots are reserved at TG. An operation that parks
+       or goes to the link at TG returns its response beats a cycle later.
+   * - stall 8
+     - An eviction reads every O sector of the victim in its BK slot into the
+       bank channel registers, which drain over the two half read buses, one
+       sector a half a cycle. The first sector of each half leaves at the
+       miss's DP1 and a second one in the next cycle, while the next operation
+       waits one cycle in BK.
+   * - stall 9
+     - A WRITE or the fill of a write reads its register-file rows in BK
+       (beat 0) and RD (beat 1), and an atomic or its fill reads its row in
+       RD. LK does not admit a WRITE or the fill of a write when the operation
+       directly ahead of it, in TG or else held in BK, reads the register
+       files, because the files have one read port.
+   * - bypass 1
+     - The tag word written by the operation in BK is forwarded to the
+       operation in TG when their sets are equal.
+
+There is no data bypass. Stall 3 keeps two accesses to one sector apart, and a
+woken operation reads the bank at least two cycles after the previous WB.
+Upgrades are sent from a pending bit in each tracker entry, so ``lnk_req_``
+never holds the pipeline.
+
+3.4 Wake-up order
+-----------------
+
+A new request links behind the youngest older entry of its sector, the tail,
+whenever the tail holds it. It links behind a probe or a write-back entry only
+when it has no older entry of the sector. A read that links behind a held read
+is woken one cycle after that read issues from LK, and every other link is
+woken when the entry ahead retires. A read that finds an issued read as the tail does not
+wait and becomes the tail. A woken operation checks again only for a probe and
+a write-back entry of its sector, because its older entries have issued.
+Operations on one sector therefore enter LK in arrival order, and reads of one
+sector still flow at full rate. Woken entries are taken in round-robin order,
+and the order among them does not matter, because at most one entry of a
+sector is woken at a time.
+
+3.5 Pipeline slots
+------------------
+
+The slot of each action, for an operation at LK in cycle c that does not hold,
+is listed below. TG and BK can hold (stall 2), while RD to WB never hold, so BK
+to WB always takes exactly five cycles.
+
+============================================  ==========================================
+action                                        slot
+============================================  ==========================================
+tracker entry taken, register-file write of   LK of the cycle after IN captured beat 0;
+beat 0                                        beat 1 of a WRITE in the cycle after IN
+                                              captured it
+tag read, PLRU row read                       LK (c)
+way compare, new states, victim, PLRU update  TG (c + 1)
+tag write (whole row), bank read              BK (c + 2)
+bank data into its channel register           RD (c + 3)
+response beats and ``lnk_rsp_`` messages      DP1 (c + 4)
+queued, merge, atomic stage A1
+atomic stages A2 and A3                       DP2 and DP3 (c + 5, c + 6)
+bank write, entry retires and wakes waiters   WB (c + 7)
+upgrade sent on ``lnk_req_``                  any cycle, from the entry's pending flag,
+                                              round robin, one a cycle
+============================================  ==========================================
+
+With an empty response queue, DP1 loads beat 0 of a read straight into the
+slice's response output register, so beat 0 is on the slice's pins 6 cycles
+after the request was.
+
+4 Coherence and the tracker
+===========================
+
+4.1 Tracker entries
+-------------------
+
+Each of the 28 request entries holds one operation between its arrival and
+its retirement. Write-back entry 28 + b holds the evicted O sector of bank b
+until its WB_ACK, which passes down the pipeline and retires the entry at WB.
+The fixed mapping keeps the victim check to four bits, and requests can never
+use up the write-back entries. A request entry holds the sector address, the
+operation, the request ID, the atomic's function and offset, the 32-bit byte
+mask of a write, the entry it is linked behind, and its state. The states are
+listed below.
+
+==========  ================================================================
+state       meaning
+==========  ================================================================
+free        not in use
+wait        linked behind another entry of its sector, or waiting for a
+            victim, until its wake-up event
+ready       woken, waits for LK
+busy        in the pipeline between LK and WB
+link        waits for a grant, with a pending flag for an upgrade not yet
+            sent and a copy flag for an upgrade from S that holds its copy
+fill        grant taken, the fill waits for LK
+write-back  an eviction waits for WB_ACK (write-back entries only)
+==========  ================================================================
+
+A tracker tag on the link is ``{epoch, entry}``. The epoch is one bit per
+slice that a core reset does not clear and that changes once for each core
+reset. A grant or acknowledge whose epoch differs from the slice's current
+epoch belongs to a request made before the last reset and is dropped. The
+epoch flop has no reset and flips in the first cycle of each core reset. Its
+first value is arbitrary, which is harmless because only a change matters. In
+a four-state simulation it stays unknown, so bit 5 of ``lnk_req_tag`` and
+``lnk_rsp_tag`` is unknown once a message is sent and grant epochs cannot be
+matched. Two-state and gate simulations from random starts are not affected.
+
+4.2 Protocol decisions
+----------------------
+
+The sector states and link messages are given in the Nettle-L2 Interface
+Specification, section 5. The slice implements them with these rules.
+
+* A write or atomic on S sends UPGRADE_O with copy 1 and writes P into the
+  sector state at BK. A sector with an entry waiting on the link therefore
+  reads P, and stall 6 keeps its way from being chosen as a victim.
+* A probe to I that passes an upgrade with copy 1 clears the entry's copy
+  flag. The upgrade then completes only on O_DATA.
+* An eviction of an O sector takes a write-back entry that holds the sector
+  address until WB_ACK arrives. New requests to the sector wait behind it as
+  behind a write, and probes pass it and are answered with PROBE_ACK.
+* Each grant is acknowledged with GRANT_ACK once its state is written in the
+  tag macro, and the link sends no probe for the sector before that
+  acknowledge, so a probe never overtakes the grant before it.
+* Probe answers, grant acknowledges and write-backs of one slice leave through
+  one queue, so the write-back reaches the link before the probe answer that
+  follows it.
+
+4.3 Model checking
+------------------
+
+The protocol is model-checked in Murphi (Rumur) before the tracker RTL, at the
+smallest size at which requests collide. Both models check ownership (a sector
+in O at the slice is listed as owned by the link directory), data (every copy
+equals the last write, a read returns it, and a write or atomic merges into
+the current value), order (arrival order per sector, except reads among
+themselves) and deadlock. A message that a state does not expect fails an
+assertion. ``make model`` runs both outside CI. The results with all fixes in
+place are below.
+
+==================  ==========================================  ==========  =======  ==============
+model               size                                        states      time     result
+==================  ==========================================  ==========  =======  ==============
+``link_messages``   1 sector, 3 entries, channels 2 deep,       2,621,591   28 s     no error
+                    values 0 to 2, up to 6 requests, 4 host
+                    accesses, 3 evictions and 2 core resets
+``slice_pipeline``  1 set of 2 ways, 3 lines, 3 entries, one    13,590,262  up to    no error
+                    probe buffer entry, values 0 to 2, up to 3              165 s
+                    requests and 1 probe
+==================  ==========================================  ==========  =======  ==============
+
+``link_messages`` holds one slice, the four link channels as queues that keep
+their own order but none between them, and the link controller with its
+directory, memory and host accesses that probe. Each slice action is one step.
+It leaves out pipeline timing, more than one sector or slice, the link agent's
+arbitration, data per byte, the depth of the probe buffer and the APB side.
+
+``slice_pipeline`` holds the pipeline of section 3 cycle by cycle, with the
+tracker, the tag table, the bank rows, the probe buffer and the input
+registers, stalls 1 to 6 and bypass 1. The link is an environment that keeps
+the controller's obligations. Its deadlock check is a watchdog that fails when
+no request completes for 12 cycles with work pending. It leaves out stall 7
+(every ready is high), stall 8 and stall 9 (one sector a line and one beat a
+write), byte masks, the core reset, reordering between link channels, the full
+sizes (64 sets, 4 ways, 32 entries, 4 banks) and the fairness of the tag port
+under a probe burst. The first version, with four requests and Rumur's
+liveness check, ran past five minutes and was cut down to three requests and
+the watchdog. The testbench covers what the models leave out.
+
+The RTL differs from ``slice_pipeline`` in three points, which the testbench
+covers and the model does not. Requests behind a probe are released at the
+probe's issue rather than its retire (stall 5), an operation parks at TG behind
+a predecessor that has not committed (stall 3), and each write-back entry is
+fixed to one bank.
+
+Each fix has a switch in its model. With one switch off and the others on,
+each model shows the counterexample of the design before the fix, and these
+traces are directed testbench cases (run ``test=protocol`` and the collision
+runs). The rules that the models needed are part of sections 3 and 4.2 and of
+the Nettle-L2 Interface Specification, section 5. The most important are that
+an S sector is evicted without a message, that the link controller handles one
+transaction per sector of a slice at a time and acts on RESET ahead of the
+cluster's earlier requests, and that a core reset loses owned data.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+``clk`` runs at 1.111 ns and ``apb_clk`` at 10 ns, asynchronous to ``clk``. No
+clock is divided or generated inside the cluster. Clock gates are used
+throughout, only through ``clock_gate``, with the test enable tied to
+``scan_en``. The slice has 86 of them, on the tracker entries' fields, the tag
+words, the bank channel registers, the data stages and the queue slots.
+
+The crossings between the clocks and from the reset pins are listed below.
+Each passes through ``sync_2ff``, or is data held stable and qualified by a
+synchronized handshake.
+
+===================================  ================  =====================================
+signal                               direction         scheme
+===================================  ================  =====================================
+``rst_n``                            pin to clk        ``sync_2ff``, then a distribution flop
+``apb_rst_n``                        pin to apb_clk    ``sync_2ff``
+CTRL.COUNT_EN                        apb_clk to clk    ``sync_2ff``, a static control level
+core ready flag                      clk to apb_clk    ``sync_2ff``, a level
+core-register read request           apb_clk to clk    ``sync_2ff``, four-phase
+core-register read acknowledge       clk to apb_clk    ``sync_2ff``, four-phase
+core-register index (4 bits)         apb_clk to clk    held while the request is high
+core-register read data (32 bits)    clk to apb_clk    held while the acknowledge is high
+===================================  ================  =====================================
+
+The held index and data are captured only after the synchronized request or
+acknowledge has arrived, at least two cycles of the capturing clock after they
+settle. Their paths are therefore bounded by a maximum delay rather than timed
+as single-cycle paths, and have no hold check.
+
+5.2 Resets
+----------
+
+``rst_n`` and ``apb_rst_n`` are each synchronized to their own clock in the
+top by ``sync_2ff`` and then used as synchronous resets. The core reset
+reaches each slice through one register stage, and the slice's ``rst_n`` input
+is that registered copy. Every flop whose value matters after reset has a
+synchronous reset. Data-only flops have none.
+
+After a core reset each slice writes I into its 64 tag rows, one a cycle,
+because the tag macro is not reset. The link agent then runs the cluster reset
+handshake of the Nettle-L2 Interface Specification, section 6.1, and only then
+raises ``enable``. From the rise of ``rst_n`` the last ``sweep_done`` rises
+after 68 ``clk`` cycles (three for the synchronizer and the distribution
+register, one for the slice's own reset register and 64 for the sweep), RESET is on the link pins 3
+cycles later, and ``req_ready`` rises 2 cycles after RESET_ACK, so a reset
+takes 73 cycles plus the link controller's answer time.
+
+A reset of one clock domain alone acts as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - ``clk`` domain
+     - ``apb_clk`` domain
+   * - core reset alone
+     - Every flop with a reset returns to its reset value, including the
+       tracker, the pipeline, the queues, the port registers, the link agent
+       and the core counters. The epoch changes, the tags are swept and the
+       handshake runs. The register files and data macros keep stale contents,
+       which no valid entry or valid sector refers to.
+     - Unchanged. CORE_READY falls as soon as the synchronized flag does, and
+       a core-register access ends with ``pslverr``.
+   * - APB reset alone
+     - Runs on. COUNT_EN is seen as 1 two ``clk`` cycles after CTRL returns
+       to its reset value. The read handshake drops its acknowledge once the
+       request falls.
+     - SCRATCH, CTRL, the read request and the APB state machine return to
+       their reset values, ``apb_pready`` is low, and a waiting access is
+       abandoned.
+
+5.3 Modes
+---------
+
+The mode ``func`` times both clocks at their own periods with ``scan_en`` at
+0. The mode ``shift`` holds ``scan_en`` at 1 by case analysis and times both
+clocks at 10 ns. Scan chains never cross clock domains, so no lockup latch is
+needed.
+
+6 Floorplan
+===========
+
+6.1 Slice outline
+-----------------
+
+The slice outline follows from its macros, its first synthesis area and the
+53% starting utilization, counted as cell and macro area over core area. The
+core is placed on a grid of 0.432 um across and 1.08 um up, which the site, the
+row and the M4 and M5 pitches all divide. The derivation is below.
+
+================================================  ===============
+item                                              value
+================================================  ===============
+data macros, 8 x 16.72 x 84.00                    11,235.8 um2
+tag macro, 33.25 x 46.80                          1,556.1 um2
+register files, 2 x 8.36 x 28.00                  468.2 um2
+macros                                            13,260.1 um2
+standard cells, first synthesis                   6,737.2 um2
+core area at 53%, 19,997.3 / 0.53                 37,731 um2
+core height, 84.00 + 2 x 2.16 halo + 2 x 0.54     89.64 um
+row margin, on the grid
+core width, 37,731 / 89.64, on the grid           421.20 um
+utilization, 19,997.3 / (421.20 x 89.64)          53.0%
+slice outline, core and 1.08 um margin            423.36 x 91.80 um
+================================================  ===============
+
+The height is set by the data macros, which stand upright with their M4 pins
+on a vertical edge, reached by M4 tracks from the logic beside them. Laid
+flat, the macros would narrow the cluster, but their M4 pins would then need
+vias from M5 on a horizontal edge, which is not proven on this kit.
+
+6.2 Slice arrangement
+---------------------
+
+Data flows from west to east through the slice. The request input, the tracker
+and the tag macro are at the west end. The four banks follow, each a mirrored
+pair of data macros whose pin edges face a shared bank channel holding the
+bank's address and data registers. The data path and the atomic unit, with
+the two register files, sit between the second and third bank pairs, so that
+no sector bus crosses more than two banks. Each half of the slice has one
+256-bit read bus, muxed in its bank channels, and one 256-bit write bus serves
+all four banks. Only M6 runs east and west over an upright macro, and these
+buses bring the bank crossings to about 900 nets against about 1,150 usable M6
+tracks. The response queue is at the east edge.
+
+6.3 Cluster outline
+-------------------
+
+The cluster outline is twice as tall as it is wide. The eight slices stand in
+one column, slice 0 at the south, with 10 um channels between them and to the
+north and south regions. Every request then enters its slice's west edge and
+every response leaves its east edge, and the hit path crosses one slice and two
+strips. The width is the slice's plus the two strips, and the height follows
+from the 2:1 ratio, as derived below.
+
+================================================  ===============
+item                                              value
+================================================  ===============
+slice outline width                               423.36 um
+west and east strips, 12 um each                  24 um
+core margin, 2 x 1.08                             2.16 um
+cluster width                                     about 450 um
+cluster height, twice the width                   about 900 um
+slice column with channels, 8 x 91.80 + 9 x 10    824.4 um
+north and south regions together,                 about 73 um
+900 - 2.16 - 824.4
+================================================  ===============
+
+Each strip holds the port registers of each slice level with that slice,
+about 4 um of width at 53%. The west strip also carries the shared probe and
+grant buses down to all slices (about 190 wires), which take about 5 um of
+its vertical tracks at 60% use. The outgoing link buses of the slices (1,744
+wires at the north end) and the slices' scan wiring (720 wires at the south
+end) run on M7 over the slices, where each slice offers about 6,600 M7
+tracks. The north region holds the link agent and the south region the APB
+registers, counters and reset synchronizers, a few thousand cells each and far
+below their area. The exact grid-snapped outline is computed by
+the floorplan script from the same figures, and is fixed at RTL freeze.
+
+6.4 Pins
+--------
+
+Pin counts are taken from the port lists of ``nettle_l2`` and ``l2_slice``.
+The slice's pins are placed as below.
+
+=====  =====  ==========================================================
+edge   pins   signals
+=====  =====  ==========================================================
+west   203    ``req_*``
+east   143    ``rsp_*``
+north  405    incoming ``lnk_*`` with ``rst_n``, ``enable``,
+              ``sweep_done`` and ``evt_*`` near the west end, outgoing
+              ``lnk_*`` near the east end, ``clk`` at the middle
+south  91     ``scan_*``
+total  842
+=====  =====  ==========================================================
+
+The cluster's pins are placed as below.
+
+=====  =====  ==========================================================
+edge   pins   signals
+=====  =====  ==========================================================
+west   1,626  ``req_*`` (8 x 203), ``clk`` at the middle, ``rst_n``
+east   1,144  ``rsp_*`` (8 x 143)
+north  410    ``lnk_*``
+south  908    ``apb_*`` (83), ``scan_*`` (825)
+total  4,088
+=====  =====  ==========================================================
+
+The request pins of slice k are placed on the cluster's west edge level with
+slice k, and its response pins likewise on the east edge, so each port
+register sits within 50 um of both the cluster pin and the slice pin. The
+densest edge is the slice's west edge, with 203 pins over 92 um, which uses
+about one M4 track in ten.
+
+6.5 Layers and clock distribution
+---------------------------------
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. The top's clock enters at the middle of the west edge, runs in the
+channel between slices 3 and 4 to the centre line, and then north and south
+along the centre line on M7, with a tap in each channel. The slice's clock pin
+is at the middle of its north edge.
+
+7 Timing
+========
+
+7.1 Corners and margins
+-----------------------
+
+Setup is closed at SS, 0.63 V, 100 C, and hold at SS and FF, with extracted
+parasitics, 5% OCV on cells and nets, 30 ps setup and 8 ps hold uncertainty,
+and scan flops and clock gates in place. Macros with a typical view only take
+10% more derate. The cluster's port budgets are given in the Nettle-L2
+Interface Specification, section 2.2.
+
+7.2 Slice boundary budgets
+--------------------------
+
+Every slice port is registered inside the slice next to its pin, and the top
+registers its side of each slice port too, so a top path into or out of a slice
+runs from flop to flop with only wire and repeaters between. The top's own port
+registers sit within about 50 um of the cluster pins. The slice's port budgets
+split the 1.111 ns period so that both halves close with margin. The figures
+below are ASAP7 SS values for an RVT flop and LVT repeaters.
+
+=====================================================  =========
+item                                                   value
+=====================================================  =========
+flop clock to output, DFFHQNx1                         110 ps
+flop setup                                             20 ps
+repeated M7 wire, BUFx12f every 125 um                 0.45 ps/um
+clock OCV, 5% of about 250 ps of non-common latency    25 ps
+setup uncertainty                                      30 ps
+=====================================================  =========
+
+The slice's input delay and output delay are each set to 60% of the period,
+667 ps, taken from the mean clock arrival, with minimum delays of 0. Inputs
+are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. The same 60%
+split applies in the mode ``shift``, at 10 ns. The slice then keeps
+1,111 - 30 - 667 = 414 ps for each path between a pin and its port register,
+which needs about 60 ps on the input side and about 150 ps on the output side.
+
+The outside share must hold the longest top path, between slice 0's north pins
+and the link agent's registers in the north region, at most about 800 um. Its
+wire takes 800 x 0.45 = 360 ps. Into a slice, the agent's flop and the wire
+take (110 + 360) x 1.05 + 25 = 519 ps, within the 667 ps input delay. Out of
+a slice, the wire and the agent's setup take (360 + 20) x 1.05 + 25 = 424 ps,
+within the 667 ps output delay. The whole path from a slice's output register
+to the agent is (110 + 40 + 360 + 20) x 1.05 + 25 + 30 = 612 ps against
+1,111 ps. Paths between the strips and the slices are below 50 um, and their
+wire takes about 23 ps. Should the link paths not close after placement, a
+register stage at each slice's north edge adds one cycle of link latency and
+changes nothing else.
+
+At the cluster's own pins, a west input keeps 1,111 - 30 - 500 = 581 ps for
+the path to its port register, an east output 631 ps and a link port 471 ps,
+against about 100 ps needed for 50 um of wire, a buffer and the flop. The
+``ready`` inputs of the outgoing channels (``rsp_ready``, ``lnk_req_ready``,
+``lnk_rsp_ready``) are not registered first. They pass through about three
+gates to the valid flops and the clock-gate enables of their port registers,
+which fits the same margins.
+
+7.3 Read-hit latency
+--------------------
+
+A read that hits an S or O sector, with no contention, counts as below. The
+request is taken in cycle 0.
+
+=====  ===============================================================
+cycle  event
+=====  ===============================================================
+0      request taken at the west pin into the top's port register
+1      slice input register (IN)
+2      LK, tag read issued
+3      TG, hit
+4      BK, bank read issued
+5      RD, 256 bits registered
+6      DP1, beat 0 queued into the slice's response output register
+7      top's east port register
+8      beat 0 valid at the east pin
+=====  ===============================================================
+
+That is 8 cycles against the specification's limit of 10. The two spare
+cycles are kept for repeater registers, should placed timing need them.
+
+7.4 Cell mix
+------------
+
+Flops and clock buffers use RVT and logic uses LVT. SLVT is used only where a
+path needs it, and at most 25% of the cells may be SLVT. The tracker's match
+and decide is the known single-cycle risk and is built and timed first.
+
+8 Power grid and IR drop
+========================
+
+8.1 Bumps and straps
+--------------------
+
+Supply enters only at bumps, a VDD and VSS checkerboard at 50 um pitch over
+the whole outline. Over about 450 x 900 um that gives 9 columns and 18 rows,
+162 bumps, with VDD where the column and row indices add to an even number (81
+VDD, 81 VSS). Each bump is a 16 um pad on M9 and is modelled as a source of
+the pad's size.
+
+Every bump column has a VDD and a VSS strap on M9, and every bump row the same
+on M8, each joined by vias only to bumps of its own rail. M8 allows straps of
+at most 2.0 um, so each rail has at least two 1.6 um straps a column and a
+row. The top adds M7 vertical straps at about 10 um pitch over the whole
+outline, and M5, M6 and rails in its own regions. A slice has M1 and M2 rails,
+M5 and M6 straps, and M5 straps over its macros to reach their M4 supply pins.
+Its M6 straps are its supply pins, joined by the top's M7 straps.
+
+8.2 IR budget
+-------------
+
+The specification's limit is a static drop of 3% per rail at 1.25 times the
+peak-workload power. Static drop is proportional to current, so at the peak
+power itself the limit is 3% / 1.25 = 2.4%. The drops of the two levels add,
+because a slice cell sees the top's drop from the bumps to the slice's M6
+pins plus the slice's own drop from those pins to its rails. The budget is
+split as below.
+
+===========================  ==============  ===================
+level                        at peak power   at 1.25 x peak
+===========================  ==============  ===================
+top, bumps to slice pins     2.0%            2.5%
+slice, pins to rails         0.4%            0.5%
+total                        2.4%            3.0%
+===========================  ==============  ===================
+
+The top takes most of the budget because each bump strap carries the current
+of a 50 um band of the whole cluster, while a slice is fed along all of its M6
+straps.
+
+8.3 Power for IR analysis
+-------------------------
+
+SRAM power is taken as 2.0 mW for each 256x128 or 64x256 macro and 1.0 mW for
+each 64x64, drawn continuously. That is 20 mW a slice and 160 mW for the
+cluster. These are estimates, because the macro models carry no power. Logic
+power comes from the activity of the peak workload, in which far atomics hit
+in all eight slices at full rate with random operands while the link delivers
+a probe every other cycle, spread evenly over the eight slices.
+
+9 Test
+======
+
+Every flop is a scan flop and chains hold at most 250 flops. Each level has
+chains in proportion to its flops, with one chain in ten of margin, so
+N = ceil(1.1 x F / 250) for F flops. Chains never cross a clock domain, so the
+``apb_clk`` flops of the top have at least one chain of their own. The counts
+are set in the package ``nettle_pkg`` (SLICE_SCAN_CHAINS and TOP_SCAN_CHAINS)
+from the ORFS synthesis counts below.
+
+=====  ======  ======  ==============
+level  flops   chains  flops a chain
+=====  ======  ======  ==============
+slice  10,137  45      226
+top    11,694  52      225
+=====  ======  ======  ==============
+
+The cluster has 52 + 8 x 45 = 412 chains. Each chain ends at a ``scan_out``
+pin on the south edge, in the order given in the Nettle-L2 Interface
+Specification, section 8. A shift simulation flushes every chain.
+
+10 Verification
+===============
+
+The specification and a Python reference model come before the RTL, and the
+Murphi models of section 4.3 before the tracker. The self-checking top-level
+testbench is written from the specification by an engineer other than the
+RTL's author, and has at most twelve runs. They include the peak workload, the
+sustained read, write and atomic streams, each reset alone in mid-traffic with
+an access in the first cycle after it, and every counterexample of the models.
+The runs print the figures below.
+
+==========================  ==================================================  ========
+figure                      meaning                                             limit
+==========================  ==================================================  ========
+``hit_latency_cycles``      worst cycles from a request taken at the west pin   10
+                            to its first beat at the east pin, uncontended
+                            hits on S and O
+``read_interval_cycles``    mean cycles between sector reads in one slice,      2.0
+                            steady state, worst slice
+``write_interval_cycles``   the same for full-sector writes                     2.0
+``atomic_interval_cycles``  the same for far atomics to distinct sectors,       2.0
+                            from the peak workload
+==========================  ==================================================  ========
+
+The slice is tested where it stands, by the top's testbench. Project scripts
+measure what the sign-off command does not: utilization, scan shift through
+every chain, SLVT share, chain length, flat timing across the hierarchy, and a
+four-state reset simulation.

@@ -1,0 +1,46 @@
+# =============================================================================
+# l2_slice.toml : sign-off configuration of the slice partition
+# =============================================================================
+include = "signoff/l2_slice.limits.toml"
+design  = "designs/l2_slice.json"
+patience = 3
+
+[files]
+synth = "build/flow/l2_slice/results/asap7/l2_slice/base/1_2_yosys.v"
+odb   = "build/flow/l2_slice/results/asap7/l2_slice/base/6_final.odb"
+gds   = "build/flow/l2_slice/results/asap7/l2_slice/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2_slice.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros and their simulation models
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
