@@ -21,8 +21,8 @@ package nettle_pkg;
   // ---------------------------------------------------------------------------
   // Scan chains
   // ---------------------------------------------------------------------------
-  localparam int SLICE_SCAN_CHAINS = 32;
-  localparam int TOP_SCAN_CHAINS   = 16;
+  localparam int SLICE_SCAN_CHAINS = 45;
+  localparam int TOP_SCAN_CHAINS   = 52;
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,290 @@
+// =============================================================================
+// link_agent.sv : link port arbitration, routing and reset handshake
+// =============================================================================
+module link_agent
+  import nettle_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // slice status and enables
+  input  logic [SLICES-1:0]              sweep_done,
+  output logic [SLICES-1:0]              slice_enable,
+  output logic                           core_ready,
+  output logic                           link_unexpected,
+  output logic                           link_stale,
+
+  // slices' link requests
+  input  logic [SLICES-1:0]              slice_lnk_req_valid,
+  output logic [SLICES-1:0]              slice_lnk_req_ready,
+  input  logic [SLICES*TAG_BITS-1:0]     slice_lnk_req_tag,
+  input  logic [SLICES*2-1:0]            slice_lnk_req_kind,
+  input  logic [SLICES-1:0]              slice_lnk_req_copy,
+  input  logic [SLICES*SECTOR_BITS-1:0]  slice_lnk_req_addr,
+
+  // slices' link responses
+  input  logic [SLICES-1:0]              slice_lnk_rsp_valid,
+  output logic [SLICES-1:0]              slice_lnk_rsp_ready,
+  input  logic [SLICES*TAG_BITS-1:0]     slice_lnk_rsp_tag,
+  input  logic [SLICES*2-1:0]            slice_lnk_rsp_kind,
+  input  logic [SLICES*SECTOR_BITS-1:0]  slice_lnk_rsp_addr,
+  input  logic [SLICES*BEAT_BITS-1:0]    slice_lnk_rsp_data,
+  input  logic [SLICES-1:0]              slice_lnk_rsp_last,
+
+  // probes to the slices
+  output logic [SLICES-1:0]              slice_lnk_prb_valid,
+  input  logic [SLICES-1:0]              slice_lnk_prb_ready,
+  output logic                           slice_lnk_prb_kind,
+  output logic [SECTOR_BITS-1:0]         slice_lnk_prb_addr,
+
+  // grants to the slices
+  output logic [SLICES-1:0]              slice_lnk_gnt_valid,
+  input  logic [SLICES-1:0]              slice_lnk_gnt_ready,
+  output logic [TAG_BITS-1:0]            slice_lnk_gnt_tag,
+  output logic [2:0]                     slice_lnk_gnt_kind,
+  output logic [BEAT_BITS-1:0]           slice_lnk_gnt_data,
+  output logic                           slice_lnk_gnt_last,
+
+  // link pins, north
+  output logic                           lnk_req_valid,
+  input  logic                           lnk_req_ready,
+  output logic [2:0]                     lnk_req_slice,
+  output logic [TAG_BITS-1:0]            lnk_req_tag,
+  output logic [1:0]                     lnk_req_kind,
+  output logic                           lnk_req_copy,
+  output logic [SECTOR_BITS-1:0]         lnk_req_addr,
+
+  output logic                           lnk_rsp_valid,
+  input  logic                           lnk_rsp_ready,
+  output logic [2:0]                     lnk_rsp_slice,
+  output logic [TAG_BITS-1:0]            lnk_rsp_tag,
+  output logic [1:0]                     lnk_rsp_kind,
+  output logic [SECTOR_BITS-1:0]         lnk_rsp_addr,
+  output logic [BEAT_BITS-1:0]           lnk_rsp_data,
+  output logic                           lnk_rsp_last,
+
+  input  logic                           lnk_prb_valid,
+  output logic                           lnk_prb_ready,
+  input  logic [2:0]                     lnk_prb_slice,
+  input  logic                           lnk_prb_kind,
+  input  logic [SECTOR_BITS-1:0]         lnk_prb_addr,
+
+  input  logic                           lnk_gnt_valid,
+  output logic                           lnk_gnt_ready,
+  input  logic [2:0]                     lnk_gnt_slice,
+  input  logic [TAG_BITS-1:0]            lnk_gnt_tag,
+  input  logic [2:0]                     lnk_gnt_kind,
+  input  logic [BEAT_BITS-1:0]           lnk_gnt_data,
+  input  logic                           lnk_gnt_last
+);
+
+  localparam int REQ_MESSAGE = TAG_BITS + 2 + 1 + SECTOR_BITS;
+  localparam int RSP_MESSAGE = TAG_BITS + 2 + SECTOR_BITS + BEAT_BITS + 1;
+  localparam int PRB_MESSAGE = 1 + SECTOR_BITS;
+  localparam int GNT_MESSAGE = TAG_BITS + 3 + BEAT_BITS + 1;
+
+  typedef enum logic [1:0] {
+    SWEEP,
+    SEND,
+    WAIT_ACK,
+    READY
+  } link_state_t;
+
+  link_state_t state;
+  link_state_t state_next;
+  logic        reset_queued;
+  logic        reset_taken;
+  logic        reset_ack_taken;
+
+  // ---------------------------------------------------------------------------
+  // Reset handshake
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0] swept;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      SWEEP: begin
+        if (&swept) begin
+          state_next = SEND;
+        end
+      end
+      SEND: begin
+        if (reset_queued && lnk_req_valid && lnk_req_ready) begin
+          state_next = WAIT_ACK;
+        end
+      end
+      WAIT_ACK: begin
+        if (reset_ack_taken) begin
+          state_next = READY;
+        end
+      end
+      default: begin
+        state_next = READY;
+      end
+    endcase
+  end
+
+  // sweep_done is kept sticky, so a level and a pulse serve alike. RESET is
+  // queued once, and WAIT_ACK starts only after it has left at the pins, so a
+  // RESET_ACK that answers an earlier RESET cannot be taken for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= SWEEP;
+      swept        <= '0;
+      reset_queued <= 1'b0;
+      slice_enable <= '0;
+      core_ready   <= 1'b0;
+    end else begin
+      state        <= state_next;
+      swept        <= swept | sweep_done;
+      reset_queued <= reset_queued || reset_taken;
+      slice_enable <= {SLICES{state_next == READY}};
+      core_ready   <= (state_next == READY);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link requests, slices to north pins
+  // ---------------------------------------------------------------------------
+  logic [SLICES*REQ_MESSAGE-1:0] request_messages;
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_request
+    assign request_messages[k*REQ_MESSAGE +: REQ_MESSAGE] = {slice_lnk_req_tag[k*TAG_BITS +: TAG_BITS],
+                                                             slice_lnk_req_kind[k*2 +: 2],
+                                                             slice_lnk_req_copy[k],
+                                                             slice_lnk_req_addr[k*SECTOR_BITS +: SECTOR_BITS]};
+  end
+
+  link_merger #(
+    .WIDTH    (REQ_MESSAGE),
+    .TWO_BEAT (1'b0)
+  ) u_request (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .open        (state_next == READY),
+    .slice_ready (slice_lnk_req_ready),
+    .slice_valid (slice_lnk_req_valid),
+    .slice_data  (request_messages),
+    .local_valid (state == SEND && !reset_queued),
+    .local_data  ({TAG_BITS'(0), LREQ_RESET, 1'b0, SECTOR_BITS'(0)}),
+    .local_taken (reset_taken),
+    .out_valid   (lnk_req_valid),
+    .out_ready   (lnk_req_ready),
+    .out_slice   (lnk_req_slice),
+    .out_data    ({lnk_req_tag, lnk_req_kind, lnk_req_copy, lnk_req_addr})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Link responses, slices to north pins
+  // ---------------------------------------------------------------------------
+  logic [SLICES*RSP_MESSAGE-1:0] response_messages;
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_response
+    assign response_messages[k*RSP_MESSAGE +: RSP_MESSAGE] = {slice_lnk_rsp_tag[k*TAG_BITS +: TAG_BITS],
+                                                              slice_lnk_rsp_kind[k*2 +: 2],
+                                                              slice_lnk_rsp_addr[k*SECTOR_BITS +: SECTOR_BITS],
+                                                              slice_lnk_rsp_data[k*BEAT_BITS +: BEAT_BITS],
+                                                              slice_lnk_rsp_last[k]};
+  end
+
+  // Responses carry no message of the agent's own.
+  /* verilator lint_off PINCONNECTEMPTY */
+  link_merger #(
+    .WIDTH    (RSP_MESSAGE),
+    .TWO_BEAT (1'b1)
+  ) u_response (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .open        (state_next == READY),
+    .slice_ready (slice_lnk_rsp_ready),
+    .slice_valid (slice_lnk_rsp_valid),
+    .slice_data  (response_messages),
+    .local_valid (1'b0),
+    .local_data  ('0),
+    .local_taken (),
+    .out_valid   (lnk_rsp_valid),
+    .out_ready   (lnk_rsp_ready),
+    .out_slice   (lnk_rsp_slice),
+    .out_data    ({lnk_rsp_tag, lnk_rsp_kind, lnk_rsp_addr, lnk_rsp_data, lnk_rsp_last})
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // Probes, north pins to the named slice
+  // ---------------------------------------------------------------------------
+  slice_sender #(
+    .WIDTH (PRB_MESSAGE),
+    .LANES (SLICES),
+    .DEPTH (4)
+  ) u_probe (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .open        (state_next == READY),
+    .in_valid    (lnk_prb_valid),
+    .in_ready    (lnk_prb_ready),
+    .in_lane     (SLICES'(1) << lnk_prb_slice),
+    .in_data     ({lnk_prb_kind, lnk_prb_addr}),
+    .slice_ready (slice_lnk_prb_ready),
+    .slice_valid (slice_lnk_prb_valid),
+    .slice_data  ({slice_lnk_prb_kind, slice_lnk_prb_addr})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Grants, north pins to the named slice
+  // ---------------------------------------------------------------------------
+  // RESET_ACK, and every beat that arrives before the handshake is done, stays
+  // with the agent. Another message taken during the handshake is dropped and
+  // counted once, on its last beat, as stale. A RESET_ACK outside the
+  // handshake is dropped and counted as unexpected.
+  logic grant_local;
+  logic grant_local_taken;
+  logic agent_beat;
+  logic agent_beat_reset_ack;
+  logic agent_beat_last;
+
+  assign grant_local       = (lnk_gnt_kind == LGNT_RESET_ACK) || (state != READY);
+  assign grant_local_taken = lnk_gnt_valid && lnk_gnt_ready && grant_local;
+
+  slice_sender #(
+    .WIDTH (GNT_MESSAGE),
+    .LANES (SLICES),
+    .DEPTH (4)
+  ) u_grant (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .open        (state_next == WAIT_ACK || state_next == READY),
+    .in_valid    (lnk_gnt_valid && !grant_local),
+    .in_ready    (lnk_gnt_ready),
+    .in_lane     (SLICES'(1) << lnk_gnt_slice),
+    .in_data     ({lnk_gnt_tag, lnk_gnt_kind, lnk_gnt_data, lnk_gnt_last}),
+    .slice_ready (slice_lnk_gnt_ready),
+    .slice_valid (slice_lnk_gnt_valid),
+    .slice_data  ({slice_lnk_gnt_tag, slice_lnk_gnt_kind, slice_lnk_gnt_data, slice_lnk_gnt_last})
+  );
+
+  assign reset_ack_taken = agent_beat && agent_beat_reset_ack && (state == WAIT_ACK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      agent_beat      <= 1'b0;
+      link_unexpected <= 1'b0;
+      link_stale      <= 1'b0;
+    end else begin
+      agent_beat      <= grant_local_taken;
+      link_unexpected <= agent_beat && agent_beat_reset_ack && !reset_ack_taken;
+      link_stale      <= agent_beat && !agent_beat_reset_ack && agent_beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    agent_beat_reset_ack <= (lnk_gnt_kind == LGNT_RESET_ACK);
+    agent_beat_last      <= lnk_gnt_last;
+  end
+
+endmodule

@@ -1,0 +1,337 @@
+// =============================================================================
+// link_merger.sv : eight slices' messages onto one link channel
+// =============================================================================
+module link_merger
+  import nettle_pkg::*;
+#(
+  parameter int WIDTH    = 8,
+  parameter bit TWO_BEAT = 1'b0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    open,
+
+  // slice pins
+  output logic [SLICES-1:0]       slice_ready,
+  input  logic [SLICES-1:0]       slice_valid,
+  input  logic [SLICES*WIDTH-1:0] slice_data,
+
+  // the agent's own message, sent while the slices are closed
+  input  logic                    local_valid,
+  input  logic [WIDTH-1:0]        local_data,
+  output logic                    local_taken,
+
+  // link pins, same-cycle valid and ready
+  output logic                    out_valid,
+  input  logic                    out_ready,
+  output logic [2:0]              out_slice,
+  output logic [WIDTH-1:0]        out_data
+);
+
+  // Four queue entries and the output register cover the pushes of the four
+  // cycles that a holder credit reserves.
+  localparam int QUEUE = 4;
+  localparam int STORE = QUEUE + 1;
+
+  // Highest priority goes to the slice after the given one, that one last.
+  function automatic logic [2:0] round_robin(input logic [2:0] last, input logic [SLICES-1:0] request);
+    logic [2:0] candidate;
+    round_robin = last;
+    for (int step = SLICES; step > 0; step--) begin
+      candidate = last + 3'(step);
+      if (request[candidate]) begin
+        round_robin = candidate;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Slot history
+  // ---------------------------------------------------------------------------
+  // Each cycle is one slot. A slot may credit the holder (slot_credit), drain
+  // a beat already waiting in a capture register, or do neither. Entry j
+  // describes the slot of j cycles ago, entry 0 the one on slice_ready now.
+  // Polls run beside the slots and are not recorded here.
+  logic [3:0]        slot_valid;
+  logic [3:0]        slot_credit;
+  logic [2:0]        slot_slice [4];
+  logic [SLICES-1:0] credit_1;
+  logic [SLICES-1:0] credit_2;
+  logic [2:0]        holder;
+  logic              holder_idle;
+  logic [2:0]        pointer;
+
+  // ---------------------------------------------------------------------------
+  // Capture registers, one a slice
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0] capture_valid;
+  logic [WIDTH-1:0]  capture_data [SLICES];
+  logic [SLICES-1:0] capture_last;
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_capture
+    logic             capture_clk;
+    logic [WIDTH-1:0] data_q;
+
+    // A beat can only arrive two cycles after a credit, and the schedule
+    // leaves the register free for it.
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (credit_2[k]),
+      .test_enable (scan_en),
+      .gclk        (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      data_q <= slice_data[k*WIDTH +: WIDTH];
+    end
+
+    assign capture_data[k] = data_q;
+
+    if (TWO_BEAT) begin : gen_last
+      assign capture_last[k] = capture_data[k][0];
+    end else begin : gen_single
+      assign capture_last[k] = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Push into the queue
+  // ---------------------------------------------------------------------------
+  // The slot of cycle t owns the push at the end of t+2 and takes whatever
+  // waits in its slice's capture register then. An empty slot right after a
+  // holder credit lets that credit's beat through one cycle later, but only a
+  // last beat. A first beat waits for its slice's next holder credit, which
+  // brings the second beat, so the two always leave back to back.
+  logic [SLICES-1:0] push_hot;
+  logic              push;
+  logic [2:0]        push_slice;
+  logic [WIDTH-1:0]  push_data;
+
+  always_comb begin
+    push_hot   = '0;
+    push_slice = '0;
+    if (slot_valid[2]) begin
+      push_slice           = slot_slice[2];
+      push_hot[push_slice] = capture_valid[push_slice];
+    end else if (slot_valid[3] && slot_credit[3]) begin
+      push_slice           = slot_slice[3];
+      push_hot[push_slice] = capture_valid[push_slice] && capture_last[push_slice];
+    end
+  end
+
+  always_comb begin
+    push_data = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (push_hot[k]) begin
+        push_data = push_data | capture_data[k];
+      end
+    end
+  end
+
+  assign push = |push_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (credit_2[k]) begin
+          capture_valid[k] <= slice_valid[k];
+        end else if (push_hot[k]) begin
+          capture_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot choice and polls
+  // ---------------------------------------------------------------------------
+  // Every slice with an empty capture register and no credit in flight is
+  // polled, and the beat it answers with waits there. A holder credit is
+  // followed by another, or by an empty slot when a beat waits elsewhere, so
+  // the holder's last push never meets another slice's. After an empty or a
+  // drain slot, waiting beats are served in round-robin order: a last beat
+  // by a drain slot, a first beat by a holder credit. With nothing waiting
+  // the holder is credited, unless its last credit went unused. A slice that
+  // is drained while the holder idles becomes the holder, so a single sender
+  // soon streams.
+  logic [SLICES-1:0] waiting;
+  logic [SLICES-1:0] holder_hot;
+  logic [SLICES-1:0] poll;
+  logic [SLICES-1:0] draining;
+  logic [2:0]        pick;
+  logic              follow;
+  logic              space;
+  logic              slot_next;
+  logic              credit_next;
+  logic [2:0]        slice_next;
+  logic [2:0]        holder_next;
+  logic              pop;
+  logic [3:0]        occupancy;
+  logic [3:0]        after;
+  logic [3:0]        ahead;
+  logic [2:0]        count;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      waiting[k] = capture_valid[k] && !push_hot[k]
+                   && !(slot_valid[0] && slot_slice[0] == 3'(k))
+                   && !(slot_valid[1] && slot_slice[1] == 3'(k));
+    end
+  end
+
+  // A slot reserves its own push and the one after it, so a second beat
+  // always finds room behind its first.
+  assign pop        = out_valid && out_ready;
+  assign occupancy  = 4'(out_valid) + 4'(count);
+  assign after      = occupancy + 4'(push) - 4'(pop);
+  assign ahead      = 4'(slot_valid[1] || slot_valid[2]) + 4'(slot_valid[0] || slot_valid[1]);
+  assign space      = (after + ahead + 4'd2 <= 4'(STORE));
+  assign holder_hot = SLICES'(1) << holder;
+  assign follow     = slot_valid[0] && slot_credit[0];
+  assign pick       = round_robin(pointer, waiting);
+
+  always_comb begin
+    slot_next   = 1'b0;
+    credit_next = 1'b1;
+    slice_next  = holder;
+    holder_next = holder;
+    if (!open) begin
+      slot_next = 1'b0;
+    end else if (follow) begin
+      slot_next = space && !(|(waiting & ~holder_hot));
+    end else if (|waiting) begin
+      slot_next   = space;
+      credit_next = !capture_last[pick];
+      slice_next  = pick;
+      if (space && (!capture_last[pick] || holder_idle)) begin
+        holder_next = pick;
+      end
+    end else begin
+      slot_next = space && !holder_idle;
+    end
+  end
+
+  // A drained slice is polled again in its drain slot, because the answer
+  // arrives no earlier than the drain's push.
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      draining[k] = (slot_next && !credit_next && slice_next == 3'(k))
+                    || (slot_valid[0] && !slot_credit[0] && slot_slice[0] == 3'(k))
+                    || (slot_valid[1] && !slot_credit[1] && slot_slice[1] == 3'(k));
+      poll[k]     = open && !(slot_next && credit_next && slice_next == 3'(k))
+                    && (!capture_valid[k] || push_hot[k] || draining[k])
+                    && !slice_ready[k] && !credit_1[k] && !credit_2[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_ready <= '0;
+      credit_1    <= '0;
+      credit_2    <= '0;
+      slot_valid  <= '0;
+      slot_credit <= '0;
+      holder      <= '0;
+      holder_idle <= 1'b0;
+      pointer     <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        slice_ready[k] <= (slot_next && credit_next && slice_next == 3'(k)) || poll[k];
+      end
+      credit_1    <= slice_ready;
+      credit_2    <= credit_1;
+      slot_valid  <= {slot_valid[2:0], slot_next};
+      slot_credit <= {slot_credit[2:0], credit_next};
+      holder      <= holder_next;
+      if (holder_next != holder || (slot_next && !follow && slice_next == holder_next)) begin
+        holder_idle <= 1'b0;
+      end else if (slot_valid[3] && slot_credit[3] && slot_slice[3] == holder) begin
+        holder_idle <= !capture_valid[holder];
+      end
+      if (slot_next && !follow) begin
+        pointer <= slice_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_slice[0] <= slice_next;
+    slot_slice[1] <= slot_slice[0];
+    slot_slice[2] <= slot_slice[1];
+    slot_slice[3] <= slot_slice[2];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue and output register
+  // ---------------------------------------------------------------------------
+  logic [WIDTH+2:0] entry [QUEUE];
+  logic [WIDTH+2:0] in_message;
+  logic [1:0]       write_index;
+  logic [1:0]       read_index;
+  logic             in_valid;
+  logic             out_free;
+  logic             from_queue;
+  logic             bypass;
+  logic             enqueue;
+  logic             dequeue;
+
+  assign local_taken = local_valid && slot_valid == '0 && occupancy < 4'(STORE);
+  assign in_valid    = push || local_taken;
+  assign in_message  = {push ? push_slice : 3'd0, push_data | (local_taken ? local_data : '0)};
+  assign out_free    = !out_valid || pop;
+  assign from_queue  = (count != 3'd0);
+  assign bypass      = out_free && !from_queue;
+  assign enqueue     = in_valid && !bypass;
+  assign dequeue     = out_free && from_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count       <= '0;
+      write_index <= '0;
+      read_index  <= '0;
+      out_valid   <= 1'b0;
+    end else begin
+      count       <= count + 3'(enqueue) - 3'(dequeue);
+      write_index <= write_index + 2'(enqueue);
+      read_index  <= read_index + 2'(dequeue);
+      if (out_free) begin
+        out_valid <= from_queue || in_valid;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < QUEUE; e++) begin : gen_entry
+    logic             entry_clk;
+    logic [WIDTH+2:0] message_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (enqueue && write_index == 2'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      message_q <= in_message;
+    end
+
+    assign entry[e] = message_q;
+  end
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free && (from_queue || in_valid)),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {out_slice, out_data} <= from_queue ? entry[read_index] : in_message;
+  end
+
+endmodule
