@@ -169,7 +169,7 @@ module link_agent
     .slice_valid (slice_lnk_req_valid),
     .slice_data  (request_messages),
     .local_valid (state == SEND && !reset_queued),
-    .local_data  ({TAG_BITS'(0), LREQ_RESET, 1'b0, SECTOR_BITS'(0)}),
+    .local_data  ({{TAG_BITS{1'b0}}, 2'(LREQ_RESET), 1'b0, {SECTOR_BITS{1'b0}}}),
     .local_taken (reset_taken),
     .out_valid   (lnk_req_valid),
     .out_ready   (lnk_req_ready),

@@ -29,8 +29,8 @@ module link_merger
   output logic [WIDTH-1:0]        out_data
 );
 
-  // Four queue entries and the output register cover the pushes of the four
-  // cycles that a holder credit reserves.
+  // A new slot needs room for the pushes of the next four cycles with none
+  // leaving, which the output register and four entries hold.
   localparam int QUEUE = 4;
   localparam int STORE = QUEUE + 1;
 
@@ -158,7 +158,6 @@ module link_merger
   // is drained while the holder idles becomes the holder, so a single sender
   // soon streams.
   logic [SLICES-1:0] waiting;
-  logic [SLICES-1:0] holder_hot;
   logic [SLICES-1:0] poll;
   logic [SLICES-1:0] draining;
   logic [2:0]        pick;
@@ -189,7 +188,6 @@ module link_merger
   assign after      = occupancy + 4'(push) - 4'(pop);
   assign ahead      = 4'(slot_valid[1] || slot_valid[2]) + 4'(slot_valid[0] || slot_valid[1]);
   assign space      = (after + ahead + 4'd2 <= 4'(STORE));
-  assign holder_hot = SLICES'(1) << holder;
   assign follow     = slot_valid[0] && slot_credit[0];
   assign pick       = round_robin(pointer, waiting);
 
@@ -201,7 +199,7 @@ module link_merger
     if (!open) begin
       slot_next = 1'b0;
     end else if (follow) begin
-      slot_next = space && !(|(waiting & ~holder_hot));
+      slot_next = space && !(|waiting);
     end else if (|waiting) begin
       slot_next   = space;
       credit_next = !capture_last[pick];
