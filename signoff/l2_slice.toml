@@ -22,6 +22,28 @@ name = "shift"
 sdc  = ["constraints/l2_slice.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every slice port is a flop at its pin, and the top meets it flop to flop,
+# so 60% of the period is left outside the slice (derived in the specification).
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.666]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# -----------------------------------------------------------------------------
 # Macros and their simulation models
 # -----------------------------------------------------------------------------
 [[macro]]

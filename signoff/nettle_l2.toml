@@ -1,7 +1,7 @@
 # =============================================================================
 # nettle_l2.toml : sign-off configuration of the cluster top
 # =============================================================================
-include = "signoff/nettle_l2.limits.toml"
+include = ["signoff/nettle_l2.limits.toml", "flow/nettle_l2/power_sources.toml"]
 design  = "designs/nettle_l2.json"
 patience = 4
 

@@ -1,0 +1,111 @@
+# =============================================================================
+# flow.mk : synthesis and placement targets of the slice and the top
+# =============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_CORES     ?= 4
+FLOW_CORES_BIG ?= 8
+PYTHON         ?= python3
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# CI runs take 4 threads; the full slice and top runs take 8.
+ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_SLICE     = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
+ORFS_SLICE_CI  = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
+ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
+
+SLICE_BASE    = asap7/l2_slice/base
+SLICE_RESULTS = build/flow/l2_slice/results/$(SLICE_BASE)
+SLICE_REPORTS = build/flow/l2_slice/reports/$(SLICE_BASE)
+SLICE_LOGS    = build/flow/l2_slice/logs/$(SLICE_BASE)
+TOP_RESULTS   = build/flow/nettle_l2/results/asap7/nettle_l2/base
+
+.PHONY: synth-slice place-slice abstract-slice synth-top place-top outline \
+        ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top
+
+# -----------------------------------------------------------------------------
+# Slice
+# -----------------------------------------------------------------------------
+synth-slice:
+	$(ORFS_SLICE) synth
+
+place-slice:
+	$(ORFS_SLICE) place
+	$(ORFS_SLICE) 3_place.odb.def
+
+# The full flow writes the abstract LEF. Each corner's timing view is then
+# written in a session with that corner alone, since with several loaded the
+# fast view takes the slow clock-to-output.
+abstract-slice:
+	$(ORFS_SLICE) generate_abstract
+	mkdir -p build/views
+	for corner in WC:slow BC:fast TC:typical; do \
+	    $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_$${corner%%:*} CORNERS=$${corner%%:*} NETTLE_VIEW_STAGE=6_final \
+	        NETTLE_VIEW_OUT=$(CURDIR)/build/views/l2_slice_$${corner##*:}.lib || exit 1; \
+	done
+
+# Rewrites both levels' outline.mk from the slice's synthesis count.
+outline: synth-slice
+	$(PYTHON) flow/floorplan/plan.py outline --slice-stat $(SLICE_REPORTS)/synth_stat.txt
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+synth-top: abstract-slice
+	$(ORFS_TOP) synth
+
+place-top: synth-top
+	$(ORFS_TOP) place
+	$(ORFS_TOP) 3_place.odb.def
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The slice through global placement, then the tool's own checks of its
+# constraints, macros and supplies, then the floorplan and scan rules.
+ci-flow:
+	$(ORFS_SLICE_CI) 3_3_place_gp
+	$(ORFS_SLICE_CI) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_9_ci_checks
+	flow/scripts/ci_verdict.sh $(SLICE_LOGS)/3_9_ci_checks.log
+	$(PYTHON) scripts/check_floorplan.py --level l2_slice --def $(SLICE_RESULTS)/3_9_ci_legal.def \
+	    --synth-stat $(SLICE_REPORTS)/synth_stat.txt
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level l2_slice --def $(SLICE_RESULTS)/3_place.odb.def \
+	    --synth-stat $(SLICE_REPORTS)/synth_stat.txt
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --level nettle_l2 --def $(TOP_RESULTS)/3_place.odb.def \
+	    --lef $(SLICE_RESULTS)/l2_slice.lef
+
+# A slice DEF with one request pin moved to the north edge: the check must
+# fail on it, and for that reason.
+check-floorplan-bad:
+	@mkdir -p build/flow
+	@if $(PYTHON) scripts/check_floorplan.py --level l2_slice --only pins \
+	        --def tests/cases/check_floorplan/request_pin_north.def > build/flow/check_floorplan_bad.log 2>&1; then \
+	    cat build/flow/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad DEF"; exit 1; \
+	fi
+	@grep -q "req_valid.*north edge.*west" build/flow/check_floorplan_bad.log || \
+	    { cat build/flow/check_floorplan_bad.log; echo "check-floorplan-bad: failed for another reason"; exit 1; }
+	@echo "check-floorplan-bad: failed as expected"
+	@grep "req_valid" build/flow/check_floorplan_bad.log
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+flow-images:
+	mkdir -p build/flow/images
+	QT_QPA_PLATFORM=offscreen NETTLE_IMAGE_DB=$(SLICE_RESULTS)/3_place.odb \
+	    NETTLE_IMAGE_OUT=build/flow/images/l2_slice_place \
+	    openroad -no_splash -exit flow/scripts/layout_image.tcl
+
+flow-images-top:
+	mkdir -p build/flow/images
+	QT_QPA_PLATFORM=offscreen NETTLE_IMAGE_DB=$(TOP_RESULTS)/3_place.odb \
+	    NETTLE_IMAGE_OUT=build/flow/images/nettle_l2_place \
+	    openroad -no_splash -exit flow/scripts/layout_image.tcl

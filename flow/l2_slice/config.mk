@@ -1,0 +1,92 @@
+# =============================================================================
+# config.mk : ORFS settings of the l2_slice partition
+# =============================================================================
+NETTLE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export NETTLE_ROOT
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = l2_slice
+export DESIGN_NICKNAME = l2_slice
+export WORK_HOME      ?= $(NETTLE_ROOT)/build/flow/l2_slice
+
+export VERILOG_FILES  ?= $(NETTLE_ROOT)/rtl/nettle_pkg.sv \
+                         $(sort $(wildcard $(NETTLE_ROOT)/rtl/wrap/*.sv)) \
+                         $(sort $(wildcard $(NETTLE_ROOT)/rtl/slice/*.sv)) \
+                         $(NETTLE_ROOT)/rtl/l2_slice.sv
+export SDC_FILE        = $(NETTLE_ROOT)/constraints/l2_slice.sdc
+export NETTLE_SDC      = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+# The first threshold voltage gives the flops, ties and clock buffers.
+export ASAP7_USE_VT   ?= RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = WC BC
+
+MACRO_LEFS             = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_LEFS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_LEFS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+export LAYER_PARASITICS_FILE = $(NETTLE_ROOT)/flow/scripts/wire_rc.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE        :=
+export SYNTH_ARGS             = -noabc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+include $(NETTLE_ROOT)/flow/l2_slice/outline.mk
+
+export MACRO_PLACEMENT_TCL = $(NETTLE_ROOT)/flow/scripts/slice_macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(NETTLE_ROOT)/flow/scripts/slice_pdn.tcl
+export POST_FLOORPLAN_TCL  = $(NETTLE_ROOT)/flow/scripts/scan_swap.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NETTLE_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(NETTLE_ROOT)/flow/scripts/slice_pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PLACE_DENSITY                 = 0.62
+export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export OR_SEED = 4711
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+export NUM_CORES ?= 4

@@ -1,0 +1,98 @@
+# =============================================================================
+# config.mk : ORFS settings of the nettle_l2 cluster top
+# =============================================================================
+NETTLE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export NETTLE_ROOT
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = nettle_l2
+export DESIGN_NICKNAME = nettle_l2
+export WORK_HOME      ?= $(NETTLE_ROOT)/build/flow/nettle_l2
+
+# The slice is a macro from its abstract; its RTL is read only for its ports.
+export VERILOG_FILES  ?= $(NETTLE_ROOT)/rtl/nettle_pkg.sv \
+                         $(sort $(wildcard $(NETTLE_ROOT)/rtl/wrap/*.sv)) \
+                         $(sort $(wildcard $(NETTLE_ROOT)/rtl/slice/*.sv)) \
+                         $(NETTLE_ROOT)/rtl/l2_slice.sv \
+                         $(sort $(wildcard $(NETTLE_ROOT)/rtl/top/*.sv)) \
+                         $(NETTLE_ROOT)/rtl/nettle_l2.sv
+export SDC_FILE        = $(NETTLE_ROOT)/constraints/nettle_l2.sdc
+export NETTLE_SDC      = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+# The first threshold voltage gives the flops, ties and clock buffers.
+export ASAP7_USE_VT   ?= RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = WC BC
+
+# The slice's timing views are written one corner a session. The SRAM views
+# only let synthesis resolve the slice RTL that it blackboxes.
+export NETTLE_SLICE_LEF   ?= $(NETTLE_ROOT)/build/flow/l2_slice/results/asap7/l2_slice/base/l2_slice.lef
+export NETTLE_SLICE_VIEWS ?= $(NETTLE_ROOT)/build/views
+export ADDITIONAL_LEFS     = $(NETTLE_SLICE_LEF)
+export ADDITIONAL_LIBS     = $(NETTLE_SLICE_VIEWS)/l2_slice_slow.lib \
+                             $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_GDS      = $(dir $(NETTLE_SLICE_LEF))6_final.gds
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(NETTLE_SLICE_VIEWS)/l2_slice_slow.lib
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(NETTLE_SLICE_VIEWS)/l2_slice_fast.lib
+
+export LAYER_PARASITICS_FILE = $(NETTLE_ROOT)/flow/scripts/wire_rc.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = l2_slice
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE        :=
+export SYNTH_ARGS             = -noabc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+include $(NETTLE_ROOT)/flow/nettle_l2/outline.mk
+
+export MACRO_PLACEMENT_TCL = $(NETTLE_ROOT)/flow/scripts/top_floorplan.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(NETTLE_ROOT)/flow/scripts/top_pdn.tcl
+export POST_FLOORPLAN_TCL  = $(NETTLE_ROOT)/flow/scripts/scan_swap.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NETTLE_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(NETTLE_ROOT)/flow/scripts/top_pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PLACE_DENSITY                 = 0.40
+export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export OR_SEED = 4711
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+export NUM_CORES ?= 4

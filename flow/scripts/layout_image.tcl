@@ -1,0 +1,19 @@
+# =============================================================================
+# layout_image.tcl : PNG pictures of a placed database
+# =============================================================================
+# Run as: openroad -exit layout_image.tcl, with NETTLE_IMAGE_DB naming the
+# database and NETTLE_IMAGE_OUT the pictures' stem.
+
+read_db $::env(NETTLE_IMAGE_DB)
+
+# cells, macros and pins
+save_image -width 2400 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(NETTLE_IMAGE_OUT)_cells.png
+
+# the same with the power grid
+save_image -width 2400 \
+    -display_option {Nets/Power true} \
+    -display_option {Nets/Ground true} \
+    $::env(NETTLE_IMAGE_OUT)_grid.png

@@ -1,0 +1,314 @@
+# =============================================================================
+# scan_stitch.tcl : scan chains ordered by placement and stitched
+# =============================================================================
+# POST_GLOBAL_PLACE_SKIP_IO_TCL hook, after scan_swap.tcl. A chain is a
+# scan_in bit that drives nothing and the scan_out bit of the same index that
+# a tie cell drives. Chains never mix clock domains.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set chain_limit 250
+
+# -----------------------------------------------------------------------------
+# Clock domain of a flop
+# -----------------------------------------------------------------------------
+# Walks from a clock pin back through clock gates, buffers and inverters to
+# the input port that sources it.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A constant output of the RTL reaches its port through synthesis buffers.
+proc tied_off {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 1
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Removes the buffers and tie cell left driving nothing.
+proc drop_dangling {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            return
+        }
+        set driver [driver_of $net]
+        set next NULL
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm A] getNet]
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Free chains
+# -----------------------------------------------------------------------------
+set chains {}
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_in(\[([0-9]+)\])?$} [$port getName] -> bracket index]} {
+        continue
+    }
+    set in_net [$port getNet]
+    if {[llength [$in_net getITerms]]} {
+        continue
+    }
+    set out_name [expr {$bracket eq "" ? "scan_out" : "scan_out\[$index\]"}]
+    set out_port [$block findBTerm $out_name]
+    if {$out_port eq "NULL"} {
+        utl::error FLW 911 "scan_stitch: [$port getName] has no $out_name"
+    }
+    if {![tied_off [$out_port getNet]]} {
+        utl::error FLW 912 "scan_stitch: $out_name carries logic, but [$port getName] is free"
+    }
+    lappend chains [list [expr {$index eq "" ? 0 : $index}] $in_net $out_port]
+}
+set chains [lsort -integer -index 0 $chains]
+if {![llength $chains]} {
+    utl::error FLW 913 "scan_stitch: no free scan_in port"
+}
+
+# -----------------------------------------------------------------------------
+# Scan flops by domain
+# -----------------------------------------------------------------------------
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq ""} {
+        utl::error FLW 914 "scan_stitch: the clock of [$inst getName] comes from no port"
+    }
+    dict lappend domains $source $inst
+}
+
+# Synchronizer first stages, found by name, are followed in their chain by the
+# flop they feed, so that a first stage never ends a chain or feeds another
+# flop through the chain.
+set first_stages {}
+if {[info exists ::env(NETTLE_SYNC_FIRST_STAGE)] && $::env(NETTLE_SYNC_FIRST_STAGE) ne ""} {
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] &&
+            [string match $::env(NETTLE_SYNC_FIRST_STAGE) [$inst getName]]} {
+            lappend first_stages $inst
+        }
+    }
+    if {![llength $first_stages]} {
+        utl::error FLW 915 "scan_stitch: no flop matches $::env(NETTLE_SYNC_FIRST_STAGE)"
+    }
+}
+
+proc second_stage {first} {
+    set net [[$first findITerm QN] getNet]
+    foreach hop {0 1} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [string match SDF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    utl::error FLW 916 "scan_stitch: no second stage found after [$first getName]"
+}
+
+# -----------------------------------------------------------------------------
+# Chains per domain
+# -----------------------------------------------------------------------------
+# Each domain gets enough chains to stay within the limit, and the rest go to
+# the domains with the longest chains. Domains take their chains in the order
+# of their clock ports' names, so the top's apb_clk chain is chain 0.
+set domains [dict create {*}[lsort -stride 2 -index 0 $domains]]
+set spare [llength $chains]
+set share [dict create]
+dict for {source flops} $domains {
+    set count [expr {max(1, int(ceil([llength $flops] / double($chain_limit))))}]
+    dict set share $source $count
+    incr spare -$count
+}
+if {$spare < 0} {
+    set counts [dict map {source flops} $domains { llength $flops }]
+    utl::error FLW 917 "scan_stitch: [llength $chains] chains cannot hold $counts flops at $chain_limit a chain"
+}
+while {$spare > 0} {
+    set longest ""
+    dict for {source flops} $domains {
+        set length [expr {[llength $flops] / double([dict get $share $source])}]
+        if {$longest eq "" || $length > $best} {
+            set longest $source
+            set best    $length
+        }
+    }
+    dict incr share $longest
+    incr spare -1
+}
+
+# -----------------------------------------------------------------------------
+# Order by location
+# -----------------------------------------------------------------------------
+# A domain's flops are cut into columns by x, one a chain. Each chain climbs
+# the west half of its column and comes down the east half, so it starts and
+# ends near the scan pins on the south edge.
+proc by_x {inst} { lindex [$inst getLocation] 0 }
+proc by_y {inst} { lindex [$inst getLocation] 1 }
+
+proc column_order {flops} {
+    set sorted [lsort -command {apply {{a b} {expr {[by_x $a] - [by_x $b]}}}} $flops]
+    set middle [expr {[llength $sorted] / 2}]
+    set west   [lrange $sorted 0 [expr {$middle - 1}]]
+    set east   [lrange $sorted $middle end]
+    set up     [lsort -command {apply {{a b} {expr {[by_y $a] - [by_y $b]}}}} $west]
+    set down   [lsort -command {apply {{a b} {expr {[by_y $b] - [by_y $a]}}}} $east]
+    return [concat $up $down]
+}
+
+set second_of [dict create]
+foreach first $first_stages {
+    dict set second_of [$first getName] [second_stage $first]
+}
+set seconds [dict values $second_of]
+
+set ordered {}
+dict for {source flops} $domains {
+    set count [dict get $share $source]
+    set free {}
+    foreach flop $flops {
+        if {$flop ni $seconds} {
+            lappend free $flop
+        }
+    }
+    set size [expr {int(ceil([llength $free] / double($count)))}]
+    for {set column 0} {$column < $count} {incr column} {
+        set order {}
+        foreach flop [column_order [lrange $free [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]] {
+            lappend order $flop
+            if {[dict exists $second_of [$flop getName]]} {
+                lappend order [dict get $second_of [$flop getName]]
+            }
+        }
+        if {[llength $order] > $chain_limit} {
+            utl::error FLW 918 "scan_stitch: a chain of $source holds [llength $order] flops"
+        }
+        lappend ordered [list $source $order]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+set gate_master [$db findMaster $::env(NETTLE_SCAN_GATE)]
+set enable_net  [[$block findBTerm scan_en] getNet]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+
+foreach chain $chains domain_order $ordered {
+    lassign $chain index in_net out_port
+    lassign $domain_order source order
+
+    set previous $in_net
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+            $output connect $net
+        }
+        set previous [$output getNet]
+    }
+
+    # The port leaves the tied net of the RTL, which may hold every scan_out
+    # bit. The last flop drives it through an AND with scan_en, so scan_out
+    # stays low outside shift as the RTL's tie did.
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    set out_net [odb::dbNet_create $block "scan_out_chain_$index"]
+    $out_port connect $out_net
+    drop_dangling $tie_net
+
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $out_net
+
+    puts $report [format "chain %3d  clock %-8s  flops %4d  first %s  last %s" \
+        $index $source [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+
+set total 0
+set longest 0
+foreach domain_order $ordered {
+    set length [llength [lindex $domain_order 1]]
+    incr total $length
+    set longest [expr {max($longest, $length)}]
+}
+puts "scan_stitch: $total flops in [llength $chains] chains, longest $longest"

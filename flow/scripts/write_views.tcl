@@ -1,0 +1,28 @@
+# =============================================================================
+# write_views.tcl : one corner's timing view of the slice
+# =============================================================================
+# Run by 'make run' of ORFS with CORNERS naming a single corner, so that the
+# view carries that corner's clock-to-output only. The committed SDC is read
+# with NETTLE_VIEWS set, which leaves out the driving cells.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stage $::env(NETTLE_VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
+
+set ::env(NETTLE_VIEWS) 1
+set ::clock_tree_built 1
+read_sdc $::env(NETTLE_SDC)
+set_propagated_clock [all_clocks]
+
+# write_timing_model adds the source latency to every arc
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $::env(CORNERS) $::env(NETTLE_VIEW_OUT)
