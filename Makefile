@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := l2_slice nettle_l2
 
-.PHONY: all ci bench mutants early model test-model signoff clean
+.PHONY: all ci ci-function ci-physical bench mutants early synth-top-ci model test-model clean
 
 all: bench
 
@@ -29,7 +29,32 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 include model/murphi/model.mk
--include flow/flow.mk
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Early sign-off: constraints and taps before routing
+# -----------------------------------------------------------------------------
+# The top is synthesized with the slice as a black box and no slice views, so
+# that CI needs no slice run beyond global placement.
+synth-top-ci:
+	$(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk \
+	    WORK_HOME=$(CURDIR)/build/flow/nettle_l2_ci NETTLE_SLICE_VIEWS=$(CURDIR)/build/flow/nettle_l2_ci/no_views synth
+
+early: ci-flow synth-top-ci
+	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE_RESULTS)/3_9_ci_legal.def --out build/signoff/l2_slice.early
+	$(SIGNOFF) run signoff/nettle_l2.toml --early build/flow/nettle_l2_ci/results/asap7/nettle_l2/base/1_2_yosys.v \
+	    --out build/signoff/nettle_l2.early
+
+# -----------------------------------------------------------------------------
+# Continuous integration: function and the physical checks side by side
+# -----------------------------------------------------------------------------
+ci-function: test-model bench mutants
+
+ci-physical: early check-floorplan-bad
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-physical
+	@echo "ci: all checks passed"
 
 clean:
 	rm -rf build/*

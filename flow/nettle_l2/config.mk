@@ -35,11 +35,16 @@ export CORNERS         = WC BC
 export NETTLE_SLICE_LEF   ?= $(NETTLE_ROOT)/build/flow/l2_slice/results/asap7/l2_slice/base/l2_slice.lef
 export NETTLE_SLICE_VIEWS ?= $(NETTLE_ROOT)/build/views
 export ADDITIONAL_LEFS     = $(NETTLE_SLICE_LEF)
-export ADDITIONAL_LIBS     = $(NETTLE_SLICE_VIEWS)/l2_slice_slow.lib \
+export ADDITIONAL_LIBS     = $(NETTLE_SLICE_SLOW_LIB) \
                              $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_GDS      = $(dir $(NETTLE_SLICE_LEF))6_final.gds
-export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(NETTLE_SLICE_VIEWS)/l2_slice_slow.lib
-export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(NETTLE_SLICE_VIEWS)/l2_slice_fast.lib
+
+# Synthesis alone (CI) runs before any slice view exists, and the slice is a
+# black box there. Placement checks that the views are in place.
+NETTLE_SLICE_SLOW_LIB      = $(wildcard $(NETTLE_SLICE_VIEWS)/l2_slice_slow.lib)
+NETTLE_SLICE_FAST_LIB      = $(wildcard $(NETTLE_SLICE_VIEWS)/l2_slice_fast.lib)
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(NETTLE_SLICE_SLOW_LIB)
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(NETTLE_SLICE_FAST_LIB)
 
 export LAYER_PARASITICS_FILE = $(NETTLE_ROOT)/flow/scripts/wire_rc.tcl
 
