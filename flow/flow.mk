@@ -21,9 +21,27 @@ SLICE_BASE    = asap7/l2_slice/base
 SLICE_RESULTS = build/flow/l2_slice/results/$(SLICE_BASE)
 SLICE_REPORTS = build/flow/l2_slice/reports/$(SLICE_BASE)
 SLICE_LOGS    = build/flow/l2_slice/logs/$(SLICE_BASE)
+SLICE_PLACED  = build/views/placed
 TOP_RESULTS   = build/flow/nettle_l2/results/asap7/nettle_l2/base
 
-.PHONY: synth-slice place-slice abstract-slice synth-top place-top outline \
+# The top reads the slice from the abstract of its final database, or with
+# SLICE_ABSTRACT=placed from that of its placed database, so that the top can
+# be placed before the slice is routed. Figures of such a top rest on an
+# unrouted slice and are estimates.
+SLICE_ABSTRACT ?= final
+
+ifeq ($(SLICE_ABSTRACT),placed)
+SLICE_ABSTRACT_TARGET = abstract-slice-placed
+SLICE_LEF             = $(SLICE_PLACED)/l2_slice.lef
+ORFS_TOP             += NETTLE_SLICE_LEF=$(CURDIR)/$(SLICE_LEF) NETTLE_SLICE_VIEWS=$(CURDIR)/$(SLICE_PLACED)
+else ifeq ($(SLICE_ABSTRACT),final)
+SLICE_ABSTRACT_TARGET = abstract-slice
+SLICE_LEF             = $(SLICE_RESULTS)/l2_slice.lef
+else
+$(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final or placed)
+endif
+
+.PHONY: synth-slice place-slice abstract-slice abstract-slice-placed synth-top place-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top
 
 # -----------------------------------------------------------------------------
@@ -48,6 +66,19 @@ abstract-slice:
 	        NETTLE_VIEW_OUT=$(CURDIR)/build/views/l2_slice_$${corner##*:}.lib || exit 1; \
 	done
 
+# The same views from the placed database, written into build/views/placed.
+# ORFS writes the abstract LEF beside the database, where the final flow's
+# LEF also goes, so it is copied out at once.
+abstract-slice-placed: place-slice
+	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=WC
+	mkdir -p $(SLICE_PLACED)
+	cp $(SLICE_RESULTS)/l2_slice.lef $(SLICE_PLACED)/l2_slice.lef
+	for corner in WC:slow BC:fast TC:typical; do \
+	    $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_placed_$${corner%%:*} CORNERS=$${corner%%:*} NETTLE_VIEW_STAGE=3_place \
+	        NETTLE_VIEW_OUT=$(CURDIR)/$(SLICE_PLACED)/l2_slice_$${corner##*:}.lib || exit 1; \
+	done
+
 # Rewrites both levels' outline.mk from the slice's synthesis count.
 outline: synth-slice
 	$(PYTHON) flow/floorplan/plan.py outline --slice-stat $(SLICE_REPORTS)/synth_stat.txt
@@ -55,7 +86,7 @@ outline: synth-slice
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
-synth-top: abstract-slice
+synth-top: $(SLICE_ABSTRACT_TARGET)
 	$(ORFS_TOP) synth
 
 place-top: synth-top
@@ -80,7 +111,7 @@ check-floorplan:
 
 check-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --level nettle_l2 --def $(TOP_RESULTS)/3_place.odb.def \
-	    --lef $(SLICE_RESULTS)/l2_slice.lef
+	    --lef $(SLICE_LEF)
 
 # A slice DEF with one request pin moved to the north edge: the check must
 # fail on it, and for that reason.

@@ -82,18 +82,19 @@ module nettle_l2
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  logic              core_rst_n;
-  logic [SLICES-1:0] slice_rst_n;
-  logic              apb_sync_rst_n;
+  // core_rst_sync_n is registered once more in every region that uses it.
+  logic core_rst_sync_n;
+  logic core_rst_n;
+  logic apb_sync_rst_n;
 
   reset_sync u_reset_sync (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .apb_clk        (apb_clk),
-    .apb_rst_n      (apb_rst_n),
-    .core_rst_n     (core_rst_n),
-    .slice_rst_n    (slice_rst_n),
-    .apb_sync_rst_n (apb_sync_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_rst_n),
+    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_n      (core_rst_n),
+    .apb_sync_rst_n  (apb_sync_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -153,7 +154,7 @@ module nettle_l2
 
     port_regs u_port_regs (
       .clk              (clk),
-      .rst_n            (core_rst_n),
+      .rst_sync_n       (core_rst_sync_n),
       .scan_en          (scan_en),
       .enable           (slice_enable[k]),
       .req_valid        (req_valid[k]),
@@ -186,9 +187,17 @@ module nettle_l2
       .slice_rsp_last   (slice_rsp_last)
     );
 
+    logic slice_rst_n;
+
+    local_flop u_slice_reset (
+      .clk (clk),
+      .d   (core_rst_sync_n),
+      .q   (slice_rst_n)
+    );
+
     l2_slice u_slice (
       .clk             (clk),
-      .rst_n           (slice_rst_n[k]),
+      .rst_n           (slice_rst_n),
       .enable          (slice_enable[k]),
       .req_valid       (slice_req_valid),
       .req_ready       (slice_req_ready),
@@ -246,7 +255,7 @@ module nettle_l2
 
   link_agent u_link_agent (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_sync_n          (core_rst_sync_n),
     .scan_en             (scan_en),
     .sweep_done          (sweep_done),
     .slice_enable        (slice_enable),

@@ -7,7 +7,9 @@ package nettle_pkg;
   // Cluster sizes
   // ---------------------------------------------------------------------------
   localparam int SLICES          = 8;
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 24;
+  localparam int WB_ENTRIES      = 4;                 // one a bank
+  localparam int REQ_ENTRIES     = TRACKER_ENTRIES - WB_ENTRIES;
   localparam int ENTRY_BITS      = 5;
   localparam int TAG_BITS        = ENTRY_BITS + 1;    // entry index and epoch
   localparam int ADDR_BITS       = 40;
@@ -22,7 +24,7 @@ package nettle_pkg;
   // Scan chains
   // ---------------------------------------------------------------------------
   localparam int SLICE_SCAN_CHAINS = 45;
-  localparam int TOP_SCAN_CHAINS   = 52;
+  localparam int TOP_SCAN_CHAINS   = 55;
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // ---------------------------------------------------------------------------

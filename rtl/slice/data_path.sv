@@ -381,25 +381,32 @@ module data_path
   // DP1: half read buses and eviction drain
   // ---------------------------------------------------------------------------
   logic [1:0]             drain2_q;
+  logic [1:0]             drain2_next;
   logic [SECTOR_BITS-3:0] drain2_base_q;
   logic                   dp1_evict;
+  logic                   rd_evict;
   logic [1:0]             drain_first;
-  logic [1:0]             bus_sel;
+  logic [1:0]             bus_sel_next;
+  logic [1:0]             bus_sel_q;
   logic [255:0]           half_bus [2];
 
   assign dp1_evict = dp1_valid_q && dp1_evict_mask_q != 4'b0000;
+  assign rd_evict  = rd_valid_q && rd_evict_mask_q != 4'b0000;
 
+  // The half-bus selects drive 512 mux bits, so they are decided in RD, from
+  // the operation about to enter DP1, and registered.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       drain_first[h] = dp1_evict && (dp1_evict_mask_q[2*h] || dp1_evict_mask_q[2*h+1]);
-      if (drain2_q[h]) begin
-        bus_sel[h] = 1'b1;
-      end else if (dp1_evict) begin
-        bus_sel[h] = !dp1_evict_mask_q[2*h];
+      drain2_next[h] = dp1_evict && dp1_evict_mask_q[2*h] && dp1_evict_mask_q[2*h+1];
+      if (drain2_next[h]) begin
+        bus_sel_next[h] = 1'b1;
+      end else if (rd_evict) begin
+        bus_sel_next[h] = !rd_evict_mask_q[2*h];
       end else begin
-        bus_sel[h] = dp1_sector_q[0];
+        bus_sel_next[h] = rd_sector_q[0];
       end
-      half_bus[h] = bus_sel[h] ? chan[2*h+1] : chan[2*h];
+      half_bus[h] = bus_sel_q[h] ? chan[2*h+1] : chan[2*h];
     end
   end
 
@@ -407,9 +414,12 @@ module data_path
     if (!rst_n) begin
       drain2_q <= 2'b00;
     end else begin
-      drain2_q[0] <= dp1_evict && dp1_evict_mask_q[0] && dp1_evict_mask_q[1];
-      drain2_q[1] <= dp1_evict && dp1_evict_mask_q[2] && dp1_evict_mask_q[3];
+      drain2_q <= drain2_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_sel_q <= bus_sel_next;
   end
 
   always_ff @(posedge clk) begin
@@ -477,6 +487,8 @@ module data_path
   // ---------------------------------------------------------------------------
   // DP1: link responses (probe answers, grant acknowledges, write-backs)
   // ---------------------------------------------------------------------------
+  localparam logic [ENTRY_BITS-1:0] WB_FIRST = ENTRY_BITS'(REQ_ENTRIES);
+
   always_comb begin
     msg_a_valid = 1'b0;
     msg_a_kind  = LRSP_WRITEBACK;
@@ -485,11 +497,11 @@ module data_path
     msg_a_data  = half_bus[0];
     if (drain2_q[0]) begin
       msg_a_valid = 1'b1;
-      msg_a_idx   = 5'd29;
+      msg_a_idx   = WB_FIRST + ENTRY_BITS'(1);
       msg_a_addr  = {drain2_base_q, 2'd1};
     end else if (drain_first[0]) begin
       msg_a_valid = 1'b1;
-      msg_a_idx   = {4'b1110, !dp1_evict_mask_q[0]};
+      msg_a_idx   = WB_FIRST + ENTRY_BITS'(!dp1_evict_mask_q[0]);
       msg_a_addr  = {dp1_victim_base_q, 1'b0, !dp1_evict_mask_q[0]};
     end else if (dp1_valid_q && dp1_probe_q) begin
       msg_a_valid = 1'b1;
@@ -509,11 +521,11 @@ module data_path
     msg_b_data  = half_bus[1];
     if (drain2_q[1]) begin
       msg_b_valid = 1'b1;
-      msg_b_idx   = 5'd31;
+      msg_b_idx   = WB_FIRST + ENTRY_BITS'(3);
       msg_b_addr  = {drain2_base_q, 2'd3};
     end else if (drain_first[1]) begin
       msg_b_valid = 1'b1;
-      msg_b_idx   = {4'b1111, !dp1_evict_mask_q[2]};
+      msg_b_idx   = WB_FIRST + ENTRY_BITS'(2) + ENTRY_BITS'(!dp1_evict_mask_q[2]);
       msg_b_addr  = {dp1_victim_base_q, 1'b1, !dp1_evict_mask_q[2]};
     end
   end

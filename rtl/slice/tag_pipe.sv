@@ -44,19 +44,20 @@ module tag_pipe
   input  logic                       retire_valid,
   input  logic [ENTRY_BITS-1:0]      retire_idx,
 
-  // decisions to the tracker
+  // TG decisions, registered for the tracker
   output logic                       tg_fire,
-  output logic                       tg_park,
-  output logic                       tg_park_any,
-  output logic                       tg_park_free,
-  output logic [ENTRY_BITS-1:0]      tg_park_on,
-  output logic                       tg_link,
-  output logic [1:0]                 tg_link_way,
-  output logic                       tg_link_copy,
-  output logic [1:0]                 tg_release,
-  output logic [3:0]                 tg_wb_alloc,
-  output logic [SECTOR_BITS-3:0]     tg_wb_base,
-  output logic [2:0]                 tg_lrs_take,
+  output logic                       update_valid,
+  output logic                       update_park,
+  output logic                       update_park_any,
+  output logic                       update_park_free,
+  output logic [ENTRY_BITS-1:0]      update_park_on,
+  output logic                       update_link,
+  output logic [1:0]                 update_link_way,
+  output logic                       update_link_copy,
+  output logic [1:0]                 update_release,
+  output logic [3:0]                 update_wb_alloc,
+  output logic [SECTOR_BITS-3:0]     update_wb_base,
+  output logic [2:0]                 update_lrs_take,
 
   // operations in RD to WB, for the victim rule
   input  logic [4:0]                 flight_valid,
@@ -329,18 +330,30 @@ module tag_pipe
   // ---------------------------------------------------------------------------
   // TG: decision signals
   // ---------------------------------------------------------------------------
-  logic       is_request;
-  logic       req_hit;
-  logic       req_fetch;
-  logic       req_victim;
-  logic       tag_write;
-  logic       replace_line;
-  logic [1:0] target_way;
-  logic [1:0] target_state;
-  logic [1:0] probe_state;
-  logic       access;
-  logic [1:0] access_way;
-  logic       access_way_valid;
+  logic                   tg_park;
+  logic                   tg_park_any;
+  logic                   tg_park_free;
+  logic [ENTRY_BITS-1:0]  tg_park_on;
+  logic                   tg_link;
+  logic [1:0]             tg_link_way;
+  logic                   tg_link_copy;
+  logic [1:0]             tg_release;
+  logic [3:0]             tg_wb_alloc;
+  logic [SECTOR_BITS-3:0] tg_wb_base;
+  logic [2:0]             tg_lrs_take;
+  logic                   is_request;
+  logic                   is_error;
+  logic                   req_hit;
+  logic                   req_fetch;
+  logic                   req_victim;
+  logic                   tag_write;
+  logic                   replace_line;
+  logic [1:0]             target_way;
+  logic [1:0]             target_state;
+  logic [1:0]             probe_state;
+  logic                   access;
+  logic [1:0]             access_way;
+  logic                   access_way_valid;
 
   // ---------------------------------------------------------------------------
   // TG: write-back match, in-flight ways and victim
@@ -357,7 +370,7 @@ module tag_pipe
     for (int j = 0; j < 4; j++) begin
       wb_eq[j]    = wb_active[j] && wb_sectors[j*SECTOR_BITS +: SECTOR_BITS] == tg_sector_q;
       wb_hit      = wb_hit | wb_eq[j];
-      wb_retiring = wb_retiring | (wb_eq[j] && retire_valid && retire_idx == ENTRY_BITS'(TRACKER_ENTRIES - 4 + j));
+      wb_retiring = wb_retiring | (wb_eq[j] && retire_valid && retire_idx == ENTRY_BITS'(REQ_ENTRIES + j));
       wb_hit_slot = wb_hit_slot | ({2{wb_eq[j]}} & 2'(j));
     end
   end
@@ -385,8 +398,8 @@ module tag_pipe
   logic        victim_found;
   logic [1:0]  victim_way;
 
-  // Write-back entry 28+b serves the sector in bank b, so a victim needs the
-  // entries of its owned sectors free.
+  // Write-back entry REQ_ENTRIES + b serves the sector in bank b, so a victim
+  // needs the entries of its owned sectors free.
   always_comb begin
     plru_way = tg_plru_q[0] ? {1'b1, tg_plru_q[2]} : {1'b0, tg_plru_q[1]};
     for (int w = 0; w < WAYS; w++) begin
@@ -434,11 +447,15 @@ module tag_pipe
   // ---------------------------------------------------------------------------
 
   assign is_request = tg_valid_q && !tg_probe_q && !tg_fill_q && !tg_wback_q && !tg_error_q;
+  assign is_error   = tg_valid_q && tg_error_q;
 
   // An operation never passes its predecessor while that one has not yet
   // committed at TG (waiting, ready, on the link or filling), because a read
   // woken at its predecessor's issue would otherwise overtake it when the
-  // predecessor parks at TG.
+  // predecessor parks at TG. An illegal request obeys the rule as well: it
+  // would otherwise retire ahead of its predecessor while holding the
+  // sector's tail, and a later request of the sector would find no entry to
+  // wait behind.
   logic prev_live;
   logic prev_block;
 
@@ -470,7 +487,7 @@ module tag_pipe
         tg_park_on = tg_prev_q;
       end else if (wb_hit) begin
         tg_park      = 1'b1;
-        tg_park_on   = {3'b111, wb_hit_slot};
+        tg_park_on   = ENTRY_BITS'(REQ_ENTRIES) + ENTRY_BITS'(wb_hit_slot);
         tg_park_free = wb_retiring;
       end else if (hit && sec_state == SEC_P) begin
         tg_park     = 1'b1;
@@ -491,11 +508,42 @@ module tag_pipe
         tg_park     = 1'b1;
         tg_park_any = 1'b1;
       end
+    end else if (is_error && prev_block) begin
+      tg_park    = 1'b1;
+      tg_park_on = tg_prev_q;
     end
   end
 
   assign tg_release  = (tg_park || tg_link) ? (tg_read_q ? 2'd2 : 2'd1) : 2'd0;
   assign tg_lrs_take = req_victim ? owned_count[victim_way] : 3'd0;
+
+  // ---------------------------------------------------------------------------
+  // Tracker update, applied one cycle after TG
+  // ---------------------------------------------------------------------------
+  // The decision is registered here and the tracker applies it in the next
+  // cycle, to keep the entry table and the credit counters off the way
+  // compare. The tracker shows the pending update to the next TG itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= tg_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_park      <= tg_park;
+    update_park_any  <= tg_park_any;
+    update_park_free <= tg_park_free;
+    update_park_on   <= tg_park_on;
+    update_link      <= tg_link;
+    update_link_way  <= tg_link_way;
+    update_link_copy <= tg_link_copy;
+    update_release   <= tg_release;
+    update_wb_alloc  <= tg_wb_alloc;
+    update_wb_base   <= tg_wb_base;
+    update_lrs_take  <= tg_lrs_take;
+  end
 
   always_comb begin
     tag_write    = 1'b0;
@@ -537,7 +585,9 @@ module tag_pipe
       access           = 1'b1;
       access_way       = tg_way_q;
       access_way_valid = 1'b1;
-    end else if (tg_valid_q && (tg_error_q || tg_wback_q)) begin
+    end else if (tg_valid_q && tg_wback_q) begin
+      access = 1'b1;
+    end else if (is_error && !prev_block) begin
       access = 1'b1;
     end
   end

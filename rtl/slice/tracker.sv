@@ -74,19 +74,20 @@ module tracker
   output logic                       lk_tag_ce,
   output logic [5:0]                 lk_tag_set,
 
-  // decisions taken at TG
+  // decisions taken at TG, applied one cycle later
   input  logic                       tg_fire,
-  input  logic                       tg_park,
-  input  logic                       tg_park_any,
-  input  logic                       tg_park_free,
-  input  logic [ENTRY_BITS-1:0]      tg_park_on,
-  input  logic                       tg_link,
-  input  logic [1:0]                 tg_link_way,
-  input  logic                       tg_link_copy,
-  input  logic [1:0]                 tg_release,
-  input  logic [3:0]                 tg_wb_alloc,
-  input  logic [SECTOR_BITS-3:0]     tg_wb_base,
-  input  logic [2:0]                 tg_lrs_take,
+  input  logic                       update_valid,
+  input  logic                       update_park,
+  input  logic                       update_park_any,
+  input  logic                       update_park_free,
+  input  logic [ENTRY_BITS-1:0]      update_park_on,
+  input  logic                       update_link,
+  input  logic [1:0]                 update_link_way,
+  input  logic                       update_link_copy,
+  input  logic [1:0]                 update_release,
+  input  logic [3:0]                 update_wb_alloc,
+  input  logic [SECTOR_BITS-3:0]     update_wb_base,
+  input  logic [2:0]                 update_lrs_take,
   output logic [TRACKER_ENTRIES-1:0] entry_open,
   output logic [3:0]                 wb_free,
   output logic [3:0]                 wb_active,
@@ -116,9 +117,7 @@ module tracker
   // ---------------------------------------------------------------------------
   // Sizes and codes
   // ---------------------------------------------------------------------------
-  localparam int ENTRIES     = TRACKER_ENTRIES;
-  localparam int WB_ENTRIES  = 4;
-  localparam int REQ_ENTRIES = ENTRIES - WB_ENTRIES;
+  localparam int ENTRIES = TRACKER_ENTRIES;
 
   localparam logic [2:0] ST_FREE  = 3'd0;
   localparam logic [2:0] ST_WAIT  = 3'd1;
@@ -198,11 +197,12 @@ module tracker
   logic                   reset_seen_q;
   logic [3:0]             rsp_credit_q;
   logic [2:0]             lrs_credit_q;
+  logic [2:0]             lrs_left;
   logic [ENTRY_BITS-1:0]  free_q;
   logic                   prb_last_q;
+  logic                   prb_passed_q;
   logic [REQ_ENTRIES-1:0] tg_hot_q;
-  logic                   issue_valid_q;
-  logic [ENTRY_BITS-1:0]  issue_idx_q;
+  logic [REQ_ENTRIES-1:0] update_hot_q;
   logic [REQ_ENTRIES-1:0] upg_mask_q;
 
   // The epoch has no reset on purpose: it flips once at the start of every
@@ -447,6 +447,7 @@ module tracker
   logic       w_claim;
   logic       w_take;
   logic       p_want;
+  logic       p_first;
   logic       p_claim;
   logic       p_take;
   logic       r_ready;
@@ -462,18 +463,23 @@ module tracker
   // holds a request, and nothing else is issued instead, so it wins next cycle.
   assign g_present = slot_valid_q && slot_grant_q;
   assign g_ready   = !slot_fill
-                     || (rsp_credit_q >= 4'(slot_beats) && lrs_credit_q != 3'd0
+                     || (rsp_credit_q >= 4'(slot_beats) && lrs_left != 3'd0
                          && !(slot_two_rows && ahead_rows));
   assign g_claim   = g_present && g_ready && lk_open;
   assign g_take    = g_claim && !(slot_fill && tg_request);
   assign g_issue   = g_take && (slot_fill || slot_wback_q);
 
-  assign w_claim = slot_valid_q && !slot_grant_q && lk_open
+  // A probe that was passed over in the last cycle goes ahead of a woken
+  // entry. Without it a stream of requests at one a cycle, which the slot
+  // register turns into woken entries, keeps every probe out of LK.
+  assign p_want  = prb_head_valid && !prb_head_fresh && !prb_blocked && lrs_left != 3'd0
+                   && !(prb_last_q && new_valid);
+  assign p_first = p_want && prb_passed_q;
+
+  assign w_claim = slot_valid_q && !slot_grant_q && lk_open && !p_first
                    && rsp_credit_q >= 4'(slot_beats) && !(slot_two_rows && ahead_rows);
   assign w_take  = w_claim;
 
-  assign p_want  = prb_head_valid && !prb_head_fresh && !prb_blocked && lrs_credit_q != 3'd0
-                   && !(prb_last_q && new_valid);
   assign p_claim = p_want && lk_open && !g_claim && !w_claim;
   assign p_take  = p_claim && !tg_request;
 
@@ -551,23 +557,26 @@ module tracker
   // ---------------------------------------------------------------------------
   // Entries not yet committed at TG, for the predecessor rule
   // ---------------------------------------------------------------------------
-  assign entry_open = is_wait | is_ready | is_link | is_fill;
+  // An entry whose park or link is still to be applied counts as open.
+  logic [ENTRIES-1:0] update_open;
+
+  assign update_open = ENTRIES'(update_hot_q) & {ENTRIES{update_park || update_link}};
+  assign entry_open  = is_wait | is_ready | is_link | is_fill | update_open;
 
   // ---------------------------------------------------------------------------
   // Credits for response beats and link response slots
   // ---------------------------------------------------------------------------
   logic [1:0] lk_beats;
   logic       lk_lrs;
-  logic [1:0] release_q;
+  logic [1:0] release_beats;
+  logic [2:0] update_lrs;
 
-  // beats of an operation that parks at TG come back one cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_q <= 2'd0;
-    end else begin
-      release_q <= tg_fire ? tg_release : 2'd0;
-    end
-  end
+  // Beats of an operation that parks or links at TG come back with the
+  // tracker update. Link response slots that TG reserved for write-backs are
+  // counted as taken from the cycle after TG.
+  assign release_beats = update_valid ? update_release : 2'd0;
+  assign update_lrs    = update_valid ? update_lrs_take : 3'd0;
+  assign lrs_left      = lrs_credit_q - update_lrs;
 
   always_comb begin
     lk_beats = 2'd0;
@@ -581,15 +590,15 @@ module tracker
   end
 
   assign lk_lrs     = p_take || (g_take && slot_fill);
-  assign lrs_credit = lrs_credit_q;
+  assign lrs_credit = lrs_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_credit_q <= 4'd8;
       lrs_credit_q <= 3'd4;
     end else begin
-      rsp_credit_q <= rsp_credit_q - 4'(lk_beats) + 4'(release_q) + 4'(rsp_depart);
-      lrs_credit_q <= lrs_credit_q - 3'(lk_lrs) - (tg_fire ? tg_lrs_take : 3'd0) + 3'(lrs_depart);
+      rsp_credit_q <= rsp_credit_q - 4'(lk_beats) + 4'(release_beats) + 4'(rsp_depart);
+      lrs_credit_q <= lrs_left - 3'(lk_lrs) + 3'(lrs_depart);
     end
   end
 
@@ -605,17 +614,17 @@ module tracker
     if (!rst_n) begin
       free_q        <= ENTRY_BITS'(REQ_ENTRIES);
       prb_last_q    <= 1'b0;
+      prb_passed_q  <= 1'b0;
       tg_hot_q      <= '0;
-      issue_valid_q <= 1'b0;
-      issue_idx_q   <= '0;
+      update_hot_q  <= '0;
     end else begin
       free_q        <= free_next;
       prb_last_q    <= p_take;
+      prb_passed_q  <= p_want && !p_take;
       if (!lk_stop) begin
         tg_hot_q <= w_take ? slot_hot_q : (r_take ? alloc_hot : '0);
       end
-      issue_valid_q <= w_take || r_take;
-      issue_idx_q   <= w_take ? slot_idx_q : alloc_idx;
+      update_hot_q  <= tg_fire ? tg_hot_q : '0;
     end
   end
 
@@ -781,22 +790,33 @@ module tracker
   // Request entries
   // ---------------------------------------------------------------------------
   // The TG outcome is decoded once and each entry selects it with its own
-  // registered TG flag, to keep the late TG decision off the per-entry logic.
-  logic [2:0] tg_state;
+  // registered flag. A wake-up event that comes between TG and the update
+  // is caught here: the retire of the entry parked on, or any event of the
+  // TG cycle for a miss that found no victim.
+  logic       update_free;
+  logic [2:0] update_state;
+
+  assign update_free = update_park_free
+                       || (update_park_any ? any_event_q : retire_valid && retire_idx == update_park_on);
 
   always_comb begin
-    if (tg_park) begin
-      tg_state = tg_park_free ? ST_READY : ST_WAIT;
-    end else if (tg_link) begin
-      tg_state = ST_LINK;
+    if (update_park) begin
+      update_state = update_free ? ST_READY : ST_WAIT;
+    end else if (update_link) begin
+      update_state = ST_LINK;
     end else begin
-      tg_state = ST_BUSY;
+      update_state = ST_BUSY;
     end
   end
 
   logic [1:0] new_kind;
   logic [1:0] prb_issue_hot;
   logic [1:0] new_after;
+  logic       tail_issuing;
+
+  // A read behind a held read is woken in the cycle that read issues, so a
+  // new read whose held tail issues in its allocation cycle is ready at once.
+  assign tail_issuing = w_take && new_wait_issue && (tail_hit & slot_hot_q) != '0;
 
   assign new_kind      = new_write ? K_WRITE : new_atomic ? K_ATOMIC : new_error ? K_ERROR : K_READ;
   assign prb_issue_hot = p_take ? (prb_head_slot ? 2'b10 : 2'b01) : 2'b00;
@@ -807,7 +827,7 @@ module tracker
     logic beat1_this;
     logic issue_this;
     logic fill_this;
-    logic tg_this;
+    logic update_this;
     logic wake;
     logic                   fields_gclk;
     logic                   mask_hi_gclk;
@@ -819,16 +839,16 @@ module tracker
     logic [15:0]            mask_lo_q;
     logic [15:0]            mask_hi_q;
 
-    assign alloc_this = alloc_en && alloc_hot[e];
-    assign beat1_this = beat1_valid && beat1_idx == ENTRY_BITS'(e);
-    assign issue_this = w_take && slot_hot_q[e];
-    assign fill_this  = g_issue && slot_hot_q[e];
-    assign tg_this    = tg_fire && tg_hot_q[e];
+    assign alloc_this  = alloc_en && alloc_hot[e];
+    assign beat1_this  = beat1_valid && beat1_idx == ENTRY_BITS'(e);
+    assign issue_this  = w_take && slot_hot_q[e];
+    assign fill_this   = g_issue && slot_hot_q[e];
+    assign update_this = update_hot_q[e];
 
     always_comb begin
       case (wait_kind_q[e])
         W_RETIRE: wake = retire_valid && retire_idx == prev_q[e];
-        W_ISSUE:  wake = issue_valid_q && issue_idx_q == prev_q[e];
+        W_ISSUE:  wake = w_take && slot_idx_q == prev_q[e];
         default:  wake = any_event_q;
       endcase
     end
@@ -896,7 +916,7 @@ module tracker
           after_q[e]      <= new_after;
           if (r_take) begin
             state_q[e] <= ST_BUSY;
-          end else if (new_wait) begin
+          end else if (new_wait && !tail_issuing) begin
             state_q[e] <= ST_WAIT;
           end else begin
             state_q[e] <= ST_READY;
@@ -905,8 +925,8 @@ module tracker
           if (retire_hot[e]) begin
             state_q[e] <= ST_FREE;
             tail_q[e]  <= 1'b0;
-          end else if (tg_this) begin
-            state_q[e] <= tg_state;
+          end else if (update_this) begin
+            state_q[e] <= update_state;
           end else if (issue_this) begin
             state_q[e] <= ST_BUSY;
           end else if (fill_this) begin
@@ -915,20 +935,20 @@ module tracker
             state_q[e] <= ST_READY;
           end
 
-          if (tg_this && tg_park && !tg_park_free) begin
-            wait_kind_q[e] <= tg_park_any ? W_ANY : W_RETIRE;
+          if (update_this && update_park && !update_free) begin
+            wait_kind_q[e] <= update_park_any ? W_ANY : W_RETIRE;
           end
-          if (tg_this && tg_link) begin
+          if (update_this && update_link) begin
             pending_q[e] <= 1'b1;
-            copy_q[e]    <= tg_link_copy;
-            way_q[e]     <= tg_link_way;
+            copy_q[e]    <= update_link_copy;
+            way_q[e]     <= update_link_way;
           end
           if (alloc_en && tail_hit[e]) begin
             tail_q[e] <= 1'b0;
           end
-          if (tg_this && tg_park && !tg_park_any) begin
-            prev_q[e]       <= tg_park_on;
-            prev_valid_q[e] <= !tg_park_free;
+          if (update_this && update_park && !update_park_any) begin
+            prev_q[e]       <= update_park_on;
+            prev_valid_q[e] <= !update_free;
           end else if (retire_valid && retire_idx == prev_q[e]) begin
             prev_valid_q[e] <= 1'b0;
           end
@@ -952,18 +972,21 @@ module tracker
   // ---------------------------------------------------------------------------
   for (genvar j = 0; j < WB_ENTRIES; j++) begin : g_wback
     localparam int E = REQ_ENTRIES + j;
+    logic                   alloc_this;
     logic                   sector_gclk;
     logic [SECTOR_BITS-1:0] sector_q;
 
+    assign alloc_this = update_valid && update_wb_alloc[j];
+
     clock_gate u_cg_sector (
       .clk         (clk),
-      .enable      (tg_fire && tg_wb_alloc[j]),
+      .enable      (alloc_this),
       .test_enable (scan_en),
       .gclk        (sector_gclk)
     );
 
     always_ff @(posedge sector_gclk) begin
-      sector_q <= {tg_wb_base, 2'(j)};
+      sector_q <= {update_wb_base, 2'(j)};
     end
 
     assign wb_sector[j] = sector_q;
@@ -973,16 +996,18 @@ module tracker
         wb_state_q[j] <= ST_FREE;
       end else if (retire_hot[E]) begin
         wb_state_q[j] <= ST_FREE;
-      end else if (tg_fire && tg_wb_alloc[j]) begin
+      end else if (alloc_this) begin
         wb_state_q[j] <= ST_WBACK;
       end else if (g_issue && slot_idx_q == ENTRY_BITS'(E)) begin
         wb_state_q[j] <= ST_FILL;
       end
     end
 
-    assign wb_free[j]                            = is_free[E];
-    assign wb_active[j]                          = is_wback[E] || is_fill[E];
-    assign wb_sectors[j*SECTOR_BITS +: SECTOR_BITS] = wb_sector[j];
+    // an allocation still to be applied already counts at TG
+    assign wb_free[j]   = is_free[E] && !alloc_this;
+    assign wb_active[j] = is_wback[E] || is_fill[E] || alloc_this;
+
+    assign wb_sectors[j*SECTOR_BITS +: SECTOR_BITS] = alloc_this ? {update_wb_base, 2'(j)} : wb_sector[j];
   end
 
   // ---------------------------------------------------------------------------

@@ -49,6 +49,8 @@ module event_counters
   // ---------------------------------------------------------------------------
   // Saturating error counters
   // ---------------------------------------------------------------------------
+  // The event registers stand between the slices and this unit, so their
+  // count is registered before it reaches the 32-bit adders.
   logic [3:0]  stale_step;
   logic [3:0]  unexpected_step;
   logic [32:0] stale_sum;
@@ -58,14 +60,22 @@ module event_counters
   logic        stale_clk;
   logic        unexpected_clk;
 
-  assign stale_step      = ones(stale_event);
-  assign unexpected_step = ones(unexpected_event);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_step      <= '0;
+      unexpected_step <= '0;
+    end else begin
+      stale_step      <= ones(stale_event);
+      unexpected_step <= ones(unexpected_event);
+    end
+  end
+
   assign stale_sum       = {1'b0, stale_grants} + 33'(stale_step);
   assign unexpected_sum  = {1'b0, unexpected} + 33'(unexpected_step);
 
   // The gates open during reset, so the synchronous clear reaches the counters.
-  assign stale_load      = !rst_n || (count_en && |stale_event);
-  assign unexpected_load = !rst_n || (count_en && |unexpected_event);
+  assign stale_load      = !rst_n || (count_en && stale_step != '0);
+  assign unexpected_load = !rst_n || (count_en && unexpected_step != '0);
 
   clock_gate u_stale_gate (
     .clk         (clk),

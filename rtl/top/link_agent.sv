@@ -5,7 +5,7 @@ module link_agent
   import nettle_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                           rst_sync_n,
   input  logic                           scan_en,
 
   // slice status and enables
@@ -19,7 +19,9 @@ module link_agent
   input  logic [SLICES-1:0]              slice_lnk_req_valid,
   output logic [SLICES-1:0]              slice_lnk_req_ready,
   input  logic [SLICES*TAG_BITS-1:0]     slice_lnk_req_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SLICES*2-1:0]            slice_lnk_req_kind,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SLICES-1:0]              slice_lnk_req_copy,
   input  logic [SLICES*SECTOR_BITS-1:0]  slice_lnk_req_addr,
 
@@ -79,8 +81,10 @@ module link_agent
   input  logic                           lnk_gnt_last
 );
 
-  localparam int REQ_MESSAGE = TAG_BITS + 2 + 1 + SECTOR_BITS;
-  localparam int RSP_MESSAGE = TAG_BITS + 2 + SECTOR_BITS + BEAT_BITS + 1;
+  // lnk_req_kind[1] is set only on the agent's own RESET, and the slices
+  // drive it low, so it is not captured from them.
+  localparam int REQ_MESSAGE = TAG_BITS + 1 + 1 + SECTOR_BITS;
+  localparam int RSP_MESSAGE = TAG_BITS + 2 + SECTOR_BITS + BEAT_BITS;
   localparam int PRB_MESSAGE = 1 + SECTOR_BITS;
   localparam int GNT_MESSAGE = TAG_BITS + 3 + BEAT_BITS + 1;
 
@@ -93,9 +97,50 @@ module link_agent
 
   link_state_t state;
   link_state_t state_next;
+  logic        open_next;
   logic        reset_queued;
   logic        reset_taken;
   logic        reset_ack_taken;
+
+  // ---------------------------------------------------------------------------
+  // Distribution resets
+  // ---------------------------------------------------------------------------
+  // Each unit of the agent has its own register of the synchronized reset.
+  logic control_rst_n;
+  logic request_rst_n;
+  logic response_rst_n;
+  logic probe_rst_n;
+  logic grant_rst_n;
+
+  local_flop u_control_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (control_rst_n)
+  );
+
+  local_flop u_request_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (request_rst_n)
+  );
+
+  local_flop u_response_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (response_rst_n)
+  );
+
+  local_flop u_probe_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (probe_rst_n)
+  );
+
+  local_flop u_grant_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (grant_rst_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Reset handshake
@@ -126,56 +171,79 @@ module link_agent
     endcase
   end
 
+  // READY is reached only from WAIT_ACK, so the channels open without
+  // looking at the link's ready pin.
+  assign open_next = (state == READY) || (state == WAIT_ACK && reset_ack_taken);
+
   // sweep_done is kept sticky, so a level and a pulse serve alike. RESET is
   // queued once, and WAIT_ACK starts only after it has left at the pins, so a
   // RESET_ACK that answers an earlier RESET cannot be taken for it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       state        <= SWEEP;
       swept        <= '0;
       reset_queued <= 1'b0;
-      slice_enable <= '0;
       core_ready   <= 1'b0;
     end else begin
       state        <= state_next;
       swept        <= swept | sweep_done;
       reset_queued <= reset_queued || reset_taken;
-      slice_enable <= {SLICES{state_next == READY}};
-      core_ready   <= (state_next == READY);
+      core_ready   <= open_next;
     end
+  end
+
+  // One enable register a slice, each beside its slice and port registers.
+  for (genvar k = 0; k < SLICES; k++) begin : gen_enable
+    local_flop u_enable (
+      .clk (clk),
+      .d   (control_rst_n && open_next),
+      .q   (slice_enable[k])
+    );
   end
 
   // ---------------------------------------------------------------------------
   // Link requests, slices to north pins
   // ---------------------------------------------------------------------------
   logic [SLICES*REQ_MESSAGE-1:0] request_messages;
+  logic                          request_kind;
 
   for (genvar k = 0; k < SLICES; k++) begin : gen_request
     assign request_messages[k*REQ_MESSAGE +: REQ_MESSAGE] = {slice_lnk_req_tag[k*TAG_BITS +: TAG_BITS],
-                                                             slice_lnk_req_kind[k*2 +: 2],
+                                                             slice_lnk_req_kind[k*2],
                                                              slice_lnk_req_copy[k],
                                                              slice_lnk_req_addr[k*SECTOR_BITS +: SECTOR_BITS]};
   end
 
+  // Requests are one beat and carry no last bit.
+  /* verilator lint_off PINCONNECTEMPTY */
   link_merger #(
     .WIDTH    (REQ_MESSAGE),
     .TWO_BEAT (1'b0)
   ) u_request (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (request_rst_n),
     .scan_en     (scan_en),
-    .open        (state_next == READY),
+    .open        (open_next),
     .slice_ready (slice_lnk_req_ready),
     .slice_valid (slice_lnk_req_valid),
     .slice_data  (request_messages),
-    .local_valid (state == SEND && !reset_queued),
-    .local_data  ({{TAG_BITS{1'b0}}, 2'(LREQ_RESET), 1'b0, {SECTOR_BITS{1'b0}}}),
+    .slice_last  ('1),
+    .local_valid (((state == SWEEP && &swept) || state == SEND) && !reset_queued),
     .local_taken (reset_taken),
     .out_valid   (lnk_req_valid),
     .out_ready   (lnk_req_ready),
     .out_slice   (lnk_req_slice),
-    .out_data    ({lnk_req_tag, lnk_req_kind, lnk_req_copy, lnk_req_addr})
+    .out_local   (lnk_req_kind[1]),
+    .out_data    ({lnk_req_tag, request_kind, lnk_req_copy, lnk_req_addr}),
+    .out_last    ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The agent's RESET is its only message, and is the only one with the
+  // local flag, which gives kind 2 with every other field zero. It is offered
+  // as SEND begins, one cycle ahead of its own state, because the merge
+  // register adds a cycle on the way to the pins.
+  assign lnk_req_kind[0] = request_kind;
 
   // ---------------------------------------------------------------------------
   // Link responses, slices to north pins
@@ -186,8 +254,7 @@ module link_agent
     assign response_messages[k*RSP_MESSAGE +: RSP_MESSAGE] = {slice_lnk_rsp_tag[k*TAG_BITS +: TAG_BITS],
                                                               slice_lnk_rsp_kind[k*2 +: 2],
                                                               slice_lnk_rsp_addr[k*SECTOR_BITS +: SECTOR_BITS],
-                                                              slice_lnk_rsp_data[k*BEAT_BITS +: BEAT_BITS],
-                                                              slice_lnk_rsp_last[k]};
+                                                              slice_lnk_rsp_data[k*BEAT_BITS +: BEAT_BITS]};
   end
 
   // Responses carry no message of the agent's own.
@@ -197,34 +264,39 @@ module link_agent
     .TWO_BEAT (1'b1)
   ) u_response (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (response_rst_n),
     .scan_en     (scan_en),
-    .open        (state_next == READY),
+    .open        (open_next),
     .slice_ready (slice_lnk_rsp_ready),
     .slice_valid (slice_lnk_rsp_valid),
     .slice_data  (response_messages),
+    .slice_last  (slice_lnk_rsp_last),
     .local_valid (1'b0),
-    .local_data  ('0),
     .local_taken (),
     .out_valid   (lnk_rsp_valid),
     .out_ready   (lnk_rsp_ready),
     .out_slice   (lnk_rsp_slice),
-    .out_data    ({lnk_rsp_tag, lnk_rsp_kind, lnk_rsp_addr, lnk_rsp_data, lnk_rsp_last})
+    .out_local   (),
+    .out_data    ({lnk_rsp_tag, lnk_rsp_kind, lnk_rsp_addr, lnk_rsp_data}),
+    .out_last    (lnk_rsp_last)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------------------
   // Probes, north pins to the named slice
   // ---------------------------------------------------------------------------
+  // Probes and grants are registered at the pins before they are routed, so
+  // a pin reaches only the input register and the ready flop.
   slice_sender #(
     .WIDTH (PRB_MESSAGE),
     .LANES (SLICES),
-    .DEPTH (4)
+    .DEPTH (4),
+    .STAGE (1'b1)
   ) u_probe (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (probe_rst_n),
     .scan_en     (scan_en),
-    .open        (state_next == READY),
+    .open        (open_next),
     .in_valid    (lnk_prb_valid),
     .in_ready    (lnk_prb_ready),
     .in_lane     (SLICES'(1) << lnk_prb_slice),
@@ -253,12 +325,13 @@ module link_agent
   slice_sender #(
     .WIDTH (GNT_MESSAGE),
     .LANES (SLICES),
-    .DEPTH (4)
+    .DEPTH (4),
+    .STAGE (1'b1)
   ) u_grant (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (grant_rst_n),
     .scan_en     (scan_en),
-    .open        (state_next == WAIT_ACK || state_next == READY),
+    .open        (state_next == WAIT_ACK || open_next),
     .in_valid    (lnk_gnt_valid && !grant_local),
     .in_ready    (lnk_gnt_ready),
     .in_lane     (SLICES'(1) << lnk_gnt_slice),
@@ -271,7 +344,7 @@ module link_agent
   assign reset_ack_taken = agent_beat && agent_beat_reset_ack && (state == WAIT_ACK);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       agent_beat      <= 1'b0;
       link_unexpected <= 1'b0;
       link_stale      <= 1'b0;

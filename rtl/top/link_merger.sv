@@ -16,22 +16,26 @@ module link_merger
   output logic [SLICES-1:0]       slice_ready,
   input  logic [SLICES-1:0]       slice_valid,
   input  logic [SLICES*WIDTH-1:0] slice_data,
+  input  logic [SLICES-1:0]       slice_last,
 
   // the agent's own message, sent while the slices are closed
   input  logic                    local_valid,
-  input  logic [WIDTH-1:0]        local_data,
   output logic                    local_taken,
 
   // link pins, same-cycle valid and ready
   output logic                    out_valid,
   input  logic                    out_ready,
   output logic [2:0]              out_slice,
-  output logic [WIDTH-1:0]        out_data
+  output logic                    out_local,
+  output logic [WIDTH-1:0]        out_data,
+  output logic                    out_last
 );
 
   // A new slot needs room for the pushes of the next four cycles with none
-  // leaving, which the output register and four entries hold.
-  localparam int QUEUE = 4;
+  // leaving. The merge register, the queue and the output register together
+  // hold at most QUEUE + 1 beats, so the merge register always drains at the
+  // next edge. Six entries keep a streaming slice at one beat a cycle.
+  localparam int QUEUE = 6;
   localparam int STORE = QUEUE + 1;
 
   // Highest priority goes to the slice after the given one, that one last.
@@ -44,6 +48,10 @@ module link_merger
         round_robin = candidate;
       end
     end
+  endfunction
+
+  function automatic logic [2:0] advance(input logic [2:0] index);
+    advance = (index == 3'(QUEUE - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -65,9 +73,13 @@ module link_merger
   // ---------------------------------------------------------------------------
   // Capture registers, one a slice
   // ---------------------------------------------------------------------------
+  // The payload registers see the slice pins and nothing else, so they may
+  // stand anywhere between the slice and this channel. Whether a beat waits,
+  // and whether it is a last beat, is kept apart in capture_valid and
+  // capture_last beside the slot logic, which never reads a payload bit.
   logic [SLICES-1:0] capture_valid;
-  logic [WIDTH-1:0]  capture_data [SLICES];
   logic [SLICES-1:0] capture_last;
+  logic [WIDTH-1:0]  capture_data [SLICES];
 
   for (genvar k = 0; k < SLICES; k++) begin : gen_capture
     logic             capture_clk;
@@ -89,14 +101,18 @@ module link_merger
     assign capture_data[k] = data_q;
 
     if (TWO_BEAT) begin : gen_last
-      assign capture_last[k] = capture_data[k][0];
+      always_ff @(posedge clk) begin
+        if (credit_2[k]) begin
+          capture_last[k] <= slice_last[k];
+        end
+      end
     end else begin : gen_single
       assign capture_last[k] = 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Push into the queue
+  // Push into the merge register
   // ---------------------------------------------------------------------------
   // The slot of cycle t owns the push at the end of t+2 and takes whatever
   // waits in its slice's capture register then. An empty slot right after a
@@ -106,6 +122,7 @@ module link_merger
   logic [SLICES-1:0] push_hot;
   logic              push;
   logic [2:0]        push_slice;
+  logic              push_last;
   logic [WIDTH-1:0]  push_data;
 
   always_comb begin
@@ -120,11 +137,15 @@ module link_merger
     end
   end
 
+  // The select comes from the slot flops here, and only the payload travels
+  // from the capture registers, so the long wire carries no logic.
   always_comb begin
     push_data = '0;
+    push_last = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
       if (push_hot[k]) begin
         push_data = push_data | capture_data[k];
+        push_last = push_last | capture_last[k];
       end
     end
   end
@@ -167,11 +188,11 @@ module link_merger
   logic              credit_next;
   logic [2:0]        slice_next;
   logic [2:0]        holder_next;
-  logic              pop;
   logic [3:0]        occupancy;
   logic [3:0]        after;
   logic [3:0]        ahead;
   logic [2:0]        count;
+  logic              merge_valid;
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
@@ -182,10 +203,10 @@ module link_merger
   end
 
   // A slot reserves its own push and the one after it, so a second beat
-  // always finds room behind its first.
-  assign pop        = out_valid && out_ready;
-  assign occupancy  = 4'(out_valid) + 4'(count);
-  assign after      = occupancy + 4'(push) - 4'(pop);
+  // always finds room behind its first. The link's ready is left out, as if
+  // nothing left this cycle, so the ready pin reaches only the output stage.
+  assign occupancy  = 4'(out_valid) + 4'(count) + 4'(merge_valid);
+  assign after      = occupancy + 4'(push);
   assign ahead      = 4'(slot_valid[1] || slot_valid[2]) + 4'(slot_valid[0] || slot_valid[1]);
   assign space      = (after + ahead + 4'd2 <= 4'(STORE));
   assign follow     = slot_valid[0] && slot_credit[0];
@@ -263,27 +284,67 @@ module link_merger
   end
 
   // ---------------------------------------------------------------------------
+  // Merge register
+  // ---------------------------------------------------------------------------
+  // The pushed beat crosses from its capture register to this channel in a
+  // cycle of its own, and enters the queue or the output register at the
+  // next edge.
+  logic             merge_load;
+  logic             merge_clk;
+  logic [2:0]       merge_slice;
+  logic             merge_local;
+  logic             merge_last;
+  logic [WIDTH-1:0] merge_data;
+
+  assign local_taken = local_valid && slot_valid == '0 && occupancy < 4'(STORE);
+  assign merge_load  = push || local_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= merge_load;
+    end
+  end
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_load),
+    .test_enable (scan_en),
+    .gclk        (merge_clk)
+  );
+
+  // The agent's own message is all zero apart from its local flag.
+  always_ff @(posedge merge_clk) begin
+    merge_slice <= push ? push_slice : 3'd0;
+    merge_local <= !push;
+    merge_last  <= !push || push_last;
+    merge_data  <= push_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // Queue and output register
   // ---------------------------------------------------------------------------
-  logic [WIDTH+2:0] entry [QUEUE];
-  logic [WIDTH+2:0] in_message;
-  logic [1:0]       write_index;
-  logic [1:0]       read_index;
-  logic             in_valid;
+  localparam int ENTRY = WIDTH + 5;
+
+  logic [ENTRY-1:0] entry [QUEUE];
+  logic [ENTRY-1:0] merge_message;
+  logic [2:0]       write_index;
+  logic [2:0]       read_index;
+  logic             pop;
   logic             out_free;
   logic             from_queue;
   logic             bypass;
   logic             enqueue;
   logic             dequeue;
 
-  assign local_taken = local_valid && slot_valid == '0 && occupancy < 4'(STORE);
-  assign in_valid    = push || local_taken;
-  assign in_message  = {push ? push_slice : 3'd0, push_data | (local_taken ? local_data : '0)};
-  assign out_free    = !out_valid || pop;
-  assign from_queue  = (count != 3'd0);
-  assign bypass      = out_free && !from_queue;
-  assign enqueue     = in_valid && !bypass;
-  assign dequeue     = out_free && from_queue;
+  assign merge_message = {merge_slice, merge_local, merge_last, merge_data};
+  assign pop           = out_valid && out_ready;
+  assign out_free      = !out_valid || pop;
+  assign from_queue    = (count != 3'd0);
+  assign bypass        = out_free && !from_queue;
+  assign enqueue       = merge_valid && !bypass;
+  assign dequeue       = out_free && from_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -292,28 +353,34 @@ module link_merger
       read_index  <= '0;
       out_valid   <= 1'b0;
     end else begin
-      count       <= count + 3'(enqueue) - 3'(dequeue);
-      write_index <= write_index + 2'(enqueue);
-      read_index  <= read_index + 2'(dequeue);
+      count <= count + 3'(enqueue) - 3'(dequeue);
+      if (enqueue) begin
+        write_index <= advance(write_index);
+      end
+      if (dequeue) begin
+        read_index <= advance(read_index);
+      end
       if (out_free) begin
-        out_valid <= from_queue || in_valid;
+        out_valid <= from_queue || merge_valid;
       end
     end
   end
 
+  // The entry at write_index loads every merged beat, and counts only when it
+  // is enqueued, so no entry's clock enable depends on the link's ready.
   for (genvar e = 0; e < QUEUE; e++) begin : gen_entry
     logic             entry_clk;
-    logic [WIDTH+2:0] message_q;
+    logic [ENTRY-1:0] message_q;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (enqueue && write_index == 2'(e)),
+      .enable      (merge_valid && write_index == 3'(e)),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      message_q <= in_message;
+      message_q <= merge_message;
     end
 
     assign entry[e] = message_q;
@@ -323,13 +390,13 @@ module link_merger
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_free && (from_queue || in_valid)),
+    .enable      (out_free && (from_queue || merge_valid)),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    {out_slice, out_data} <= from_queue ? entry[read_index] : in_message;
+    {out_slice, out_local, out_last, out_data} <= from_queue ? entry[read_index] : merge_message;
   end
 
 endmodule

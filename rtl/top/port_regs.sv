@@ -5,7 +5,7 @@ module port_regs
   import nettle_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                       rst_sync_n,
   input  logic                       scan_en,
   input  logic                       enable,
 
@@ -50,6 +50,26 @@ module port_regs
   localparam int RSP_WIDTH = ID_BITS + RSP_OPCODE_BITS + BEAT_BITS + 1;
 
   // ---------------------------------------------------------------------------
+  // Distribution resets
+  // ---------------------------------------------------------------------------
+  // The west and east registers stand on opposite sides of the slice, and
+  // each side has its own register of the synchronized reset.
+  logic request_rst_n;
+  logic response_rst_n;
+
+  local_flop u_request_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (request_rst_n)
+  );
+
+  local_flop u_response_reset (
+    .clk (clk),
+    .d   (rst_sync_n),
+    .q   (response_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
   // Requests, west pins to slice
   // ---------------------------------------------------------------------------
   // req_ready stays low until the link agent enables the slice.
@@ -59,7 +79,7 @@ module port_regs
     .DEPTH (1)
   ) u_request (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (request_rst_n),
     .scan_en     (scan_en),
     .open        (enable),
     .in_valid    (req_valid),
@@ -78,7 +98,7 @@ module port_regs
     .WIDTH (RSP_WIDTH)
   ) u_response (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (response_rst_n),
     .scan_en     (scan_en),
     .slice_ready (slice_rsp_ready),
     .slice_valid (slice_rsp_valid),

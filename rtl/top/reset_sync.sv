@@ -1,20 +1,16 @@
 // =============================================================================
-// reset_sync.sv : core and APB reset synchronizers and distribution
+// reset_sync.sv : core and APB reset synchronizers
 // =============================================================================
-module reset_sync
-  import nettle_pkg::*;
-(
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              apb_clk,
-  input  logic              apb_rst_n,
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic apb_clk,
+  input  logic apb_rst_n,
 
-  output logic              core_rst_n,
-  output logic [SLICES-1:0] slice_rst_n,
-  output logic              apb_sync_rst_n
+  output logic core_rst_sync_n,
+  output logic core_rst_n,
+  output logic apb_sync_rst_n
 );
-
-  logic core_rst_sync_n;
 
   sync_2ff u_core_sync (
     .clk (clk),
@@ -28,11 +24,13 @@ module reset_sync
     .q   (apb_sync_rst_n)
   );
 
-  // One distribution flop for the top and one beside each slice, so the whole
-  // core leaves reset on the same edge.
-  always_ff @(posedge clk) begin
-    core_rst_n  <= core_rst_sync_n;
-    slice_rst_n <= {SLICES{core_rst_sync_n}};
-  end
+  // Every region registers core_rst_sync_n in its own distribution flop, so
+  // the whole core leaves reset on the same edge. This one serves the south
+  // region (event counters and the core side of the APB registers).
+  local_flop u_core_reset (
+    .clk (clk),
+    .d   (core_rst_sync_n),
+    .q   (core_rst_n)
+  );
 
 endmodule

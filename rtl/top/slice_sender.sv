@@ -4,7 +4,8 @@
 module slice_sender #(
   parameter int WIDTH = 8,
   parameter int LANES = 1,
-  parameter int DEPTH = 1
+  parameter int DEPTH = 1,
+  parameter bit STAGE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,6 +40,46 @@ module slice_sender #(
   end
 
   // ---------------------------------------------------------------------------
+  // Cluster-side beat
+  // ---------------------------------------------------------------------------
+  // With STAGE set, a beat taken at the pins is registered first and routed
+  // in the next cycle, so the pins reach only this register and in_ready.
+  logic             take;
+  logic             beat_valid;
+  logic [LANES-1:0] beat_lane;
+  logic [WIDTH-1:0] beat_data;
+
+  assign take = in_valid && in_ready;
+
+  if (STAGE) begin : gen_stage
+    logic stage_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_valid <= 1'b0;
+      end else begin
+        beat_valid <= take;
+      end
+    end
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (in_ready),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      beat_lane <= in_lane;
+      beat_data <= in_data;
+    end
+  end else begin : gen_direct
+    assign beat_valid = take;
+    assign beat_lane  = in_lane;
+    assign beat_data  = in_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // Waiting entries
   // ---------------------------------------------------------------------------
   // A beat waits here while its slice has no credit. Each cycle the oldest
@@ -55,12 +96,17 @@ module slice_sender #(
   logic [DEPTH-1:0] valid_next;
   logic [LANES-1:0] send_lane;
   logic [WIDTH-1:0] send_data;
-  logic             push;
   logic             from_entry;
   logic             direct;
   logic             send;
+  logic             room;
 
-  assign push = in_valid && in_ready;
+  function automatic int unsigned ones(input logic [DEPTH-1:0] bits);
+    ones = 0;
+    for (int e = 0; e < DEPTH; e++) begin
+      ones = ones + int'(bits[e]);
+    end
+  endfunction
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -72,11 +118,11 @@ module slice_sender #(
   end
 
   assign from_entry = |eligible;
-  assign direct     = push && !from_entry && |(in_lane & credit);
+  assign direct     = beat_valid && !from_entry && |(beat_lane & credit);
   assign send       = from_entry || direct;
 
-  // The beat from the pins, when it does not go at once, takes the lowest
-  // free entry. in_ready is a flop, so a free entry always exists for it.
+  // The beat, when it does not go at once, takes the lowest free entry.
+  // in_ready is a flop, so a free entry always exists for it.
   always_comb begin
     insert = '0;
     for (int e = DEPTH - 1; e >= 0; e--) begin
@@ -84,12 +130,20 @@ module slice_sender #(
         insert = DEPTH'(1) << e;
       end
     end
-    if (!push || direct) begin
+    if (!beat_valid || direct) begin
       insert = '0;
     end
   end
 
   assign valid_next = (entry_valid & ~chosen) | insert;
+
+  // A staged beat taken now still needs an entry in the next cycle, so the
+  // ready for the cycle after that counts it.
+  if (STAGE) begin : gen_staged_room
+    assign room = take ? (ones(valid_next) < DEPTH - 1) : (ones(valid_next) < DEPTH);
+  end else begin : gen_direct_room
+    assign room = !(&valid_next);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +151,7 @@ module slice_sender #(
       in_ready    <= 1'b0;
     end else begin
       entry_valid <= valid_next;
-      in_ready    <= open && !(&valid_next);
+      in_ready    <= open && room;
     end
   end
 
@@ -124,8 +178,8 @@ module slice_sender #(
     );
 
     always_ff @(posedge entry_clk) begin
-      lane_q <= in_lane;
-      data_q <= in_data;
+      lane_q <= beat_lane;
+      data_q <= beat_data;
     end
 
     assign entry_lane[e] = lane_q;
@@ -136,8 +190,8 @@ module slice_sender #(
   // Output register
   // ---------------------------------------------------------------------------
   always_comb begin
-    send_lane = from_entry ? '0 : in_lane;
-    send_data = from_entry ? '0 : in_data;
+    send_lane = from_entry ? '0 : beat_lane;
+    send_data = from_entry ? '0 : beat_data;
     for (int e = 0; e < DEPTH; e++) begin
       if (chosen[e]) begin
         send_lane = send_lane | entry_lane[e];
