@@ -14,8 +14,11 @@ Nettle-L2 Specification, was reviewed before design work by reviewers who had
 no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show with a
 failing case. That review gave findings R1 to R12. The plan with those fixes
-was reviewed a second time, which gave cases C1 to C6. The fixes are part of
-the Nettle-L2 Specification and the Nettle-L2 Interface Specification.
+was reviewed a second time, which gave cases C1 to C6. Changes to the
+architecture made later, while the RTL was built and placed, are A1 to A4, and
+the faults that the testbench found in the first RTL are T1 to T5. The fixes
+are part of the Nettle-L2 Specification and the Nettle-L2 Interface
+Specification.
 
 2 First review
 ==============
@@ -267,3 +270,142 @@ listed below and are directed cases of run ``test=protocol``.
      - A controller that serves an earlier upgrade before RESET grants it and
        waits for a GRANT_ACK that the reset cluster never sends, and RESET is
        never answered.
+
+5 Changes after the reviews
+===========================
+
+The architecture changed after the reviews, while the RTL was built and first
+synthesized and placed. Each change was worked through in the same way, from
+the case that forced it, and is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Every slice port is a flop at its pin, on both sides of the boundary.
+       With the same-cycle handshake, a sender cannot see the receiver's
+       ``ready`` of the cycle in which it drives ``valid``, so a beat sent in
+       the cycle in which the receiver drops ``ready`` is lost, or ``ready``
+       must pass through logic between two pins.
+     - serious
+     - The six slice channels use a credit rule. A beat transfers in cycle t
+       when ``valid`` is high in t and ``ready`` was high in t-2, and every
+       receiver keeps room for the beats of its last three ``ready`` cycles.
+       The top holds three response queue entries a slice, a capture
+       register a slice on each outgoing link channel and four waiting
+       entries on the probe and grant channels. The cluster pins keep the
+       same-cycle handshake.
+     - all twelve testbench runs on the real slices, ``test=backpressure``
+       with every ``ready`` low at random, ``hit_latency_cycles`` 8
+   * - A2
+     - The first slice synthesis gave 48,947 cells against 26,000 planned.
+       The tracker alone was about 18,500 cells, with 28 request entries of
+       about 107 flops and three 28-way selects beside two match arrays.
+       Write-back entries drawn from the same pool as requests could also be
+       used up by requests, so that no victim with an O sector could be
+       taken.
+     - minor
+     - TRACKER_ENTRIES is 24, the least the specification accepts: 20 request
+       entries and 4 write-back entries, entry 20 + b fixed to bank b. The
+       victim check is a 4-bit compare, and requests cannot take a
+       write-back entry. The slice now synthesizes to 43,711 cells.
+     - run S3, ``test=collide_pipe`` (write-back cases), ``test=stream``
+       (``read_interval_cycles`` 2.000 with 20 entries)
+   * - A3
+     - A read linked behind a held read is woken when that read issues from
+       LK. When the read ahead misses and parks at TG, the woken read has
+       nothing left to wait behind, passes it and returns stale bank data.
+       The slice's own smoke test found it during RTL bring-up.
+     - serious
+     - Stall 3 gains a rule at TG. An operation whose predecessor has not
+       committed (held, ready, on the link or filling) parks behind it and is
+       woken when it retires.
+     - ``test=collide_pipe`` (reads behind held reads and writes),
+       ``test=stream``
+   * - A4
+     - The first top placement (run T2) ended at -674 ps WNS and -267 ns
+       TNS, with 1,229 failing endpoints: the link agent's response capture
+       into its queue (684), ``lnk_req_ready`` fanned out to all eight slices
+       through six repeaters, and the one reset distribution flop that
+       synthesis had merged for the whole top (57 endpoints in the event
+       counters). The capture flops of the slices' constant
+       ``lnk_req_kind[1]`` were unconstrained endpoints.
+     - serious
+     - The link agent is re-pipelined: a merge register after the capture
+       registers, a slot select taken from flops so that the long wire from a
+       slice carries payload only, and an input register at the north pins
+       for probes and grants. ``lnk_req_ready`` is registered before it
+       reaches the slices, each region and slice gets its own reset
+       distribution flop, kept apart from its twins, and the constant bit is
+       no longer captured.
+     - the next top placement run, ``signoff run --early`` on the top, all
+       twelve testbench runs on the reworked top
+
+6 Faults found by the testbench
+===============================
+
+The self-checking testbench, written from the specification, found the faults
+below in the first RTL. Each is a run of the testbench, with a seed where the
+default seed passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - In the peak workload, atomics arrive at one a cycle. Each atomic that
+       cannot issue from IN becomes a woken entry, and a woken entry
+       outranked a probe at LK, so the probe buffers never drained.
+       ``lnk_prb_ready`` stayed low for about 450 cycles and the cluster took
+       no probe in 403 steady cycles, against about 200 expected.
+     - serious
+     - A probe that wanted LK and was passed over in the previous cycle goes
+       ahead of a woken entry, though still behind a grant.
+     - ``test=workload`` (``atomic_interval_cycles`` 1.258)
+   * - T2
+     - Under random back-pressure a read returned bytes that were neither the
+       granted data nor an earlier value. An illegal request had linked
+       behind a read miss parked on the link and become the sector's tail,
+       but illegal requests skipped the TG rule of A3 and retired first. The
+       sector then had no tail, so a later read issued at once, hit the S
+       state that the fill had written at BK, and read the bank three cycles
+       before the fill's bank write.
+     - serious
+     - Illegal requests keep their place in the sector's chain and obey the
+       TG rule of A3 like any other request.
+     - ``test=backpressure``
+   * - T3
+     - An RSP_ATOMIC left ahead of the RSP_READ of an older read of the same
+       sector, and with another seed a read returned a value that included a
+       younger write. Both had the cause of T2.
+     - serious
+     - as T2
+     - ``test=unexpected +seed=3``, ``test=apb_reset +seed=4``
+   * - T4
+     - A read returned all zeros, although the S_DATA with the right data had
+       been taken for its sector. The random traffic of the run holds 5%
+       illegal requests, and the cause was that of T2.
+     - serious
+     - as T2
+     - ``test=apb_reset +seed=5``
+   * - T5
+     - In the sustained read stream, ``read_interval_cycles`` was 2.003
+       against the limit of 2.0. Reads of the hot sector were woken one cycle
+       after the read ahead issued, so a chain of them issued one read every
+       three cycles, filled the tracker and let the response queue run dry.
+     - serious
+     - A read behind a held read is woken in the cycle in which that read
+       issues, and a new read whose held tail issues in its own allocation
+       cycle is ready at once, so a chain issues one read every two cycles.
+     - ``test=stream`` (``read_interval_cycles`` 2.000)

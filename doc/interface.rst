@@ -90,12 +90,12 @@ port               dir  width  edge   clock    description
 ``apb_pready``     out  1      south  apb_clk  access done
 ``apb_pslverr``    out  1      south  apb_clk  access failed
 ``scan_en``        in   1      south           scan shift enable, 0 in functional mode
-``scan_in``        in   412    south           scan chain inputs (section 8)
-``scan_out``       out  412    south           scan chain outputs
+``scan_in``        in   415    south           scan chain inputs (section 8)
+``scan_out``       out  415    south           scan chain outputs
 =================  ===  =====  =====  =======  ==============================================
 
-The cluster has 4,088 signal pins, placed by edge in the Nettle-L2
-Specification, section 6.4.
+The cluster has 4,094 signal pins, placed by edge in the Nettle-L2
+Specification, section 7.4.
 
 2.2 Port timing budgets
 -----------------------
@@ -147,9 +147,11 @@ sender cannot see the receiver's ``ready`` in the cycle in which it applies
 place of the handshake of section 3.1. A beat is transferred in cycle t when
 ``valid`` is high in cycle t and ``ready`` was high in cycle t-2. The sender
 raises ``valid`` only in such a cycle, and the receiver must take every such
-beat. A ``ready`` cycle that the sender does not use lapses. The receiver of
-a slice output must have room for every beat that can arrive two cycles after
-each of its ``ready`` cycles. ``rst_n`` and ``enable`` are registered once
+beat. A beat offered without that credit is ignored, and a ``ready`` cycle
+that the sender does not use lapses. The receiver of a slice output must have
+room for every beat that can arrive two cycles after each of its ``ready``
+cycles. The top's side of this rule is described in the Nettle-L2
+Specification, section 5. ``rst_n`` and ``enable`` are registered once
 inside the slice, and ``sweep_done`` and the ``evt_*`` outputs are flops.
 ``scan_en`` alone goes unregistered to the test enables of the clock gates.
 
@@ -347,9 +349,12 @@ resource. The outcome of each case is given below.
      - A probe burst cannot stop requests. While a request waits, probes do not
        take the tag port in two cycles in a row.
    * - tracker full, response queue full, link queue full
-     - ``req_ready`` falls while the slice still has a few of its 28 request
-       entries free, enough for the beats already in flight. A request waits
-       inside the slice until its response space is reserved. Order and
+     - Each slice has 20 request entries. The slice's ``req_ready`` falls when
+       three or fewer of them are free, which leaves one for each request that
+       its last three ``ready`` cycles can still bring, and the west
+       ``req_ready`` of that slice falls one cycle after the top's single
+       waiting place fills. So at most one beat waits in the top. A request
+       waits inside the slice until its response space is reserved. Order and
        outcome are not changed.
    * - probe buffer full
      - ``lnk_prb_ready`` is low for that slice. A probe never waits for a
@@ -422,11 +427,16 @@ channel         kind        code  beats  fields used
 
 The cluster's link agent merges the slices' outgoing messages round-robin, one
 whole message at a time, and delivers each probe and grant to the slice named
-in its ``slice`` field. Probes and grants pass in arrival order through one
-register path per channel, so one that waits for its slice holds back those
-behind it. Probe answers, write-backs and grant acknowledges of
-one slice leave on ``lnk_rsp_`` in the order in which the slice makes them.
-There is no order between slices, or between ``lnk_req_`` and ``lnk_rsp_``.
+in its ``slice`` field. Each of ``lnk_prb_`` and ``lnk_gnt_`` has four
+waiting places in the cluster, and each cycle the oldest beat whose slice can
+take it moves on. A slice that is slow to take probes or grants therefore
+holds back only its own while a place is free, each slice gets its probes and
+grants in arrival order, and ``lnk_prb_ready`` or ``lnk_gnt_ready`` is low
+only while all four places are taken or the cluster is not enabled. Probe
+answers, write-backs and grant acknowledges of one slice leave on
+``lnk_rsp_`` in the order in which the slice makes them. There is no order
+between slices, or between ``lnk_req_`` and ``lnk_rsp_``. The link agent's
+latencies are given in the Nettle-L2 Specification, section 5.3.
 
 5.3 Messages caused by requests
 -------------------------------
@@ -543,6 +553,8 @@ O_NODATA for an upgrade from I (copy 0, or copy    UNEXPECTED       keeps waitin
 lost to a probe)
 WB_ACK for an entry that is not a waiting          UNEXPECTED       unchanged
 write-back
+grant or WB_ACK whose tag names entry 24 to 31,    UNEXPECTED       unchanged
+which the tracker does not have
 grant whose beats do not match its kind            UNEXPECTED       unchanged
 RESET_ACK outside the reset handshake              UNEXPECTED
 kind 5, 6 or 7                                     UNEXPECTED
@@ -690,11 +702,20 @@ while COUNT_EN is 0, and none is changed by an APB write.
 8 Scan
 ======
 
-The chain counts are set in the package ``nettle_pkg`` as TOP_SCAN_CHAINS (52)
+The chain counts are set in the package ``nettle_pkg`` as TOP_SCAN_CHAINS (55)
 and SLICE_SCAN_CHAINS (45), and are sized in the Nettle-L2 Specification,
-section 9. The cluster has 412 chains. ``scan_in[i]`` and ``scan_out[i]`` are
-the ends of chain i. Chains 0 to 51 belong to the top, and chains 52 + 45k to
-96 + 45k belong to slice k. No chain crosses a clock domain or a slice
-boundary. In the mode ``shift``, ``scan_en`` is 1 and both clocks run at
+section 10. The cluster has 55 + 8 x 45 = 415 chains (SCAN_CHAINS).
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i, as listed below.
+No chain crosses a clock domain or a slice boundary.
+
+====================  ==============================  =========
+chains                flops                           clock
+====================  ==============================  =========
+0                     the top's ``apb_clk`` flops     apb_clk
+1 to 54               the top's ``clk`` flops         clk
+55 + 45k to 99 + 45k  slice k (k = 0 to 7)            clk
+====================  ==============================  =========
+
+In the mode ``shift``, ``scan_en`` is 1 and both clocks run at
 10 ns. In the mode ``func``, ``scan_en`` must be 0, and ``scan_out`` is then
 held low.

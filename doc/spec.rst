@@ -15,8 +15,8 @@ eight identical slices and a cluster top. Each slice is the home of its own
 32-byte sectors. It caches them in 128-byte lines, serves reads, writes and far
 atomics from the crossbar, and keeps coherence with the host over the link.
 The cluster is built in the ASAP7 PDK at 900 MHz, with 88 SRAM macros and
-about 425,000 cells at first synthesis, and its power grid is drawn from the
-bump array down to the rails.
+about 386,000 cells at synthesis, and its power grid is drawn from the bump
+array down to the rails.
 
 The names below are used by the constraints, the flow and the sign-off limits.
 
@@ -53,7 +53,7 @@ below with their first cell estimates.
 =====  ======================  ===============================================  ======
 level  unit                    function                                         cells
 =====  ======================  ===============================================  ======
-slice  ``tracker``             32 in-flight sector entries, request and probe   6,000
+slice  ``tracker``             24 in-flight sector entries, request and probe   6,000
                                matched against all of them in one cycle
 slice  ``atomic_unit``         integer and FP32 atomics, three stages           5,000
 slice  ``tag_pipe``            tag read, way compare, state update, victim      3,000
@@ -63,10 +63,11 @@ slice  ``req_in``,             request decode, response beat queue              
        ``rsp_out``
 slice  ``msg_builder``,        outgoing link messages, probe buffer, grant      3,000
        ``link_in``             receive
-top    ``port_regs``           request and response port registers of each      5,000
-                               slice, at the west and east edges
-top    ``link_agent``          link arbitration, probe and grant routing,       7,000
-                               reset handshake
+top    ``port_regs``           request and response port logic of each slice    5,000
+                               at the west and east edges
+top    ``link_agent``          capture of the slices' link messages, link       7,000
+                               arbitration, probe and grant routing, reset
+                               handshake
 top    ``apb_regs``,           APB3 registers, their clock crossings and the    2,000
        ``event_counters``      core counters
 top    ``reset_sync``, scan    reset synchronizers and distribution, scan       2,000
@@ -74,23 +75,34 @@ top    ``reset_sync``, scan    reset synchronizers and distribution, scan       
 =====  ======================  ===============================================  ======
 
 The first estimates give about 26,000 cells a slice, about 16,000 for the top
-and about 224,000 for the cluster. The first synthesis counts replace them,
-as below.
+and about 224,000 for the cluster. The synthesis counts below replace them.
+Every count is from the flow's synthesis at the SS corner, with the macros and,
+in the top, the slices left out.
 
-======  ======  ======  ====  =========  ==========================================
-level   cells   flops   ICGs  area um2   synthesis
-======  ======  ======  ====  =========  ==========================================
-slice   48,947  10,137  86    6,737      ORFS, SS, RVT, LVT and SLVT, macros apart
-top     19,479  6,860   53    3,338      Yosys, ASAP7 RVT SS, slices as black boxes
-top     33,571  11,694  91    5,255      ORFS, SS, slices as black boxes
-======  ======  ======  ====  =========  ==========================================
+======  ======  ======  ====  =========  =============================================
+level   cells   flops   ICGs  area um2   RTL
+======  ======  ======  ====  =========  =============================================
+slice   48,947  10,137  86    6,737      first RTL, 28 request entries
+slice   43,711  9,574   71    6,142      24 tracker entries (second run)
+top     33,571  11,694  91    5,255      first RTL
+top     36,608  12,316  97    5,582      slice boundary credit rule (section 5.1)
+======  ======  ======  ====  =========  =============================================
 
-The cluster therefore comes to about 425,000 cells, far above the first
-estimate. In the top, the port registers take most of the cells, because every
-port bit with a registered ``ready`` needs a second register beside its main
-register. SRAMs, clock gates and synchronizers are used only
-through the wrappers ``sram_256x128``, ``sram_64x256``, ``rf_64x64``,
-``clock_gate`` and ``sync_2ff``.
+The cluster therefore comes to 8 x 43,711 + 36,608, about 386,000 cells, well
+above the first estimate. In the slice the tracker is the cause. Each request
+entry holds about 107 flops (sector, ID, opcode, offset, 32-bit mask, way and
+links), and the tracker reads them through three selects as wide as the
+tracker (slot, upgrade and grant check) beside two match arrays. The tracker
+therefore has 24 entries, the least that the specification accepts, which
+brings the slice nearest to its estimate. In the top, the growth is the
+storage that the slice boundary rule needs: three response queue entries for
+each slice, a capture register for each slice on both outgoing link channels,
+a queue of four and an output register on each north channel, and four waiting
+entries on the probe and grant channels. The top's figures were taken before
+its link agent was re-pipelined after its first placement (section 5.3). SRAMs,
+clock gates and synchronizers are used only through the wrappers
+``sram_256x128``, ``sram_64x256``, ``rf_64x64``, ``clock_gate`` and
+``sync_2ff``.
 
 2.2 Memories
 ------------
@@ -129,8 +141,9 @@ Each WRITE and atomic writes its request data into the two register files when
 it is taken, at the rows of its tracker entry. Register file A holds bits
 [63:0] of a beat and register file B bits [127:64]. The row is
 ``{beat, entry}``, so beat 0 uses rows 0 to 31 and beat 1 rows 32 to 63, and
-the tracker can have at most 32 entries. It has exactly 32, of which 28 serve
-requests and 4 serve evictions. An atomic keeps its operand in file A and its
+the tracker can have at most 32 entries. It has 24 (TRACKER_ENTRIES). Entries
+0 to 19 serve requests (REQ_ENTRIES) and entries 20 to 23 serve evictions, so
+only rows 0 to 19 and 32 to 51 are used. An atomic keeps its operand in file A and its
 compare value in file B. A write that waits for ownership keeps
 its data there and its 32-bit byte mask in its tracker entry, and the fill
 merges those bytes over the granted data.
@@ -172,6 +185,9 @@ LK takes one operation a cycle from these sources, in priority order:
 3. the oldest unissued probe of the two-entry probe buffer
 4. a new read, atomic or illegal request from IN
 
+A probe that wanted LK and was passed over in the previous cycle goes ahead of
+a woken entry, though still behind a grant. Without this, atomics arriving at
+one a cycle keep the woken entries busy and no probe is taken while they last.
 A WRITE stays in its entry until its second beat is in, and then issues as a
 woken entry. LK admits nothing in a cycle in which BK writes the tag macro
 (stall 1) or TG holds. A probe or fill is also not admitted while TG holds a
@@ -212,7 +228,9 @@ The pipeline has only the stalls and the bypass below.
        bank only at WB. At TG, an operation whose predecessor has not
        committed (it is held, ready, waits on the link or fills) parks behind
        it and is woken when it retires, and a request whose sector is held by
-       a write-back entry parks behind that entry until its WB_ACK.
+       a write-back entry parks behind that entry until its WB_ACK. Illegal
+       requests take no tag or bank slot but keep their place in the
+       sector's chain and obey the same rule at TG.
    * - stall 4
      - A probe never links behind a request. It waits at LK while a request
        entry of its sector is issued (between LK and WB) or filling. It passes
@@ -267,10 +285,15 @@ never holds the pipeline.
 A new request links behind the youngest older entry of its sector, the tail,
 whenever the tail holds it. It links behind a probe or a write-back entry only
 when it has no older entry of the sector. A read that links behind a held read
-is woken one cycle after that read issues from LK, and every other link is
-woken when the entry ahead retires. A read that finds an issued read as the tail does not
-wait and becomes the tail. A woken operation checks again only for a probe and
-a write-back entry of its sector, because its older entries have issued.
+is woken in the cycle in which that read issues from LK, so it can be at LK
+two cycles later, and a new read whose held tail issues in its own allocation
+cycle is ready at once. Every other link is woken when the entry ahead
+retires. A chain of reads of one sector thus issues one read every two cycles.
+A read that finds an issued read as the tail does not wait and becomes the
+tail. A woken read can still meet its predecessor parked at TG, and the TG
+rule of stall 3 then parks it behind that predecessor. A woken operation
+checks again only for a probe and a write-back entry of its sector, because
+its older entries have issued.
 Operations on one sector therefore enter LK in arrival order, and reads of one
 sector still flow at full rate. Woken entries are taken in round-robin order,
 and the order among them does not matter, because at most one entry of a
@@ -283,27 +306,43 @@ The slot of each action, for an operation at LK in cycle c that does not hold,
 is listed below. TG and BK can hold (stall 2), while RD to WB never hold, so BK
 to WB always takes exactly five cycles.
 
-============================================  ==========================================
-action                                        slot
-============================================  ==========================================
-tracker entry taken, register-file write of   LK of the cycle after IN captured beat 0;
-beat 0                                        beat 1 of a WRITE in the cycle after IN
-                                              captured it
-tag read, PLRU row read                       LK (c)
-way compare, new states, victim, PLRU update  TG (c + 1)
-tag write (whole row), bank read              BK (c + 2)
-bank data into its channel register           RD (c + 3)
-response beats and ``lnk_rsp_`` messages      DP1 (c + 4)
-queued, merge, atomic stage A1
-atomic stages A2 and A3                       DP2 and DP3 (c + 5, c + 6)
-bank write, entry retires and wakes waiters   WB (c + 7)
-upgrade sent on ``lnk_req_``                  any cycle, from the entry's pending flag,
-                                              round robin, one a cycle
-============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - action
+     - slot
+   * - tracker entry taken, register-file write of beat 0
+     - LK of the cycle after IN captured beat 0, and beat 1 of a WRITE in the
+       cycle after IN captured it
+   * - tag read, PLRU row read
+     - LK (c)
+   * - way compare, new states, victim
+     - TG (c + 1)
+   * - tag write (whole row), bank read, PLRU row write, tracker update
+       decided at TG
+     - BK (c + 2)
+   * - bank data into its channel register
+     - RD (c + 3)
+   * - response beats and ``lnk_rsp_`` messages queued, merge, atomic stage A1
+     - DP1 (c + 4)
+   * - atomic stages A2 and A3
+     - DP2 and DP3 (c + 5, c + 6)
+   * - bank write, entry retires and wakes waiters
+     - WB (c + 7)
+   * - upgrade sent on ``lnk_req_``
+     - any cycle, from the entry's pending flag, round robin, one a cycle
 
 With an empty response queue, DP1 loads beat 0 of a read straight into the
 slice's response output register, so beat 0 is on the slice's pins 6 cycles
 after the request was.
+
+The tracker applies what TG decides (entry state, park and link, write-back
+entries, ``lnk_rsp_`` slots for write-backs, response beats returned) one
+cycle late, in the operation's first BK cycle. During that cycle the tracker
+shows the pending update to the next TG and to LK, so nothing changes at the
+ports. Because the PLRU row is also written a cycle after TG, an access to the
+same set in the next cycle may choose its victim from the older row.
 
 4 Coherence and the tracker
 ===========================
@@ -311,11 +350,13 @@ after the request was.
 4.1 Tracker entries
 -------------------
 
-Each of the 28 request entries holds one operation between its arrival and
-its retirement. Write-back entry 28 + b holds the evicted O sector of bank b
-until its WB_ACK, which passes down the pipeline and retires the entry at WB.
-The fixed mapping keeps the victim check to four bits, and requests can never
-use up the write-back entries. A request entry holds the sector address, the
+The tracker has 24 entries (TRACKER_ENTRIES). Each of the 20 request entries
+(0 to 19) holds one operation between its arrival and its retirement.
+Write-back entry 20 + b holds the evicted O sector of bank b until its WB_ACK,
+which passes down the pipeline and retires the entry at WB. The fixed mapping
+keeps the victim check to four bits, and requests can never use up the
+write-back entries. A grant or WB_ACK whose tag names entry 24 to 31 names no
+entry and is unexpected. A request entry holds the sector address, the
 operation, the request ID, the atomic's function and offset, the 32-bit byte
 mask of a write, the entry it is linked behind, and its state. The states are
 listed below.
@@ -401,7 +442,7 @@ the controller's obligations. Its deadlock check is a watchdog that fails when
 no request completes for 12 cycles with work pending. It leaves out stall 7
 (every ready is high), stall 8 and stall 9 (one sector a line and one beat a
 write), byte masks, the core reset, reordering between link channels, the full
-sizes (64 sets, 4 ways, 32 entries, 4 banks) and the fairness of the tag port
+sizes (64 sets, 4 ways, 24 entries, 4 banks) and the fairness of the tag port
 under a probe burst. The first version, with four requests and Rumur's
 liveness check, ran past five minutes and was cut down to three requests and
 the watchdog. The testbench covers what the models leave out.
@@ -421,17 +462,184 @@ an S sector is evicted without a message, that the link controller handles one
 transaction per sector of a slice at a time and acts on RESET ahead of the
 cluster's earlier requests, and that a core reset loses owned data.
 
-5 Clocks, resets and modes
+5 Cluster top
+=============
+
+5.1 Slice boundary handshake
+----------------------------
+
+Every slice port is a flop with no logic between it and its pin, and the top
+registers its side of the slice ports too. A sender therefore cannot see the
+receiver's ``ready`` in the cycle in which it drives ``valid``, and the six
+slice channels (``req_``, ``rsp_``, ``lnk_req_``, ``lnk_rsp_``, ``lnk_prb_``
+and ``lnk_gnt_``) use a credit rule at the slice pins in place of the
+same-cycle handshake of the cluster pins.
+
+* A beat transfers in cycle t exactly when ``valid`` is high in t and
+  ``ready`` was high in t-2.
+* The sender raises ``valid`` only in a cycle that has such a credit, and the
+  receiver must accept every such beat. A beat offered without credit is
+  ignored.
+* A ``ready`` cycle that the sender does not use lapses.
+
+A receiver raises ``ready`` in cycle t only if it has room for a beat in t+2
+on top of every beat that its earlier ``ready`` cycles still allow. A sender
+registers ``ready`` at its pin and loads its output register at the end of
+cycle t only if that registered ``ready`` (of t-1) is high, so ``valid`` in
+t+1 always has ``ready`` in t-1 behind it. The top keeps the same rule on its
+side through the three modules listed below.
+
+=====================  ==================================  =======================================
+module                 channels                            storage
+=====================  ==================================  =======================================
+``slice_sender``       ``req_`` of each slice, and         output register and one waiting entry
+                       ``lnk_prb_`` and ``lnk_gnt_`` of    (requests), or an input register at the
+                       all slices                          pins and four waiting entries (probes
+                                                           and grants)
+``slice_receiver``     ``rsp_`` of each slice              east output register and three queue
+                                                           entries
+``link_merger``        ``lnk_req_`` and ``lnk_rsp_`` of    a capture register per slice, a merge
+                       all slices                          register, a queue of six and the north
+                                                           output register
+=====================  ==================================  =======================================
+
+A top flop drives every slice input pin. On the slice outputs, most pins go
+straight into a top flop, and the exceptions, which the slice's output budget
+must leave time for, are listed below.
+
+=====================================  ===================================================
+slice output pin                       logic in the top before the first flop
+=====================================  ===================================================
+``rsp_*`` payload                      one 2:1 multiplexer into the east output register,
+                                       selected by the queue count flops
+``rsp_valid``                          the credit(t-2) qualifier into the east output
+                                       valid flop and the queue count, a few gates
+``lnk_req_valid``, ``lnk_rsp_valid``   the credit(t-2) qualifier and hold of the capture
+                                       valid flop, two gates
+``sweep_done``                         one OR into the sticky ``swept`` flop
+=====================================  ===================================================
+
+The multiplexer on ``rsp_*`` keeps the response path to one top register, and
+a capture register in front of it would add a cycle to the read hit. The
+``lnk_*`` payloads go straight into capture registers in the north region, so
+the path from a slice's link output flop to its capture register is wire
+only, up to about 800 um for slice 0.
+
+5.2 Port registers
+------------------
+
+Requests and responses pass through one top register on each side, as listed
+below.
+
+============================================  ================================================
+path                                          cycles
+============================================  ================================================
+west pin to the slice's ``req_`` pins         a beat taken at the west pin in cycle t is on
+                                              the slice's pins in t+1 when the slice's
+                                              ``ready`` was high in t-1
+slice's ``rsp_`` pins to the east pin         a beat on the slice's pins in t is on the east
+                                              pins in t+1 when the queue is empty
+slice ``req_ready`` low to west               the west pin falls one cycle after the waiting
+``req_ready`` low                             entry fills, so at most one beat waits in the
+                                              top
+east ``rsp_ready`` low to the slice           the top's ``ready`` to the slice falls as soon
+                                              as the beats allowed could fill the output
+                                              register and the three queue entries
+============================================  ================================================
+
+The top's ``ready`` to a slice's response port is raised for cycle t+1 only if
+the beats held plus the credits of cycles t-2, t-1 and t come to at most
+three. It counts credits rather than arrivals, so no slice pin reaches it.
+Every cluster output pin is driven straight from a flop. The ``ready`` inputs
+of the outgoing channels (``rsp_ready``, ``lnk_req_ready``, ``lnk_rsp_ready``)
+are used in the cycle they arrive, through a few gates into the output
+register's pop and the room count behind the ready flops.
+
+5.3 Link agent
+--------------
+
+The link agent merges the slices' ``lnk_req_`` and ``lnk_rsp_`` messages onto
+the north pins, routes probes and grants to the slice named in their
+``slice`` field, and runs the cluster reset handshake. Each slice's outgoing
+valid and message go straight into the slice's capture register, and the
+capture registers are the only flops that see the slice pins. Every cycle is
+a slot of one of three kinds, and the slot of cycle t owns the push into the
+merge register at the end of t+2:
+
+* a holder credit, which gives ``ready`` to the holder slice and pushes
+  whatever waits in its capture register;
+* a drain, which gives no credit and pushes a last beat already waiting in a
+  slice's capture register;
+* an empty slot, which pushes nothing of its own, except that right after a
+  holder credit it lets that credit's beat through a cycle later when it is a
+  last beat.
+
+Beside the slots, every slice with an empty capture register and no credit in
+the last three cycles is polled with a ``ready``, and its answer waits in its
+capture register. An idle slice therefore sees a ``ready`` at least every
+fourth cycle. Waiting beats are served in round-robin order, starting with
+the slice after the last one served, and the holder yields after its current
+credit whenever another slice has a beat waiting. The two beats of a
+PROBE_DATA or WRITEBACK always leave back to back on the north pins. A slot is
+given only if the merge register, the queue and the output register have room
+for every push that can happen in the next four cycles with nothing leaving,
+so a second beat always finds room behind its first and no capture register
+is overwritten. The slot logic reads no payload bit, and only the payload
+travels from the capture registers, so the long wire from a slice carries no
+logic. Probes and grants are registered at the north pins before they are
+routed, so a pin reaches only that register and the ready flop.
+
+The latencies of the link agent are listed below.
+
+==================================================  ===============================================
+path                                                cycles
+==================================================  ===============================================
+slice pin to north pin, streaming holder            3
+slice pin to north pin, lone message from an idle   at most 7, plus up to 3 before its poll
+slice
+north pin to the slice's pins, probe or grant beat  2, when the slice's ``ready`` was high in time
+                                                    and no older beat for a slice with credit
+                                                    waits
+``rst_n`` rising at the pin to the last             68
+``sweep_done``
+last ``sweep_done`` to RESET on the north pins      3
+RESET_ACK taken at the pins to ``enable`` and       1
+CORE_READY in the core
+RESET_ACK taken at the pins to the west             2
+``req_ready`` pins
+==================================================  ===============================================
+
+The outgoing figures are those measured before the re-pipelining (2 and 6
+cycles) plus the merge register, and the incoming figure includes the input
+register at the pins. They have not yet been measured on the re-pipelined
+agent. The reset figures are unchanged, because RESET is offered one cycle
+early to make up for the merge register. Each incoming channel has four waiting entries, and each cycle the oldest beat
+whose slice has credit is sent, so a slice that is slow to take probes or
+grants holds up only its own, and each slice gets its beats in order. The two
+beats of a grant are routed separately by their ``slice`` fields. RESET_ACK
+never reaches a slice. With a single waiting register instead, one grant
+waiting for a busy slice stalled the grant pins in more than half of all
+cycles in the testbench's sustained read stream.
+
+After the first top placement (run T2 in the run records), the agent was
+re-pipelined with the merge register and the input registers above,
+``lnk_req_ready`` is registered before it reaches the eight slices, and the
+constant ``lnk_req_kind[1]`` of the slices is no longer captured. The core reset is distributed by one flop for each region of the
+top and one for each slice, all loaded from the synchronizer on the same edge
+(section 6.2).
+
+6 Clocks, resets and modes
 ==========================
 
-5.1 Clocks
+6.1 Clocks
 ----------
 
 ``clk`` runs at 1.111 ns and ``apb_clk`` at 10 ns, asynchronous to ``clk``. No
 clock is divided or generated inside the cluster. Clock gates are used
 throughout, only through ``clock_gate``, with the test enable tied to
-``scan_en``. The slice has 86 of them, on the tracker entries' fields, the tag
-words, the bank channel registers, the data stages and the queue slots.
+``scan_en``. The slice has 71 of them, on the request entries' fields, the
+write-back entries' sectors, the tag words, the bank channel registers, the
+data stages and the queue slots, and the top has 97.
 
 The crossings between the clocks and from the reset pins are listed below.
 Each passes through ``sync_2ff``, or is data held stable and qualified by a
@@ -455,13 +663,17 @@ acknowledge has arrived, at least two cycles of the capturing clock after they
 settle. Their paths are therefore bounded by a maximum delay rather than timed
 as single-cycle paths, and have no hold check.
 
-5.2 Resets
+6.2 Resets
 ----------
 
 ``rst_n`` and ``apb_rst_n`` are each synchronized to their own clock in the
-top by ``sync_2ff`` and then used as synchronous resets. The core reset
-reaches each slice through one register stage, and the slice's ``rst_n`` input
-is that registered copy. Every flop whose value matters after reset has a
+top by ``sync_2ff`` and then used as synchronous resets. The synchronized
+core reset is registered once more in a distribution flop for each slice and
+for each region and unit of the top, all loaded on the same edge, so the whole
+core leaves reset together. Each slice's ``rst_n`` input is its own copy. The
+copies are kept in a separate module (``local_flop``) to stop synthesis from
+merging them, because a single merged flop could not reach the whole cluster
+in one cycle. Every flop whose value matters after reset has a
 synchronous reset. Data-only flops have none.
 
 After a core reset each slice writes I into its 64 tag rows, one a cycle,
@@ -498,7 +710,7 @@ A reset of one clock domain alone acts as below.
        their reset values, ``apb_pready`` is low, and a waiting access is
        abandoned.
 
-5.3 Modes
+6.3 Modes
 ---------
 
 The mode ``func`` times both clocks at their own periods with ``scan_en`` at
@@ -506,39 +718,42 @@ The mode ``func`` times both clocks at their own periods with ``scan_en`` at
 clocks at 10 ns. Scan chains never cross clock domains, so no lockup latch is
 needed.
 
-6 Floorplan
+7 Floorplan
 ===========
 
-6.1 Slice outline
+7.1 Slice outline
 -----------------
 
-The slice outline follows from its macros, its first synthesis area and the
-53% starting utilization, counted as cell and macro area over core area. The
-core is placed on a grid of 0.432 um across and 1.08 um up, which the site, the
-row and the M4 and M5 pitches all divide. The derivation is below.
+The slice outline follows from its macros, its synthesis area and the 53%
+starting utilization, counted as cell and macro area over core area. The
+outline is placed on a grid of 0.432 um across and 1.08 um up, which the site,
+the row and the M4 and M5 pitches all divide, and the core is set 1.08 um in
+from each edge. The derivation is below, from the synthesis with 24 tracker
+entries.
 
-================================================  ===============
-item                                              value
-================================================  ===============
-data macros, 8 x 16.72 x 84.00                    11,235.8 um2
-tag macro, 33.25 x 46.80                          1,556.1 um2
-register files, 2 x 8.36 x 28.00                  468.2 um2
-macros                                            13,260.1 um2
-standard cells, first synthesis                   6,737.2 um2
-core area at 53%, 19,997.3 / 0.53                 37,731 um2
-core height, 84.00 + 2 x 2.16 halo + 2 x 0.54     89.64 um
-row margin, on the grid
-core width, 37,731 / 89.64, on the grid           421.20 um
-utilization, 19,997.3 / (421.20 x 89.64)          53.0%
-slice outline, core and 1.08 um margin            423.36 x 91.80 um
-================================================  ===============
+======================================================  ==================
+item                                                    value
+======================================================  ==================
+data macros, 8 x 16.72 x 84.00                          11,235.8 um2
+tag macro, 33.25 x 46.80                                1,556.1 um2
+register files, 2 x 8.36 x 28.00                        468.2 um2
+macros                                                  13,260.1 um2
+standard cells at synthesis                             6,142.5 um2
+core area at 53%, 19,402.6 / 0.53                       36,608.7 um2
+core height, 84.00 + 2 x (2.16 halo + 0.54), on grid    89.64 um
+core width, 36,608.7 / 89.64                            408.40 um
+outline width, 408.40 + 2 x 1.08, on grid               410.832 um
+outline height, 89.64 + 2 x 1.08                        91.80 um
+core width on the grid, 410.832 - 2 x 1.08              408.672 um
+utilization, 19,402.6 / (408.672 x 89.64)               53.0%
+======================================================  ==================
 
 The height is set by the data macros, which stand upright with their M4 pins
 on a vertical edge, reached by M4 tracks from the logic beside them. Laid
 flat, the macros would narrow the cluster, but their M4 pins would then need
 vias from M5 on a horizontal edge, which is not proven on this kit.
 
-6.2 Slice arrangement
+7.2 Slice arrangement
 ---------------------
 
 Data flows from west to east through the slice. The request input, the tracker
@@ -552,7 +767,7 @@ all four banks. Only M6 runs east and west over an upright macro, and these
 buses bring the bank crossings to about 900 nets against about 1,150 usable M6
 tracks. The response queue is at the east edge.
 
-6.3 Cluster outline
+7.3 Cluster outline
 -------------------
 
 The cluster outline is twice as tall as it is wide. The eight slices stand in
@@ -560,46 +775,57 @@ one column, slice 0 at the south, with 10 um channels between them and to the
 north and south regions. Every request then enters its slice's west edge and
 every response leaves its east edge, and the hit path crosses one slice and two
 strips. The width is the slice's plus the two strips, and the height follows
-from the 2:1 ratio, as derived below.
+from the 2:1 ratio. The width is placed on a grid of 0.864 um, so that the
+slices can be centred on the 0.432 um grid, and the height on the 1.08 um
+grid, as derived below.
 
-================================================  ===============
-item                                              value
-================================================  ===============
-slice outline width                               423.36 um
-west and east strips, 12 um each                  24 um
-core margin, 2 x 1.08                             2.16 um
-cluster width                                     about 450 um
-cluster height, twice the width                   about 900 um
-slice column with channels, 8 x 91.80 + 9 x 10    824.4 um
-north and south regions together,                 about 73 um
-900 - 2.16 - 824.4
-================================================  ===============
+======================================================  ==================
+item                                                    value
+======================================================  ==================
+slice outline width                                     410.832 um
+west and east strips, 2 x 38.016                        76.032 um
+core margin, 2 x 1.08                                   2.16 um
+cluster width, on grid                                  489.024 um
+cluster height, 2 x 489.024 = 978.048, on grid          978.480 um
+slice column, 8 x 91.80 + 7 x 10                        804.4 um
+channels to the north and south regions, 2 x 10         20 um
+north and south regions, 978.48 - 2.16 - 804.4 - 20     151.92 um
+south region, 40% on the row grid                       60.75 um
+north region                                            91.17 um
+======================================================  ==================
 
-Each strip holds the port registers of each slice level with that slice,
-about 4 um of width at 53%. The west strip also carries the shared probe and
-grant buses down to all slices (about 190 wires), which take about 5 um of
-its vertical tracks at 60% use. The outgoing link buses of the slices (1,744
-wires at the north end) and the slices' scan wiring (720 wires at the south
-end) run on M7 over the slices, where each slice offers about 6,600 M7
-tracks. The north region holds the link agent and the south region the APB
-registers, counters and reset synchronizers, a few thousand cells each and far
-below their area. The exact grid-snapped outline is computed by
-the floorplan script from the same figures, and is fixed at RTL freeze.
+Each strip holds the port registers of the slice level with it, about 4 um of
+width at 53%, and the strips carry the probe and grant buses from the north
+region down to every slice, counted as eight buses of 178 wires (``lnk_prb_``
+38 and ``lnk_gnt_`` 140), 1,424 wires in all. The outgoing link buses of the
+slices (1,744 wires at the north end) and the slices' scan wiring (720 wires
+at the south end) run on M7 over the slices, where each slice offers about
+6,400 M7 tracks. The north region holds the link agent and its capture
+registers, which is why it is the larger region, and the south region the APB
+registers, counters and reset synchronizers. The outline is computed by the
+floorplan script from these figures and the synthesis area, and is fixed at
+RTL freeze.
 
-6.4 Pins
+7.4 Pins
 --------
 
 Pin counts are taken from the port lists of ``nettle_l2`` and ``l2_slice``.
-The slice's pins are placed as below.
+A slice's request port has 1 + 1 + 40 + 6 + 10 + 128 + 16 + 1 = 203 pins and
+its response port 1 + 1 + 10 + 2 + 128 + 1 = 143. Its link channels have 46
+(``lnk_req_``), 174 (``lnk_rsp_``), 38 (``lnk_prb_``) and 140 (``lnk_gnt_``)
+pins, 398 in all, and the cluster adds a 3-bit ``slice`` field to each, 410 in
+all. The scan port has ``scan_en`` and one input and one output a chain, so
+1 + 2 x 45 = 91 pins on a slice and 1 + 2 x 415 = 831 on the cluster. The
+slice's pins are placed as below.
 
 =====  =====  ==========================================================
 edge   pins   signals
 =====  =====  ==========================================================
 west   203    ``req_*``
 east   143    ``rsp_*``
-north  405    incoming ``lnk_*`` with ``rst_n``, ``enable``,
-              ``sweep_done`` and ``evt_*`` near the west end, outgoing
-              ``lnk_*`` near the east end, ``clk`` at the middle
+north  405    398 ``lnk_*``, incoming near the west end with
+              ``rst_n``, ``enable``, ``sweep_done`` and three ``evt_*``,
+              outgoing near the east end, ``clk`` at the middle
 south  91     ``scan_*``
 total  842
 =====  =====  ==========================================================
@@ -609,20 +835,21 @@ The cluster's pins are placed as below.
 =====  =====  ==========================================================
 edge   pins   signals
 =====  =====  ==========================================================
-west   1,626  ``req_*`` (8 x 203), ``clk`` at the middle, ``rst_n``
+west   1,626  ``req_*`` (8 x 203), ``clk`` and ``rst_n`` in the channel
+              between slices 3 and 4
 east   1,144  ``rsp_*`` (8 x 143)
 north  410    ``lnk_*``
-south  908    ``apb_*`` (83), ``scan_*`` (825)
-total  4,088
+south  914    ``apb_*`` (83), ``scan_*`` (831)
+total  4,094
 =====  =====  ==========================================================
 
 The request pins of slice k are placed on the cluster's west edge level with
 slice k, and its response pins likewise on the east edge, so each port
-register sits within 50 um of both the cluster pin and the slice pin. The
-densest edge is the slice's west edge, with 203 pins over 92 um, which uses
-about one M4 track in ten.
+register sits within the 38 um strip between the cluster pin and the slice
+pin. The densest edge is the slice's west edge, with 203 pins over 91.8 um,
+which uses about one M4 track in ten.
 
-6.5 Layers and clock distribution
+7.5 Layers and clock distribution
 ---------------------------------
 
 Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
@@ -631,10 +858,10 @@ channel between slices 3 and 4 to the centre line, and then north and south
 along the centre line on M7, with a tap in each channel. The slice's clock pin
 is at the middle of its north edge.
 
-7 Timing
+8 Timing
 ========
 
-7.1 Corners and margins
+8.1 Corners and margins
 -----------------------
 
 Setup is closed at SS, 0.63 V, 100 C, and hold at SS and FF, with extracted
@@ -643,12 +870,15 @@ and scan flops and clock gates in place. Macros with a typical view only take
 10% more derate. The cluster's port budgets are given in the Nettle-L2
 Interface Specification, section 2.2.
 
-7.2 Slice boundary budgets
+8.2 Slice boundary budgets
 --------------------------
 
 Every slice port is registered inside the slice next to its pin, and the top
 registers its side of each slice port too, so a top path into or out of a slice
-runs from flop to flop with only wire and repeaters between. The top's own port
+runs from flop to flop with only wire and repeaters between. The exceptions
+are the few gates on ``rsp_*``, ``rsp_valid``, the link valid pins and
+``sweep_done`` (section 5.1), all but the link valids in the strips beside the
+slice. The top's own port
 registers sit within about 50 um of the cluster pins. The slice's port budgets
 split the 1.111 ns period so that both halves close with margin. The figures
 below are ASAP7 SS values for an RVT flop and LVT repeaters.
@@ -664,21 +894,24 @@ setup uncertainty                                      30 ps
 =====================================================  =========
 
 The slice's input delay and output delay are each set to 60% of the period,
-667 ps, taken from the mean clock arrival, with minimum delays of 0. Inputs
+666.6 ps, taken from the mean clock arrival, with minimum delays of 0. Inputs
 are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. The same 60%
 split applies in the mode ``shift``, at 10 ns. The slice then keeps
-1,111 - 30 - 667 = 414 ps for each path between a pin and its port register,
-which needs about 60 ps on the input side and about 150 ps on the output side.
+1,111 - 30 - 666.6 = 414.4 ps for each path between a pin and its port
+register, which needs about 60 ps on the input side and about 150 ps on the
+output side. The output figure must include the inverter that the scan swap
+adds after a port flop with only an inverted output.
 
 The outside share must hold the longest top path, between slice 0's north pins
 and the link agent's registers in the north region, at most about 800 um. Its
 wire takes 800 x 0.45 = 360 ps. Into a slice, the agent's flop and the wire
-take (110 + 360) x 1.05 + 25 = 519 ps, within the 667 ps input delay. Out of
-a slice, the wire and the agent's setup take (360 + 20) x 1.05 + 25 = 424 ps,
-within the 667 ps output delay. The whole path from a slice's output register
+take (110 + 360) x 1.05 + 25 = 519 ps, within the 666.6 ps input delay. Out
+of a slice, the wire, the two gates of the capture valid and the agent's setup
+take (360 + 40 + 20) x 1.05 + 25 = 466 ps, within the 666.6 ps output delay. The whole path from a slice's output register
 to the agent is (110 + 40 + 360 + 20) x 1.05 + 25 + 30 = 612 ps against
 1,111 ps. Paths between the strips and the slices are below 50 um, and their
-wire takes about 23 ps. Should the link paths not close after placement, a
+wire takes about 23 ps, which leaves the response multiplexer and valid
+qualifier far more than they need. Should the link paths not close after placement, a
 register stage at each slice's north edge adds one cycle of link latency and
 changes nothing else.
 
@@ -690,7 +923,7 @@ against about 100 ps needed for 50 um of wire, a buffer and the flop. The
 gates to the valid flops and the clock-gate enables of their port registers,
 which fits the same margins.
 
-7.3 Read-hit latency
+8.3 Read-hit latency
 --------------------
 
 A read that hits an S or O sector, with no contention, counts as below. The
@@ -713,24 +946,28 @@ cycle  event
 That is 8 cycles against the specification's limit of 10. The two spare
 cycles are kept for repeater registers, should placed timing need them.
 
-7.4 Cell mix
+8.4 Cell mix
 ------------
 
 Flops and clock buffers use RVT and logic uses LVT. SLVT is used only where a
 path needs it, and at most 25% of the cells may be SLVT. The tracker's match
 and decide is the known single-cycle risk and is built and timed first.
 
-8 Power grid and IR drop
+9 Power grid and IR drop
 ========================
 
-8.1 Bumps and straps
+9.1 Bumps and straps
 --------------------
 
 Supply enters only at bumps, a VDD and VSS checkerboard at 50 um pitch over
-the whole outline. Over about 450 x 900 um that gives 9 columns and 18 rows,
-162 bumps, with VDD where the column and row indices add to an even number (81
-VDD, 81 VSS). Each bump is a 16 um pad on M9 and is modelled as a source of
-the pad's size.
+the whole outline. Over 489.024 x 978.480 um that gives
+floor((489.024 - 16) / 50) + 1 = 10 columns and
+floor((978.48 - 16) / 50) + 1 = 20 rows, 200 bumps, with VDD where the column
+and row indices add to an even number (100 VDD, 100 VSS). The array is
+centred, so the first bump centre is 19.512 um from the west edge and 14.24 um
+from the south edge. Each bump is a 16 um pad on M9 and is modelled as a
+source of the pad's size. The floorplan script writes the bump map with the
+outline.
 
 Every bump column has a VDD and a VSS strap on M9, and every bump row the same
 on M8, each joined by vias only to bumps of its own rail. M8 allows straps of
@@ -740,7 +977,7 @@ outline, and M5, M6 and rails in its own regions. A slice has M1 and M2 rails,
 M5 and M6 straps, and M5 straps over its macros to reach their M4 supply pins.
 Its M6 straps are its supply pins, joined by the top's M7 straps.
 
-8.2 IR budget
+9.2 IR budget
 -------------
 
 The specification's limit is a static drop of 3% per rail at 1.25 times the
@@ -762,7 +999,7 @@ The top takes most of the budget because each bump strap carries the current
 of a 50 um band of the whole cluster, while a slice is fed along all of its M6
 straps.
 
-8.3 Power for IR analysis
+9.3 Power for IR analysis
 -------------------------
 
 SRAM power is taken as 2.0 mW for each 256x128 or 64x256 macro and 1.0 mW for
@@ -772,28 +1009,32 @@ power comes from the activity of the peak workload, in which far atomics hit
 in all eight slices at full rate with random operands while the link delivers
 a probe every other cycle, spread evenly over the eight slices.
 
-9 Test
-======
+10 Test
+=======
 
 Every flop is a scan flop and chains hold at most 250 flops. Each level has
 chains in proportion to its flops, with one chain in ten of margin, so
 N = ceil(1.1 x F / 250) for F flops. Chains never cross a clock domain, so the
 ``apb_clk`` flops of the top have at least one chain of their own. The counts
 are set in the package ``nettle_pkg`` (SLICE_SCAN_CHAINS and TOP_SCAN_CHAINS)
-from the ORFS synthesis counts below.
+from the synthesis counts below. The slice's 45 chains were set from its first
+count of 10,137 flops (ceil(1.1 x 10,137 / 250) = 45) and are kept, so the
+smaller slice now has more margin.
 
-=====  ======  ======  ==============
+=====  ======  ======  ================================
 level  flops   chains  flops a chain
-=====  ======  ======  ==============
-slice  10,137  45      226
-top    11,694  52      225
-=====  ======  ======  ==============
+=====  ======  ======  ================================
+slice  9,574   45      213 at most
+top    12,316  55      224 on average, 229 at most
+=====  ======  ======  ================================
 
-The cluster has 52 + 8 x 45 = 412 chains. Each chain ends at a ``scan_out``
+For the top, ceil(1.1 x 12,316 / 250) = 55. The top's ``apb_clk`` flops form
+chain 0, and its ``clk`` flops the other 54. The cluster has
+55 + 8 x 45 = 415 chains (SCAN_CHAINS). Each chain ends at a ``scan_out``
 pin on the south edge, in the order given in the Nettle-L2 Interface
 Specification, section 8. A shift simulation flushes every chain.
 
-10 Verification
+11 Verification
 ===============
 
 The specification and a Python reference model come before the RTL, and the
