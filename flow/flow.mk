@@ -99,6 +99,8 @@ place-top: synth-top
 # The slice through global placement, then the tool's own checks of its
 # constraints, macros and supplies, then the floorplan and scan rules.
 ci-flow:
+	$(ORFS_SLICE_CI) synth
+	$(ORFS_SLICE_CI) floorplan
 	$(ORFS_SLICE_CI) 3_3_place_gp
 	$(ORFS_SLICE_CI) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_9_ci_checks
 	flow/scripts/ci_verdict.sh $(SLICE_LOGS)/3_9_ci_checks.log
