@@ -272,10 +272,13 @@ module data_path
                                                        : bank_rdata[rd_sector_q[1:0]];
 
   always_comb begin
-    if (rd_amo_q[4]) begin
-      rd_old_word = rd_sector_data[64*rd_offset_q[2:1] +: 64];
-    end else begin
-      rd_old_word = {32'h0000_0000, rd_sector_data[32*rd_offset_q +: 32]};
+    rd_old_word = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (rd_amo_q[4] && k % 2 == 0 && rd_offset_q[2:1] == 2'(k / 2)) begin
+        rd_old_word = rd_sector_data[32*k +: 64];
+      end else if (!rd_amo_q[4] && rd_offset_q == 3'(k)) begin
+        rd_old_word = {32'h0000_0000, rd_sector_data[32*k +: 32]};
+      end
     end
   end
 
@@ -602,14 +605,18 @@ module data_path
     assign late_data[s] = data_q;
   end
 
-  // WB: atomic result spliced into the sector
+  // WB: atomic result spliced into the sector. The word is placed by
+  // constant index only, because a variable part-select on the left is
+  // simulated differently once Yosys has read the RTL.
   always_comb begin
     wb_wdata = late_data[WB_STAGE];
-    if (late_atomic_q[WB_STAGE] && amo_out_valid) begin
-      if (late_wide_q[WB_STAGE]) begin
-        wb_wdata[64*late_offset_q[WB_STAGE][2:1] +: 64] = amo_out;
-      end else begin
-        wb_wdata[32*late_offset_q[WB_STAGE] +: 32] = amo_out[31:0];
+    for (int k = 0; k < 8; k++) begin
+      if (late_atomic_q[WB_STAGE] && amo_out_valid) begin
+        if (late_wide_q[WB_STAGE] && k % 2 == 0 && late_offset_q[WB_STAGE][2:1] == 2'(k / 2)) begin
+          wb_wdata[32*k +: 64] = amo_out;
+        end else if (!late_wide_q[WB_STAGE] && late_offset_q[WB_STAGE] == 3'(k)) begin
+          wb_wdata[32*k +: 32] = amo_out[31:0];
+        end
       end
     end
   end

@@ -209,13 +209,23 @@ module tag_pipe
   logic                  bk_replace_q;
   logic [5:0]            tag_addr;
 
-  // BK: the new tag word, built from the TG word and the TG decision
+  // BK: the new tag word, built from the TG word and the TG decision. Fields
+  // are placed by constant index only, because a variable part-select on the
+  // left is simulated differently once Yosys has read the RTL.
   always_comb begin
     bk_word = bk_base_word_q;
-    if (bk_replace_q) begin
-      bk_word[bk_target_way_q*WAY_BITS +: WAY_BITS] = {8'h00, bk_sector[34:8]};
+    for (int w = 0; w < WAYS; w++) begin
+      if (bk_target_way_q == 2'(w)) begin
+        if (bk_replace_q) begin
+          bk_word[w*WAY_BITS +: WAY_BITS] = {8'h00, bk_sector[34:8]};
+        end
+        for (int b = 0; b < 4; b++) begin
+          if (bk_sector[1:0] == 2'(b)) begin
+            bk_word[w*WAY_BITS + 27 + 2*b +: 2] = bk_target_state_q;
+          end
+        end
+      end
     end
-    bk_word[bk_target_way_q*WAY_BITS + 27 + 2*bk_sector[1:0] +: 2] = bk_target_state_q;
   end
   logic [255:0]          tag_wdata;
   logic [255:0]          tag_rdata;
@@ -323,7 +333,9 @@ module tag_pipe
       way_state[w] = word[w*WAY_BITS+27 +: 8];
       hit          = hit | present[w];
       hit_way      = hit_way | ({2{present[w]}} & 2'(w));
-      sec_state    = sec_state | ({2{present[w]}} & way_state[w][2*tg_bank +: 2]);
+      for (int b = 0; b < 4; b++) begin
+        sec_state = sec_state | ({2{present[w] && tg_bank == 2'(b)}} & way_state[w][2*b +: 2]);
+      end
     end
   end
 
