@@ -35,10 +35,12 @@ include flow/flow.mk
 # Early sign-off: constraints and taps before routing
 # -----------------------------------------------------------------------------
 # The top is synthesized with the slice as a black box and no slice views, so
-# that CI needs no slice run beyond global placement.
+# that CI needs no slice run beyond global placement. Only the netlist is
+# made: the synthesis database would need the slice's abstract.
 synth-top-ci:
 	$(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk \
-	    WORK_HOME=$(CURDIR)/build/flow/nettle_l2_ci NETTLE_SLICE_VIEWS=$(CURDIR)/build/flow/nettle_l2_ci/no_views synth
+	    WORK_HOME=$(CURDIR)/build/flow/nettle_l2_ci NETTLE_SLICE_VIEWS=$(CURDIR)/build/flow/nettle_l2_ci/no_views \
+	    $(CURDIR)/build/flow/nettle_l2_ci/results/asap7/nettle_l2/base/1_2_yosys.v
 
 early: ci-flow synth-top-ci
 	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE_RESULTS)/3_9_ci_legal.def --out build/signoff/l2_slice.early
