@@ -54,9 +54,12 @@ ci-function: test-model bench mutants
 
 ci-physical: early check-floorplan-bad
 
+# The closing count: model tests, two benches, mutants, the slice flow, two
+# early runs and the floorplan check's bad input. make stops at the first
+# failure, so the line is printed only when all of them passed.
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-physical
-	@echo "ci: all checks passed"
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf build/*
