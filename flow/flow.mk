@@ -67,12 +67,13 @@ abstract-slice:
 	done
 
 # The same views from the placed database, written into build/views/placed.
-# ORFS writes the abstract LEF beside the database, where the final flow's
-# LEF also goes, so it is copied out at once.
+# ORFS writes the abstract LEF (and a view this flow does not use) beside the
+# database, where the final flow's LEF also goes, so they are moved out.
 abstract-slice-placed: place-slice
 	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=WC
 	mkdir -p $(SLICE_PLACED)
-	cp $(SLICE_RESULTS)/l2_slice.lef $(SLICE_PLACED)/l2_slice.lef
+	mv $(SLICE_RESULTS)/l2_slice.lef $(SLICE_PLACED)/l2_slice.lef
+	rm -f $(SLICE_RESULTS)/l2_slice_WC.lib
 	for corner in WC:slow BC:fast TC:typical; do \
 	    $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	        RUN_LOG_NAME_STEM=7_views_placed_$${corner%%:*} CORNERS=$${corner%%:*} NETTLE_VIEW_STAGE=3_place \

@@ -123,15 +123,15 @@ module nettle_l2
 
   logic [SLICES-1:0]             slice_lnk_prb_valid;
   logic [SLICES-1:0]             slice_lnk_prb_ready;
-  logic                          slice_lnk_prb_kind;
-  logic [SECTOR_BITS-1:0]        slice_lnk_prb_addr;
+  logic [SLICES-1:0]             slice_lnk_prb_kind;
+  logic [SLICES*SECTOR_BITS-1:0] slice_lnk_prb_addr;
 
   logic [SLICES-1:0]             slice_lnk_gnt_valid;
   logic [SLICES-1:0]             slice_lnk_gnt_ready;
-  logic [TAG_BITS-1:0]           slice_lnk_gnt_tag;
-  logic [2:0]                    slice_lnk_gnt_kind;
-  logic [BEAT_BITS-1:0]          slice_lnk_gnt_data;
-  logic                          slice_lnk_gnt_last;
+  logic [SLICES*TAG_BITS-1:0]    slice_lnk_gnt_tag;
+  logic [SLICES*3-1:0]           slice_lnk_gnt_kind;
+  logic [SLICES*BEAT_BITS-1:0]   slice_lnk_gnt_data;
+  logic [SLICES-1:0]             slice_lnk_gnt_last;
 
   // ---------------------------------------------------------------------------
   // Slices and their port registers
@@ -228,14 +228,14 @@ module nettle_l2
       .lnk_rsp_last    (slice_lnk_rsp_last[k]),
       .lnk_prb_valid   (slice_lnk_prb_valid[k]),
       .lnk_prb_ready   (slice_lnk_prb_ready[k]),
-      .lnk_prb_kind    (slice_lnk_prb_kind),
-      .lnk_prb_addr    (slice_lnk_prb_addr),
+      .lnk_prb_kind    (slice_lnk_prb_kind[k]),
+      .lnk_prb_addr    (slice_lnk_prb_addr[k*SECTOR_BITS +: SECTOR_BITS]),
       .lnk_gnt_valid   (slice_lnk_gnt_valid[k]),
       .lnk_gnt_ready   (slice_lnk_gnt_ready[k]),
-      .lnk_gnt_tag     (slice_lnk_gnt_tag),
-      .lnk_gnt_kind    (slice_lnk_gnt_kind),
-      .lnk_gnt_data    (slice_lnk_gnt_data),
-      .lnk_gnt_last    (slice_lnk_gnt_last),
+      .lnk_gnt_tag     (slice_lnk_gnt_tag[k*TAG_BITS +: TAG_BITS]),
+      .lnk_gnt_kind    (slice_lnk_gnt_kind[k*3 +: 3]),
+      .lnk_gnt_data    (slice_lnk_gnt_data[k*BEAT_BITS +: BEAT_BITS]),
+      .lnk_gnt_last    (slice_lnk_gnt_last[k]),
       .sweep_done      (sweep_done[k]),
       .evt_request     (evt_request[k]),
       .evt_stale_grant (evt_stale_grant[k]),
@@ -322,9 +322,19 @@ module nettle_l2
   logic [31:0]          unexpected;
   logic [SLICES*32-1:0] requests;
 
+  // The counters read every slice's events and are read from the south, so
+  // they have their own distribution flop.
+  logic counter_rst_n;
+
+  local_flop u_counter_reset (
+    .clk (clk),
+    .d   (core_rst_sync_n),
+    .q   (counter_rst_n)
+  );
+
   event_counters u_event_counters (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (counter_rst_n),
     .scan_en         (scan_en),
     .count_en        (count_en),
     .evt_request     (evt_request),

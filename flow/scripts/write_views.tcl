@@ -17,10 +17,19 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     estimate_parasitics -placement
 }
 
+# A database from before the clock tree keeps ideal clocks with no network
+# latency. Propagated over the unbuilt tree, the single clock net puts some
+# nanoseconds into every arc and into the view's clock tree path.
+set tree_built [expr {[scan $stage %d] >= 4}]
+
 set ::env(NETTLE_VIEWS) 1
-set ::clock_tree_built 1
+set ::clock_tree_built $tree_built
 read_sdc $::env(NETTLE_SDC)
-set_propagated_clock [all_clocks]
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_clock_latency 0 [all_clocks]
+}
 
 # write_timing_model adds the source latency to every arc
 set_clock_latency -source 0 [all_clocks]

@@ -30,27 +30,37 @@ module event_counters
   // ---------------------------------------------------------------------------
   // Event registers
   // ---------------------------------------------------------------------------
+  // Events cross the column in two register stages: the first stands by its
+  // slice, the second beside the counters, so neither cycle carries the whole
+  // height of the cluster and logic as well.
   logic [SLICES-1:0] request_event;
   logic [SLICES:0]   stale_event;
   logic [SLICES:0]   unexpected_event;
+  logic [SLICES-1:0] request_seen;
+  logic [SLICES:0]   stale_seen;
+  logic [SLICES:0]   unexpected_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_event    <= '0;
       stale_event      <= '0;
       unexpected_event <= '0;
+      request_seen     <= '0;
+      stale_seen       <= '0;
+      unexpected_seen  <= '0;
     end else begin
       request_event    <= evt_request;
       stale_event      <= {link_stale, evt_stale_grant};
       unexpected_event <= {link_unexpected, evt_unexpected};
+      request_seen     <= request_event;
+      stale_seen       <= stale_event;
+      unexpected_seen  <= unexpected_event;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Saturating error counters
   // ---------------------------------------------------------------------------
-  // The event registers stand between the slices and this unit, so their
-  // count is registered before it reaches the 32-bit adders.
   logic [3:0]  stale_step;
   logic [3:0]  unexpected_step;
   logic [32:0] stale_sum;
@@ -60,22 +70,14 @@ module event_counters
   logic        stale_clk;
   logic        unexpected_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stale_step      <= '0;
-      unexpected_step <= '0;
-    end else begin
-      stale_step      <= ones(stale_event);
-      unexpected_step <= ones(unexpected_event);
-    end
-  end
-
+  assign stale_step      = ones(stale_seen);
+  assign unexpected_step = ones(unexpected_seen);
   assign stale_sum       = {1'b0, stale_grants} + 33'(stale_step);
   assign unexpected_sum  = {1'b0, unexpected} + 33'(unexpected_step);
 
   // The gates open during reset, so the synchronous clear reaches the counters.
-  assign stale_load      = !rst_n || (count_en && stale_step != '0);
-  assign unexpected_load = !rst_n || (count_en && unexpected_step != '0);
+  assign stale_load      = !rst_n || (count_en && |stale_seen);
+  assign unexpected_load = !rst_n || (count_en && |unexpected_seen);
 
   clock_gate u_stale_gate (
     .clk         (clk),
@@ -115,7 +117,7 @@ module event_counters
     logic        request_load;
     logic        request_clk;
 
-    assign request_load = !rst_n || (count_en && request_event[k]);
+    assign request_load = !rst_n || (count_en && request_seen[k]);
 
     clock_gate u_request_gate (
       .clk         (clk),

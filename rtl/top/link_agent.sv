@@ -37,16 +37,16 @@ module link_agent
   // probes to the slices
   output logic [SLICES-1:0]              slice_lnk_prb_valid,
   input  logic [SLICES-1:0]              slice_lnk_prb_ready,
-  output logic                           slice_lnk_prb_kind,
-  output logic [SECTOR_BITS-1:0]         slice_lnk_prb_addr,
+  output logic [SLICES-1:0]              slice_lnk_prb_kind,
+  output logic [SLICES*SECTOR_BITS-1:0]  slice_lnk_prb_addr,
 
   // grants to the slices
   output logic [SLICES-1:0]              slice_lnk_gnt_valid,
   input  logic [SLICES-1:0]              slice_lnk_gnt_ready,
-  output logic [TAG_BITS-1:0]            slice_lnk_gnt_tag,
-  output logic [2:0]                     slice_lnk_gnt_kind,
-  output logic [BEAT_BITS-1:0]           slice_lnk_gnt_data,
-  output logic                           slice_lnk_gnt_last,
+  output logic [SLICES*TAG_BITS-1:0]     slice_lnk_gnt_tag,
+  output logic [SLICES*3-1:0]            slice_lnk_gnt_kind,
+  output logic [SLICES*BEAT_BITS-1:0]    slice_lnk_gnt_data,
+  output logic [SLICES-1:0]              slice_lnk_gnt_last,
 
   // link pins, north
   output logic                           lnk_req_valid,
@@ -88,6 +88,12 @@ module link_agent
   localparam int PRB_MESSAGE = 1 + SECTOR_BITS;
   localparam int GNT_MESSAGE = TAG_BITS + 3 + BEAT_BITS + 1;
 
+  // The probe and grant payloads are registered twice, once for the lower
+  // four slices and once for the upper four, so that no payload register
+  // drives the whole column.
+  localparam int HALVES = 2;
+  localparam int HALF   = SLICES / HALVES;
+
   typedef enum logic [1:0] {
     SWEEP,
     SEND,
@@ -100,6 +106,7 @@ module link_agent
   logic        open_next;
   logic        reset_queued;
   logic        reset_taken;
+  logic        reset_shown;
   logic        reset_ack_taken;
 
   // ---------------------------------------------------------------------------
@@ -156,7 +163,7 @@ module link_agent
         end
       end
       SEND: begin
-        if (reset_queued && lnk_req_valid && lnk_req_ready) begin
+        if (reset_shown && !lnk_req_valid) begin
           state_next = WAIT_ACK;
         end
       end
@@ -174,6 +181,20 @@ module link_agent
   // READY is reached only from WAIT_ACK, so the channels open without
   // looking at the link's ready pin.
   assign open_next = (state == READY) || (state == WAIT_ACK && reset_ack_taken);
+
+  // RESET is known to have left when it has been on the pins and the output
+  // register is empty again, because nothing else is sent in SEND. The state
+  // then follows the transfer by one cycle and reads only the output flops,
+  // never the link's ready pin.
+  always_ff @(posedge clk) begin
+    if (!control_rst_n) begin
+      reset_shown <= 1'b0;
+    end else if (state != SEND) begin
+      reset_shown <= 1'b0;
+    end else if (lnk_req_valid && lnk_req_kind[1]) begin
+      reset_shown <= 1'b1;
+    end
+  end
 
   // sweep_done is kept sticky, so a level and a pulse serve alike. RESET is
   // queued once, and WAIT_ACK starts only after it has left at the pins, so a
@@ -287,11 +308,14 @@ module link_agent
   // ---------------------------------------------------------------------------
   // Probes and grants are registered at the pins before they are routed, so
   // a pin reaches only the input register and the ready flop.
+  logic [HALVES*PRB_MESSAGE-1:0] probe_halves;
+
   slice_sender #(
-    .WIDTH (PRB_MESSAGE),
-    .LANES (SLICES),
-    .DEPTH (4),
-    .STAGE (1'b1)
+    .WIDTH  (PRB_MESSAGE),
+    .LANES  (SLICES),
+    .DEPTH  (4),
+    .STAGE  (1'b1),
+    .COPIES (HALVES)
   ) u_probe (
     .clk         (clk),
     .rst_n       (probe_rst_n),
@@ -303,43 +327,68 @@ module link_agent
     .in_data     ({lnk_prb_kind, lnk_prb_addr}),
     .slice_ready (slice_lnk_prb_ready),
     .slice_valid (slice_lnk_prb_valid),
-    .slice_data  ({slice_lnk_prb_kind, slice_lnk_prb_addr})
+    .slice_data  (probe_halves)
   );
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_probe
+    assign {slice_lnk_prb_kind[k], slice_lnk_prb_addr[k*SECTOR_BITS +: SECTOR_BITS]} =
+        probe_halves[(k/HALF)*PRB_MESSAGE +: PRB_MESSAGE];
+  end
 
   // ---------------------------------------------------------------------------
   // Grants, north pins to the named slice
   // ---------------------------------------------------------------------------
-  // RESET_ACK, and every beat that arrives before the handshake is done, stays
-  // with the agent. Another message taken during the handshake is dropped and
+  // The grant channel opens in the cycle after WAIT_ACK begins, not with the
+  // RESET transfer itself, so that lnk_req_ready does not reach lnk_gnt_ready
+  // across the north edge. RESET_ACK, and every beat that arrives before the
+  // handshake is done, stays with the agent. Another message taken during the handshake is dropped and
   // counted once, on its last beat, as stale. A RESET_ACK outside the
   // handshake is dropped and counted as unexpected.
+  logic grant_ready;
   logic grant_local;
   logic grant_local_taken;
   logic agent_beat;
   logic agent_beat_reset_ack;
   logic agent_beat_last;
 
-  assign grant_local       = (lnk_gnt_kind == LGNT_RESET_ACK) || (state != READY);
+  // A copy of state == READY beside the grant pins, so that the grant pins
+  // reach only flops near them.
+  local_flop u_grant_ready (
+    .clk (clk),
+    .d   (control_rst_n && open_next),
+    .q   (grant_ready)
+  );
+
+  assign grant_local       = (lnk_gnt_kind == LGNT_RESET_ACK) || !grant_ready;
   assign grant_local_taken = lnk_gnt_valid && lnk_gnt_ready && grant_local;
 
+  logic [HALVES*GNT_MESSAGE-1:0] grant_halves;
+
   slice_sender #(
-    .WIDTH (GNT_MESSAGE),
-    .LANES (SLICES),
-    .DEPTH (4),
-    .STAGE (1'b1)
+    .WIDTH  (GNT_MESSAGE),
+    .LANES  (SLICES),
+    .DEPTH  (4),
+    .STAGE  (1'b1),
+    .COPIES (HALVES)
   ) u_grant (
     .clk         (clk),
     .rst_n       (grant_rst_n),
     .scan_en     (scan_en),
-    .open        (state_next == WAIT_ACK || open_next),
+    .open        (state == WAIT_ACK || open_next),
     .in_valid    (lnk_gnt_valid && !grant_local),
     .in_ready    (lnk_gnt_ready),
     .in_lane     (SLICES'(1) << lnk_gnt_slice),
     .in_data     ({lnk_gnt_tag, lnk_gnt_kind, lnk_gnt_data, lnk_gnt_last}),
     .slice_ready (slice_lnk_gnt_ready),
     .slice_valid (slice_lnk_gnt_valid),
-    .slice_data  ({slice_lnk_gnt_tag, slice_lnk_gnt_kind, slice_lnk_gnt_data, slice_lnk_gnt_last})
+    .slice_data  (grant_halves)
   );
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_grant
+    assign {slice_lnk_gnt_tag[k*TAG_BITS +: TAG_BITS], slice_lnk_gnt_kind[k*3 +: 3],
+            slice_lnk_gnt_data[k*BEAT_BITS +: BEAT_BITS], slice_lnk_gnt_last[k]} =
+        grant_halves[(k/HALF)*GNT_MESSAGE +: GNT_MESSAGE];
+  end
 
   assign reset_ack_taken = agent_beat && agent_beat_reset_ack && (state == WAIT_ACK);
 

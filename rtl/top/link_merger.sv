@@ -137,14 +137,29 @@ module link_merger
     end
   end
 
-  // The select comes from the slot flops here, and only the payload travels
-  // from the capture registers, so the long wire carries no logic.
+  // The slice that owns this cycle's push slot is known from the slot history
+  // a cycle ahead, so the payload select is a flop of its own, which stands
+  // beside the AND gates of its slice. The select and the payload then meet
+  // wherever the capture register stands, and only the AND-OR result travels
+  // to the merge register. A slot whose beat is absent pushes nothing, and
+  // push_hot alone decides that.
+  logic [SLICES-1:0] push_owner;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      push_owner[k] <= (slot_valid[1] && slot_slice[1] == 3'(k))
+                       || (!slot_valid[1] && slot_valid[2] && slot_credit[2] && slot_slice[2] == 3'(k));
+    end
+  end
+
   always_comb begin
     push_data = '0;
     push_last = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
-      if (push_hot[k]) begin
+      if (push_owner[k]) begin
         push_data = push_data | capture_data[k];
+      end
+      if (push_hot[k]) begin
         push_last = push_last | capture_last[k];
       end
     end
@@ -334,17 +349,26 @@ module link_merger
   logic             pop;
   logic             out_free;
   logic             from_queue;
-  logic             bypass;
-  logic             enqueue;
-  logic             dequeue;
 
   assign merge_message = {merge_slice, merge_local, merge_last, merge_data};
   assign pop           = out_valid && out_ready;
   assign out_free      = !out_valid || pop;
   assign from_queue    = (count != 3'd0);
-  assign bypass        = out_free && !from_queue;
-  assign enqueue       = merge_valid && !bypass;
-  assign dequeue       = out_free && from_queue;
+
+  // Each register of the output stage has its next value worked out from the
+  // flops both for a free and for a held output register. The link's ready
+  // only chooses between the two, so it sees a mux and no adder.
+  logic [2:0] count_free;
+  logic [2:0] count_held;
+  logic [2:0] write_free;
+  logic [2:0] write_held;
+  logic [2:0] read_free;
+
+  assign count_free = count + 3'(merge_valid && from_queue) - 3'(from_queue);
+  assign count_held = count + 3'(merge_valid);
+  assign write_free = (merge_valid && from_queue) ? advance(write_index) : write_index;
+  assign write_held = merge_valid ? advance(write_index) : write_index;
+  assign read_free  = from_queue ? advance(read_index) : read_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -352,17 +376,14 @@ module link_merger
       write_index <= '0;
       read_index  <= '0;
       out_valid   <= 1'b0;
+    end else if (out_free) begin
+      count       <= count_free;
+      write_index <= write_free;
+      read_index  <= read_free;
+      out_valid   <= from_queue || merge_valid;
     end else begin
-      count <= count + 3'(enqueue) - 3'(dequeue);
-      if (enqueue) begin
-        write_index <= advance(write_index);
-      end
-      if (dequeue) begin
-        read_index <= advance(read_index);
-      end
-      if (out_free) begin
-        out_valid <= from_queue || merge_valid;
-      end
+      count       <= count_held;
+      write_index <= write_held;
     end
   end
 

@@ -25,8 +25,8 @@ module reset_sync (
   );
 
   // Every region registers core_rst_sync_n in its own distribution flop, so
-  // the whole core leaves reset on the same edge. This one serves the south
-  // region (event counters and the core side of the APB registers).
+  // the whole core leaves reset on the same edge. This one serves the core
+  // side of the APB registers.
   local_flop u_core_reset (
     .clk (clk),
     .d   (core_rst_sync_n),

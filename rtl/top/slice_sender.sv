@@ -4,8 +4,9 @@
 module slice_sender #(
   parameter int WIDTH = 8,
   parameter int LANES = 1,
-  parameter int DEPTH = 1,
-  parameter bit STAGE = 1'b0
+  parameter int DEPTH  = 1,
+  parameter bit STAGE  = 1'b0,
+  parameter int COPIES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,10 +19,10 @@ module slice_sender #(
   input  logic [LANES-1:0] in_lane,
   input  logic [WIDTH-1:0] in_data,
 
-  // slice pins, one valid a lane and a shared payload
-  input  logic [LANES-1:0] slice_ready,
-  output logic [LANES-1:0] slice_valid,
-  output logic [WIDTH-1:0] slice_data
+  // slice pins, one valid a lane and a payload shared by each group of lanes
+  input  logic [LANES-1:0]        slice_ready,
+  output logic [LANES-1:0]        slice_valid,
+  output logic [COPIES*WIDTH-1:0] slice_data
 );
 
   // ---------------------------------------------------------------------------
@@ -138,9 +139,10 @@ module slice_sender #(
   assign valid_next = (entry_valid & ~chosen) | insert;
 
   // A staged beat taken now still needs an entry in the next cycle, so the
-  // ready for the cycle after that counts it.
+  // ready for the cycle after that counts one whenever the ready was high.
+  // Counting the beat itself would bring the pins back into in_ready.
   if (STAGE) begin : gen_staged_room
-    assign room = take ? (ones(valid_next) < DEPTH - 1) : (ones(valid_next) < DEPTH);
+    assign room = in_ready ? (ones(valid_next) < DEPTH - 1) : (ones(valid_next) < DEPTH);
   end else begin : gen_direct_room
     assign room = !(&valid_next);
   end
@@ -217,8 +219,14 @@ module slice_sender #(
     .gclk        (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    slice_data <= send_data;
+  // With COPIES above one, each group of LANES/COPIES lanes has its own copy
+  // of the payload register, which stands among its slices. The keep holds the
+  // copies apart in synthesis.
+  for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+    (* keep *)
+    always_ff @(posedge out_clk) begin
+      slice_data[c*WIDTH +: WIDTH] <= send_data;
+    end
   end
 
 endmodule
