@@ -941,6 +941,29 @@ module nettle_l2_tb;
     wait_quiet(2000, "C6 burst");
   endtask
 
+  // stall 6, a miss right behind an atomic on the set's PLRU way, which is
+  // still in BK to WB when the miss chooses its victim
+  task automatic victim_behind_atomic(input int slice);
+    logic [ADDR_BITS-1:0] line[4];
+    logic [ADDR_BITS-1:0] miss;
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int way = 0; way < 4; way++) begin
+        line[way] = make_addr(slice, 190 + way, 20 + trial, 0);
+        stimulus::write(slice, line[way], random_sector(), 32'hFFFF_FFFF);
+        wait_quiet(1000, "busy victim setup");
+      end
+      miss = make_addr(slice, 194 + trial, 20 + trial, 0);
+      stimulus::random_atomic(slice, line[trial]);
+      stimulus::read(slice, miss);
+      stimulus::random_atomic(slice, line[(trial + 1) % 4]);
+      stimulus::write(slice, make_addr(slice, 198 + trial, 20 + trial, 0), random_sector(), 32'hFFFF_FFFF);
+      wait_idle(1000, "busy victim");
+      foreach (line[way])
+        stimulus::read(slice, line[way]);
+      wait_quiet(1000, "busy victim check");
+    end
+  endtask
+
   task automatic test_collide_pipe();
     for (int slice = 0; slice < SLICES; slice++)
       bank_interleave(slice);
@@ -950,6 +973,8 @@ module nettle_l2_tb;
       upgrade_keeps_way(slice);
       wake_order(slice);
     end
+    for (int slice = 0; slice < SLICES; slice += 4)
+      victim_behind_atomic(slice);
   endtask
 
   // ===========================================================================
@@ -1052,15 +1077,24 @@ module nettle_l2_tb;
         fail($sformatf("core reset: slice %0d has no request waiting, traffic too short", slice));
     end
 
+    // responses pile up in the cluster when the reset comes
+    response_stall_percent = 100;
+    wait_cycles(40);
+    if (rsp_valid == 0)
+      fail("core reset: no response held by rsp_ready low before the reset");
+
     // a grant slips in during the handshake, against the link's rules
     link.grant_in_handshake = 1'b1;
     core_reset(8);
     wait_handshake(1000);
     link.grant_in_handshake = 1'b0;
 
+    // the response path fills again from empty right after the reset
     for (int index = 0; index < 100; index++)
       for (int slice = 0; slice < SLICES; slice++)
         stimulus::random_request(slice, pool[slice][$urandom_range(pool[slice].size() - 1)]);
+    wait_cycles(150);
+    response_stall_percent = 20;
     for (int way = 0; way < 3; way++) begin
       link.hold(sector_of(held[way]));
       stimulus::write(2, held[way], random_sector(), $urandom);
@@ -1500,6 +1534,124 @@ module nettle_l2_tb;
     end
   endtask
 
+  // FADD rules 2, 3 and 6 with infinities, NaNs and overflow, through the
+  // cluster rather than the arithmetic alone
+  task automatic float_specials(input int slice);
+    logic [ADDR_BITS-1:0] addr;
+    logic [255:0]         words;
+    logic [31:0]          operand[14];
+    logic [2:0]           word[14];
+    addr  = make_addr(slice, 170, 33, 1);
+    words = {32'h8000_0000, 32'h0000_0001, 32'hFF7F_FFFF, 32'h3F80_0000,
+             32'h7F7F_FFFF, 32'h7FC0_0001, 32'hFF80_0000, 32'h7F80_0000};
+    stimulus::write(slice, addr, words, 32'hFFFF_FFFF);
+    wait_quiet(1000, "float specials setup");
+
+    // an infinity beside a finite value of the other sign and nearly its size
+    word    = '{0,            0,            0,            0,
+                1,            1,            3,            4,
+                4,            5,            6,            2,
+                7,            3};
+    operand = '{32'hFF7F_FFFF, 32'hFF00_0000, 32'h7F80_0000, 32'hFF80_0000,
+                32'h7F7F_FFFF, 32'h3F80_0000, 32'hFF80_0000, 32'h7F80_0000,
+                32'hFF80_0000, 32'hFF7F_FFFF, 32'h7F80_0001, 32'h3F80_0000,
+                32'h7F80_0000, 32'h7F7F_FFFF};
+    foreach (word[index])
+      stimulus::atomic(slice, addr, {2'b10, AMO_FADD}, {word[index], 2'b00}, {$urandom, operand[index]}, 64'h0);
+    wait_idle(1000, "float specials");
+    stimulus::read(slice, addr);
+    wait_quiet(1000, "float specials check");
+  endtask
+
+  // grants to one slice back to back while its GRANT_ACKs cannot leave, after
+  // the upgrades themselves waited on a lnk_req_ready held low
+  task automatic grant_burst(input int slice);
+    logic [ADDR_BITS-1:0] addr[6];
+    address_list_t        busy;
+    int                   latency_min, latency_max;
+    for (int index = 0; index < 6; index++)
+      addr[index] = make_addr(slice, 172 + index, 34 + index, 1);
+    for (int set = 40; set < 44; set++)
+      busy.push_back(make_addr(slice, 178, set, 1));
+    stimulus::prime_owned(slice, busy);
+    wait_quiet(1000, "grant burst setup");
+    latency_min = link.grant_latency_min;
+    latency_max = link.grant_latency_max;
+    link.grant_latency_min = 2;
+    link.grant_latency_max = 2;
+
+    link.req_stall_percent = 100;
+    for (int index = 0; index < 6; index++) begin
+      link.hold(sector_of(addr[index]));
+      if (index % 2 == 0)
+        stimulus::read(slice, addr[index]);
+      else
+        stimulus::write(slice, addr[index], random_sector(), $urandom);
+    end
+    wait_cycles(60);
+    link.req_stall_percent = 0;
+    for (int index = 0; index < 6; index++)
+      wait_upgrade(addr[index], 200);
+
+    // the fills meet atomics on the same bank
+    link.rsp_stall_percent = 50;
+    for (int index = 0; index < 6; index++)
+      link.release_hold(sector_of(addr[index]));
+    for (int index = 0; index < 24; index++)
+      if (index % 2 == 0)
+        stimulus::random_atomic(slice, busy[index % 4]);
+      else
+        stimulus::write(slice, busy[(index + 1) % 4], random_sector(), $urandom);
+    wait_cycles(60);
+    link.rsp_stall_percent = 0;
+    wait_idle(1000, "grant burst");
+    foreach (addr[index])
+      stimulus::read(slice, addr[index]);
+    wait_quiet(1000, "grant burst check");
+    link.grant_latency_min = latency_min;
+    link.grant_latency_max = latency_max;
+  endtask
+
+  // reads and writes behind a held read of one sector, woken together, and
+  // new requests arriving around the cycle in which the held read issues
+  task automatic behind_held_read(input int slice);
+    logic [ADDR_BITS-1:0] addr;
+    int                   latency_min, latency_max;
+    addr = make_addr(slice, 180, 41, 2);
+    link.hold(sector_of(addr));
+    stimulus::read(slice, addr);
+    wait_upgrade(addr, 200);
+    for (int index = 0; index < 4; index++)
+      stimulus::read(slice, addr);
+    stimulus::write(slice, addr, random_sector(), 32'h0FF0_0FF0);
+    stimulus::read(slice, addr);
+    stimulus::random_atomic(slice, addr);
+    stimulus::read(slice, addr);
+    wait_cycles(20);
+    link.release_hold(sector_of(addr));
+    wait_idle(1000, "behind a held read");
+
+    latency_min = link.grant_latency_min;
+    latency_max = link.grant_latency_max;
+    link.grant_latency_min = 2;
+    link.grant_latency_max = 2;
+    for (int delay = 0; delay < 12; delay++) begin
+      addr = make_addr(slice, 181 + delay, 42, delay % 4);
+      link.hold(sector_of(addr));
+      stimulus::read(slice, addr);
+      wait_upgrade(addr, 200);
+      stimulus::read(slice, addr);
+      link.release_hold(sector_of(addr));
+      wait_cycles(delay);
+      stimulus::read(slice, addr);
+      stimulus::read(slice, addr);
+      wait_idle(1000, "read at the tail's issue");
+    end
+    link.grant_latency_min = latency_min;
+    link.grant_latency_max = latency_max;
+    wait_quiet(1000, "held read end");
+  endtask
+
   // C4, a second core reset before the link answers the first RESET, with
   // upgrades open
   task automatic reset_twice();
@@ -1543,6 +1695,12 @@ module nettle_l2_tb;
     victim_with_fill_in_flight(5);
     held_write_data(6);
     read_below_write(7);
+    fills_among_atomics(0);
+    for (int slice = 0; slice < SLICES; slice += 4) begin
+      float_specials(slice);
+      grant_burst(slice);
+      behind_held_read(slice);
+    end
     reset_twice();
   endtask
 
