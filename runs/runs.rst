@@ -23,6 +23,7 @@ T1     nettle_l2   9c1ef53    synthesis         n/a       n/a          n/a     n
 S2     l2_slice    9c1ef53    detailed place    -51.9     -0.769       n/a     n/a       n/a    57% utilization
 S3     l2_slice    a4310b2+   detailed place    0.0       0.000        n/a     n/a       n/a    56.4% utilization
 T2     nettle_l2   6813272    detailed place    -674      -267         n/a     n/a       n/a    65% utilization
+T3     nettle_l2   61c82e6    detailed place    -879      -5.69        n/a     n/a       n/a    65% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -34,4 +35,4 @@ working tree with slice RTL changes that were committed afterwards.
 * :doc:`slice_place_first` covers S1 and S2, the first slice placement.
 * :doc:`slice_place_regions` covers S3, the slice after the logic regions were
   rebalanced.
-* :doc:`top_place_trial` covers T1 and T2, the first top placement.
+* :doc:`top_place_trial` covers T1 to T3, the first top placements.

@@ -3,7 +3,7 @@
 .. =============================================================================
 
 #####################################
-Run T1 and T2: first top placement
+Run T1 to T3: first top placements
 #####################################
 
 1 Setup
@@ -39,6 +39,25 @@ slice drives to anything but 0. The layout is in
 3 Fix
 =====
 
-The top RTL is re-pipelined at the link agent, ``lnk_req_ready`` is registered
-before it fans out, each region gets its own reset distribution stage, and
-the constant bit is no longer captured. The next top run records the result.
+The top RTL of commit 61c82e6 re-pipelines the link agent's capture path,
+registers ``lnk_req_ready`` before it fans out, gives each region its own
+reset distribution flop, and no longer captures the constant bit. Run T3
+placed it with an abstract and views of the placed slice
+(``make abstract-slice-placed place-top``).
+
+=============================  =========  =========
+figure                         run T2     run T3
+=============================  =========  =========
+WNS (ps)                       -674       -879
+TNS (ns)                       -267       -5.69
+utilization                    65%        65%
+=============================  =========  =========
+
+The total fell by a factor of 47, so most failing endpoints were cleared,
+but the worst slack grew. Among the paths the stock report lists, the worst
+register path runs inside the event counters
+(``u_event_counters.unexpected_event[7]`` to ``unexpected_step[2]``,
+-158.6 ps), and nets driven by ``scan_en`` break the 320 ps slew limit by up
+to 116 ps. The path behind the -879 ps was not read out in this session.
+Commit ba00428 re-pipelines the link agent and merger again; it passes the
+bench and the early sign-off but has not been placed yet.

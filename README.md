@@ -52,20 +52,24 @@ within 1.5 times 52,000.
 
 ## Open items
 
-- Top placement misses setup by 674 ps (run T2). The link agent's capture
-  path, `lnk_req_ready` fan-out and the merged reset distribution flop are
-  being re-pipelined. Until the top is within 55 ps at placement, its clock
-  tree and routing are not started.
+- Top placement misses setup (run T2: -674 ps, TNS -267 ns; run T3 after the
+  first re-pipelining: -879 ps, TNS -5.7 ns). The link agent was re-pipelined
+  again in commit ba00428, which has not been placed yet. Until the top is
+  within 55 ps at placement, its clock tree and routing are not started.
 - Clock trees, routing, GDS, power and IR, and full `signoff` runs at both
   levels are not made. Hold, IR drop and DRC have no figures yet.
 - Coverage is not yet in CI (it starts at RTL freeze).
-- The mutant check passes its bars on commit 8b2e1f3 (26 of 30 caught over all
-  modules, 14 of 20 in control logic, 918 s on 6 cores), but ten survivors
-  still want better tests: the FP32 infinity flag of stage A2, the park bit
-  of a tracker update, a way marked busy in the victim choice, the grant
-  buffer's hold, the upgrade load condition in `msg_builder`, the tail-issue
-  wake-up, the slot pick mask, the read-class match of a held read, the PLRU
-  reset, and the reset of a response credit flop in the top.
+- The mutant check passed its bars on commit 8b2e1f3 (26 of 30 caught over
+  all modules, 14 of 20 in control logic, 918 s on 6 cores) with ten
+  survivors. Commit 3e01485 adds stimulus for them; a source-level stand-in
+  of the FP32 infinity survivor is now caught, but signoff's mutant check has
+  not been rerun on it. Still without a test that is shown to catch them: the
+  park bit of a tracker update, the grant buffer's hold, the upgrade load
+  condition in `msg_builder`, the tail-issue wake-up, the PLRU reset (the
+  specification does not state the victim after reset), and the reset of a
+  response credit flop in the top. The way-busy victim rule, the slot pick
+  and the held-read match got stimulus whose effect on the real survivors is
+  not yet known.
 - The reference model in `model/nettle_ref.py` hands out 32 tracker tags from
   one pool, while the RTL has 20 request and 4 write-back entries. The bench
   does not compare tags with the model, so no check depends on it.
