@@ -21,7 +21,7 @@ run    level       RTL        stage reached     WNS (ps)  TNS (ns)     hold    o
 S1     l2_slice    9c1ef53    synthesis         n/a       n/a          n/a     n/a       n/a    48,947 cells
 T1     nettle_l2   9c1ef53    synthesis         n/a       n/a          n/a     n/a       n/a    33,571 cells
 S2     l2_slice    9c1ef53    detailed place    -51.9     -0.769       n/a     n/a       n/a    57% utilization
-S3     l2_slice    a4310b2+   detailed place    0.0       0.000        n/a     n/a       n/a    56.4% utilization
+S3     l2_slice    9c1ef53+   detailed place    0.0       0.000        n/a     n/a       n/a    56.4% utilization
 T2     nettle_l2   6813272    detailed place    -674      -267         n/a     n/a       n/a    65% utilization
 T3     nettle_l2   61c82e6    detailed place    -879      -5.69        n/a     n/a       n/a    65% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============

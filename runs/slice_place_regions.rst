@@ -9,7 +9,7 @@ Run S3: slice placement with rebalanced logic regions
 1 Setup
 =======
 
-The slice RTL of the working tree at 06:55 (commit a4310b2 plus the slice
+The slice RTL of the working tree at 06:55 (commit 9c1ef53 plus the slice
 changes committed afterwards) was placed with the logic regions sized from
 run S2 (``REGION_SHARE`` in ``flow/floorplan/plan.py``) and the outline
 recomputed at 53% by ``make outline``.

@@ -31,7 +31,7 @@ and commit that made it. Runs are described in `runs/runs.rst`.
 | sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 8b2e1f3 |
 | sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 8b2e1f3 |
 | far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 | bench `test=workload`, 8b2e1f3 |
-| setup at SS, 0.63 V, 100 C, slice, after placement | 0 at sign-off, within 55 ps at placement | 0 ps (worst +21.6 ps) | S3, slice RTL of 61c82e6 |
+| setup at SS, 0.63 V, 100 C, slice, after placement | 0 at sign-off, within 55 ps at placement | 0 ps (worst +21.6 ps) | S3, 9c1ef53 with slice changes committed in 61c82e6 |
 | setup at SS, top, after placement | as above | -674 ps, not met | T2, 6813272 |
 | hold at SS and FF | 0 | not measured (no clock tree yet) | |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not measured | |
@@ -73,8 +73,11 @@ within 1.5 times 52,000.
 - The reference model in `model/nettle_ref.py` hands out 32 tracker tags from
   one pool, while the RTL has 20 request and 4 write-back entries. The bench
   does not compare tags with the model, so no check depends on it.
-- Port flops of the slice are not yet held next to their pins. In a later
-  slice placement some output-port paths missed by up to 47.6 ps.
+- The slice RTL of commit 8b2e1f3 (24 tracker entries, tracker updates
+  applied in BK) has not been placed by `make place-slice`; run S3 is of an
+  earlier tree. A placement of it outside the project flow's settings (RVT and
+  LVT only, no timing repair) missed on output-port paths by up to 47.6 ps,
+  because slice port flops are not yet held next to their pins.
 
 ## Test command
 
