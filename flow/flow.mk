@@ -12,7 +12,7 @@ PYTHON         ?= python3
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # CI runs take 4 threads; the full slice and top runs take 8.
-ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS           = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_SLICE     = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 ORFS_SLICE_CI  = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
