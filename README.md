@@ -59,17 +59,15 @@ within 1.5 times 52,000.
 - Clock trees, routing, GDS, power and IR, and full `signoff` runs at both
   levels are not made. Hold, IR drop and DRC have no figures yet.
 - Coverage is not yet in CI (it starts at RTL freeze).
-- The mutant check passed its bars on commit 8b2e1f3 (26 of 30 caught over
-  all modules, 14 of 20 in control logic, 918 s on 6 cores) with ten
-  survivors. Commit 3e01485 adds stimulus for them; a source-level stand-in
-  of the FP32 infinity survivor is now caught, but signoff's mutant check has
-  not been rerun on it. Still without a test that is shown to catch them: the
-  park bit of a tracker update, the grant buffer's hold, the upgrade load
-  condition in `msg_builder`, the tail-issue wake-up, the PLRU reset (the
-  specification does not state the victim after reset), and the reset of a
-  response credit flop in the top. The way-busy victim rule, the slot pick
-  and the held-read match got stimulus whose effect on the real survivors is
-  not yet known.
+- The mutant check is open (`signoff/pending`). It passed its bars on commit
+  8b2e1f3 (26 of 30 over all modules, 14 of 20 in control logic), but after
+  the top's link agent rework (ba00428) a new survivor in the event counters
+  brings it to 25 of 30 (83.3%, bar 85%). Commit 3e01485 added stimulus for
+  the earlier survivors. Its FP32 special values run on slices 0 and 4 while
+  the mutant sits in slice 1, so that survivor remains. The other survivors
+  (tracker update park bit, way-busy victim rule, grant buffer hold, upgrade
+  load in `msg_builder`, tail-issue wake-up, slot pick, held-read match, PLRU
+  reset, response credit reset) have no test shown to catch them yet.
 - The reference model in `model/nettle_ref.py` hands out 32 tracker tags from
   one pool, while the RTL has 20 request and 4 write-back entries. The bench
   does not compare tags with the model, so no check depends on it.
