@@ -171,6 +171,17 @@ if {!$scan_held} {
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
+# For the same reason the flow bounds every path into a scan-in pin by 4 ns:
+# a scan-in pin takes data only while scan_en is high, which sign-off times
+# at 10 ns in shift and holds low in func. The chains are stitched by
+# location, and a hop between two regions is otherwise timed at 1.111 ns.
+# Hold on these pins is still repaired. Before the scan flops are swapped in
+# there is no scan-in pin and nothing to bound.
+set scan_in_pins [get_pins -quiet */SI]
+if {!$scan_held && [llength $scan_in_pins]} {
+    set_max_delay 4000 -to $scan_in_pins
+}
+
 # Inside each slice, a scan_in pin reaches only the scan-in pin of its
 # chain's first flop, and a scan_out pin is driven through an AND with
 # scan_en, so with scan_en low in func both are idle. The slice's timing

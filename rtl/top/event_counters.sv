@@ -32,7 +32,9 @@ module event_counters
   // ---------------------------------------------------------------------------
   // Events cross the column in two register stages: the first stands by its
   // slice, the second beside the counters, so neither cycle carries the whole
-  // height of the cluster and logic as well.
+  // height of the cluster and logic as well. Every evt_* input is held low
+  // while the core is in reset, which flushes both stages, so they need no
+  // reset of their own (and no reset wire runs out to the slices).
   logic [SLICES-1:0] request_event;
   logic [SLICES:0]   stale_event;
   logic [SLICES:0]   unexpected_event;
@@ -41,26 +43,21 @@ module event_counters
   logic [SLICES:0]   unexpected_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_event    <= '0;
-      stale_event      <= '0;
-      unexpected_event <= '0;
-      request_seen     <= '0;
-      stale_seen       <= '0;
-      unexpected_seen  <= '0;
-    end else begin
-      request_event    <= evt_request;
-      stale_event      <= {link_stale, evt_stale_grant};
-      unexpected_event <= {link_unexpected, evt_unexpected};
-      request_seen     <= request_event;
-      stale_seen       <= stale_event;
-      unexpected_seen  <= unexpected_event;
-    end
+    request_event    <= evt_request;
+    stale_event      <= {link_stale, evt_stale_grant};
+    unexpected_event <= {link_unexpected, evt_unexpected};
+    request_seen     <= request_event;
+    stale_seen       <= stale_event;
+    unexpected_seen  <= unexpected_event;
   end
 
   // ---------------------------------------------------------------------------
   // Saturating error counters
   // ---------------------------------------------------------------------------
+  // The number of events in a cycle is registered beside the adders, which
+  // load it, so the second event stage may stand anywhere on the way. The
+  // step registers are the third stage, and are cleared with the counters so
+  // that an event from before a short reset is never counted after it.
   logic [3:0]  stale_step;
   logic [3:0]  unexpected_step;
   logic [32:0] stale_sum;
@@ -70,14 +67,22 @@ module event_counters
   logic        stale_clk;
   logic        unexpected_clk;
 
-  assign stale_step      = ones(stale_seen);
-  assign unexpected_step = ones(unexpected_seen);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_step      <= '0;
+      unexpected_step <= '0;
+    end else begin
+      stale_step      <= ones(stale_seen);
+      unexpected_step <= ones(unexpected_seen);
+    end
+  end
+
   assign stale_sum       = {1'b0, stale_grants} + 33'(stale_step);
   assign unexpected_sum  = {1'b0, unexpected} + 33'(unexpected_step);
 
   // The gates open during reset, so the synchronous clear reaches the counters.
-  assign stale_load      = !rst_n || (count_en && |stale_seen);
-  assign unexpected_load = !rst_n || (count_en && |unexpected_seen);
+  assign stale_load      = !rst_n || (count_en && stale_step != '0);
+  assign unexpected_load = !rst_n || (count_en && unexpected_step != '0);
 
   clock_gate u_stale_gate (
     .clk         (clk),

@@ -104,9 +104,9 @@ module link_agent
   link_state_t state;
   link_state_t state_next;
   logic        open_next;
-  logic        reset_queued;
-  logic        reset_taken;
+  logic        all_swept;
   logic        reset_shown;
+  logic        request_busy;
   logic        reset_ack_taken;
 
   // ---------------------------------------------------------------------------
@@ -153,17 +153,22 @@ module link_agent
   // Reset handshake
   // ---------------------------------------------------------------------------
   logic [SLICES-1:0] swept;
+  logic [SLICES-1:0] swept_next;
+
+  // all_swept is &swept of the same cycle, registered from the inputs of
+  // swept, so that the eight slices' flags are gathered in a cycle of their own.
+  assign swept_next = swept | sweep_done;
 
   always_comb begin
     state_next = state;
     case (state)
       SWEEP: begin
-        if (&swept) begin
+        if (all_swept) begin
           state_next = SEND;
         end
       end
       SEND: begin
-        if (reset_shown && !lnk_req_valid) begin
+        if (reset_shown && !request_busy) begin
           state_next = WAIT_ACK;
         end
       end
@@ -191,24 +196,25 @@ module link_agent
       reset_shown <= 1'b0;
     end else if (state != SEND) begin
       reset_shown <= 1'b0;
-    end else if (lnk_req_valid && lnk_req_kind[1]) begin
+    end else if (request_busy && lnk_req_kind[1]) begin
       reset_shown <= 1'b1;
     end
   end
 
-  // sweep_done is kept sticky, so a level and a pulse serve alike. RESET is
-  // queued once, and WAIT_ACK starts only after it has left at the pins, so a
-  // RESET_ACK that answers an earlier RESET cannot be taken for it.
+  // sweep_done is kept sticky, so a level and a pulse serve alike. The merger
+  // takes RESET once after each reset, and WAIT_ACK starts only after it has
+  // left at the pins, so a RESET_ACK that answers an earlier RESET cannot be
+  // taken for it.
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
       state        <= SWEEP;
       swept        <= '0;
-      reset_queued <= 1'b0;
+      all_swept    <= 1'b0;
       core_ready   <= 1'b0;
     end else begin
       state        <= state_next;
-      swept        <= swept | sweep_done;
-      reset_queued <= reset_queued || reset_taken;
+      swept        <= swept_next;
+      all_swept    <= &swept_next;
       core_ready   <= open_next;
     end
   end
@@ -249,9 +255,9 @@ module link_agent
     .slice_valid (slice_lnk_req_valid),
     .slice_data  (request_messages),
     .slice_last  ('1),
-    .local_valid (((state == SWEEP && &swept) || state == SEND) && !reset_queued),
-    .local_taken (reset_taken),
+    .local_offer ((state == SWEEP && all_swept) || state == SEND),
     .out_valid   (lnk_req_valid),
+    .out_busy    (request_busy),
     .out_ready   (lnk_req_ready),
     .out_slice   (lnk_req_slice),
     .out_local   (lnk_req_kind[1]),
@@ -262,8 +268,8 @@ module link_agent
 
   // The agent's RESET is its only message, and is the only one with the
   // local flag, which gives kind 2 with every other field zero. It is offered
-  // as SEND begins, one cycle ahead of its own state, because the merge
-  // register adds a cycle on the way to the pins.
+  // from the cycle in which the sweeps complete, one cycle ahead of SEND,
+  // because the merge register adds a cycle on the way to the pins.
   assign lnk_req_kind[0] = request_kind;
 
   // ---------------------------------------------------------------------------
@@ -292,9 +298,9 @@ module link_agent
     .slice_valid (slice_lnk_rsp_valid),
     .slice_data  (response_messages),
     .slice_last  (slice_lnk_rsp_last),
-    .local_valid (1'b0),
-    .local_taken (),
+    .local_offer (1'b0),
     .out_valid   (lnk_rsp_valid),
+    .out_busy    (),
     .out_ready   (lnk_rsp_ready),
     .out_slice   (lnk_rsp_slice),
     .out_local   (),

@@ -18,12 +18,12 @@ module link_merger
   input  logic [SLICES*WIDTH-1:0] slice_data,
   input  logic [SLICES-1:0]       slice_last,
 
-  // the agent's own message, sent while the slices are closed
-  input  logic                    local_valid,
-  output logic                    local_taken,
+  // the agent's own message, sent once after each reset while offered
+  input  logic                    local_offer,
 
-  // link pins, same-cycle valid and ready
+  // link pins, same-cycle valid and ready; out_busy is out_valid for the agent
   output logic                    out_valid,
+  output logic                    out_busy,
   input  logic                    out_ready,
   output logic [2:0]              out_slice,
   output logic                    out_local,
@@ -220,7 +220,7 @@ module link_merger
   // A slot reserves its own push and the one after it, so a second beat
   // always finds room behind its first. The link's ready is left out, as if
   // nothing left this cycle, so the ready pin reaches only the output stage.
-  assign occupancy  = 4'(out_valid) + 4'(count) + 4'(merge_valid);
+  assign occupancy  = 4'(out_busy) + 4'(count) + 4'(merge_valid);
   assign after      = occupancy + 4'(push);
   assign ahead      = 4'(slot_valid[1] || slot_valid[2]) + 4'(slot_valid[0] || slot_valid[1]);
   assign space      = (after + ahead + 4'd2 <= 4'(STORE));
@@ -311,14 +311,21 @@ module link_merger
   logic             merge_last;
   logic [WIDTH-1:0] merge_data;
 
-  assign local_taken = local_valid && slot_valid == '0 && occupancy < 4'(STORE);
+  logic             local_taken;
+  logic             local_sent;
+
+  // The message is offered while the slices are closed, so no slot is in
+  // flight, and it is taken once after each reset.
+  assign local_taken = local_offer && !local_sent && slot_valid == '0 && occupancy < 4'(STORE);
   assign merge_load  = push || local_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
+      local_sent  <= 1'b0;
     end else begin
       merge_valid <= merge_load;
+      local_sent  <= local_sent || local_taken;
     end
   end
 
@@ -351,8 +358,8 @@ module link_merger
   logic             from_queue;
 
   assign merge_message = {merge_slice, merge_local, merge_last, merge_data};
-  assign pop           = out_valid && out_ready;
-  assign out_free      = !out_valid || pop;
+  assign pop           = out_busy && out_ready;
+  assign out_free      = !out_busy || pop;
   assign from_queue    = (count != 3'd0);
 
   // Each register of the output stage has its next value worked out from the
@@ -375,15 +382,38 @@ module link_merger
       count       <= '0;
       write_index <= '0;
       read_index  <= '0;
-      out_valid   <= 1'b0;
     end else if (out_free) begin
       count       <= count_free;
       write_index <= write_free;
       read_index  <= read_free;
-      out_valid   <= from_queue || merge_valid;
     end else begin
       count       <= count_held;
       write_index <= write_held;
+    end
+  end
+
+  // The valid is kept twice: out_valid drives only the pin and may stand at
+  // the edge, and out_busy serves the logic here and in the agent. The keep
+  // holds the two apart in synthesis.
+  logic valid_next;
+
+  assign valid_next = out_free ? (from_queue || merge_valid) : 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_busy <= 1'b0;
+    end else begin
+      out_busy <= valid_next;
     end
   end
 

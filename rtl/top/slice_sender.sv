@@ -50,7 +50,9 @@ module slice_sender #(
   logic [LANES-1:0] beat_lane;
   logic [WIDTH-1:0] beat_data;
 
-  assign take = in_valid && in_ready;
+  logic             accept;
+
+  assign take = in_valid && accept;
 
   if (STAGE) begin : gen_stage
     logic stage_clk;
@@ -65,7 +67,7 @@ module slice_sender #(
 
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (in_ready),
+      .enable      (accept),
       .test_enable (scan_en),
       .gclk        (stage_clk)
     );
@@ -142,7 +144,7 @@ module slice_sender #(
   // ready for the cycle after that counts one whenever the ready was high.
   // Counting the beat itself would bring the pins back into in_ready.
   if (STAGE) begin : gen_staged_room
-    assign room = in_ready ? (ones(valid_next) < DEPTH - 1) : (ones(valid_next) < DEPTH);
+    assign room = accept ? (ones(valid_next) < DEPTH - 1) : (ones(valid_next) < DEPTH);
   end else begin : gen_direct_room
     assign room = !(&valid_next);
   end
@@ -150,10 +152,29 @@ module slice_sender #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      in_ready    <= 1'b0;
     end else begin
       entry_valid <= valid_next;
-      in_ready    <= open && room;
+    end
+  end
+
+  // The ready is kept twice: in_ready drives only the pin and may stand at
+  // the edge, and accept serves the logic here. The keep holds the two apart
+  // in synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= open && room;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= open && room;
     end
   end
 
