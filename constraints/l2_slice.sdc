@@ -110,3 +110,18 @@ set_output_delay {*}$outside -min 0            [all_outputs]
 if {!$scan_held} {
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
 }
+
+# The tree of 9,600 loads took 1,015 ps from the pin at placement. The flow
+# therefore bounds the scan ports, and every path into a scan-in pin, by
+# 4 ns, less than the 5,970 ps that shift leaves: scan_en changes only
+# between shift and capture, and a scan-in pin takes data only in shift,
+# which sign-off times at 10 ns. Hold on these paths is still repaired.
+# Before the scan flops are swapped in there is no scan-in pin to bound.
+if {!$scan_held} {
+    set_max_delay 4000 -from [get_ports {scan_en scan_in[*]}]
+    set_max_delay 4000 -to   [get_ports {scan_out[*]}]
+    set scan_in_pins [get_pins -quiet */SI]
+    if {[llength $scan_in_pins]} {
+        set_max_delay 4000 -to $scan_in_pins
+    }
+}

@@ -90,11 +90,11 @@ port               dir  width  edge   clock    description
 ``apb_pready``     out  1      south  apb_clk  access done
 ``apb_pslverr``    out  1      south  apb_clk  access failed
 ``scan_en``        in   1      south           scan shift enable, 0 in functional mode
-``scan_in``        in   415    south           scan chain inputs (section 8)
-``scan_out``       out  415    south           scan chain outputs
+``scan_in``        in   420    south           scan chain inputs (section 8)
+``scan_out``       out  420    south           scan chain outputs
 =================  ===  =====  =====  =======  ==============================================
 
-The cluster has 4,094 signal pins, placed by edge in the Nettle-L2
+The cluster has 4,104 signal pins, placed by edge in the Nettle-L2
 Specification, section 7.4.
 
 2.2 Port timing budgets
@@ -589,9 +589,21 @@ When the reset ends, the following happens in order.
 4. The top raises ``enable`` to all slices. From then on the ports work
    normally and STATUS.CORE_READY becomes 1 in the APB domain.
 
-With no contention, all ``sweep_done`` outputs are high 68 cycles after
-``rst_n`` rises, RESET is on the link pins 3 cycles later, and ``req_ready``
-rises 2 cycles after RESET_ACK is taken at the pins.
+With no contention the handshake takes the cycles below, each counted from
+the clock edge that samples the first event to the edge that samples the
+second.
+
+==============================================  ======
+interval                                        cycles
+==============================================  ======
+``rst_n`` rising to the last ``sweep_done``     68
+last ``sweep_done`` to RESET on ``lnk_req_``    3
+RESET taken to ``lnk_gnt_ready`` high           3
+RESET_ACK taken to ``req_ready`` high           3
+==============================================  ======
+
+``req_ready`` therefore rises 77 cycles after ``rst_n`` when the controller
+offers RESET_ACK as soon as it has taken RESET.
 
 A request presented in the first cycle after ``rst_n`` rises waits with
 ``req_valid`` high until ``req_ready`` rises, and is then served normally.
@@ -699,22 +711,40 @@ and the top together. STALE_GRANTS and UNEXPECTED stop at
 too, once per request, and wraps to zero after 0xFFFFFFFF. No counter counts
 while COUNT_EN is 0, and none is changed by an APB write.
 
+An event is held in its counter after the number of ``clk`` cycles below,
+counted from the edge that samples the event to the first edge at which the
+counter holds it. A core-register read returns the counter as it stood at one
+``clk`` edge while the read request was high (section 7.2), so it shows every
+event held by then.
+
+=====================================================  ==============  ======
+event                                                  counter         cycles
+=====================================================  ==============  ======
+``evt_request`` pulse of slice k                       REQUESTS[k]     3
+``evt_stale_grant`` pulse of a slice                   STALE_GRANTS    4
+``evt_unexpected`` pulse of a slice                    UNEXPECTED      4
+last beat of a grant channel message taken during      STALE_GRANTS    6
+the reset handshake, at the north pins
+RESET_ACK outside the handshake, taken at the north    UNEXPECTED      6
+pins
+=====================================================  ==============  ======
+
 8 Scan
 ======
 
-The chain counts are set in the package ``nettle_pkg`` as TOP_SCAN_CHAINS (55)
+The chain counts are set in the package ``nettle_pkg`` as TOP_SCAN_CHAINS (60)
 and SLICE_SCAN_CHAINS (45), and are sized in the Nettle-L2 Specification,
-section 10. The cluster has 55 + 8 x 45 = 415 chains (SCAN_CHAINS).
+section 10. The cluster has 60 + 8 x 45 = 420 chains (SCAN_CHAINS).
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i, as listed below.
 No chain crosses a clock domain or a slice boundary.
 
-====================  ==============================  =========
-chains                flops                           clock
-====================  ==============================  =========
-0                     the top's ``apb_clk`` flops     apb_clk
-1 to 54               the top's ``clk`` flops         clk
-55 + 45k to 99 + 45k  slice k (k = 0 to 7)            clk
-====================  ==============================  =========
+=====================  ==============================  =========
+chains                 flops                           clock
+=====================  ==============================  =========
+0                      the top's ``apb_clk`` flops     apb_clk
+1 to 59                the top's ``clk`` flops         clk
+60 + 45k to 104 + 45k  slice k (k = 0 to 7)            clk
+=====================  ==============================  =========
 
 In the mode ``shift``, ``scan_en`` is 1 and both clocks run at
 10 ns. In the mode ``func``, ``scan_en`` must be 0, and ``scan_out`` is then

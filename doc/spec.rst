@@ -589,31 +589,43 @@ travels from the capture registers, so the long wire from a slice carries no
 logic. Probes and grants are registered at the north pins before they are
 routed, so a pin reaches only that register and the ready flop.
 
-The latencies of the link agent are listed below.
+The latencies of the link agent are listed below. Each is counted from the
+clock edge that samples the first event to the edge that samples the second.
 
 ==================================================  ===============================================
 path                                                cycles
 ==================================================  ===============================================
 slice pin to north pin, streaming holder            3
-slice pin to north pin, lone message from an idle   at most 7, plus up to 3 before its poll
-slice
+slice pin to north pin, lone message from an idle   3 to 7, plus up to 3 in the slice before its
+slice                                               poll
+slice pin to north pin, lone PROBE_DATA             3 to 7 for the first beat, 3 for the second
 north pin to the slice's pins, probe or grant beat  2, when the slice's ``ready`` was high in time
                                                     and no older beat for a slice with credit
                                                     waits
 ``rst_n`` rising at the pin to the last             68
 ``sweep_done``
 last ``sweep_done`` to RESET on the north pins      3
-RESET_ACK taken at the pins to ``enable`` and       1
-CORE_READY in the core
-RESET_ACK taken at the pins to the west             2
+RESET taken at the pins to ``lnk_gnt_ready``        3
+RESET_ACK taken at the pins to ``enable`` at the    2
+slice pins and to the core ready flag
+RESET_ACK taken at the pins to the west             3
 ``req_ready`` pins
 ==================================================  ===============================================
 
-The outgoing figures are those measured before the re-pipelining (2 and 6
-cycles) plus the merge register, and the incoming figure includes the input
-register at the pins. They have not yet been measured on the re-pipelined
-agent. The reset figures are unchanged, because RESET is offered one cycle
-early to make up for the merge register. Each incoming channel has four waiting entries, and each cycle the oldest beat
+The figures were measured on the RTL by the latency testbench, ``make
+latency``, on the commit that carries this table. It runs 32 lone read misses
+and 24 lone probes over the eight slices, 32 owned sectors probed back (half
+of them just after another slice has answered a probe), a stream of 16 read
+misses from one slice and two core resets, with the start of each case
+stepped over the phases of the polls. A beat counts as streaming when the
+``ready`` that let it leave its slice was a holder credit, and as lone when no
+other slice has a beat on its way on the same channel. The wait before the
+poll runs from the cycle in which the message is ready in the slice to the
+cycle in which it is loaded into the slice's output register. RESET_ACK, like
+every beat that the agent keeps for itself, is registered once before it is
+decoded, and this cycle is part of the last two rows.
+
+Each incoming channel has four waiting entries, and each cycle the oldest beat
 whose slice has credit is sent, so a slice that is slow to take probes or
 grants holds up only its own, and each slice gets its beats in order. The two
 beats of a grant are routed separately by their ``slice`` fields. RESET_ACK
@@ -681,9 +693,12 @@ because the tag macro is not reset. The link agent then runs the cluster reset
 handshake of the Nettle-L2 Interface Specification, section 6.1, and only then
 raises ``enable``. From the rise of ``rst_n`` the last ``sweep_done`` rises
 after 68 ``clk`` cycles (three for the synchronizer and the distribution
-register, one for the slice's own reset register and 64 for the sweep), RESET is on the link pins 3
-cycles later, and ``req_ready`` rises 2 cycles after RESET_ACK, so a reset
-takes 73 cycles plus the link controller's answer time.
+register, one for the slice's own reset register and 64 for the sweep), RESET
+is on the link pins 3 cycles later, ``lnk_gnt_ready`` rises 3 cycles after
+RESET is taken, and ``req_ready`` rises 3 cycles after RESET_ACK is taken. A
+reset therefore takes 74 cycles plus the time from RESET taken to RESET_ACK
+taken, and 77 cycles when RESET_ACK is waiting as the grant channel opens.
+These figures are measured (section 5.3).
 
 A reset of one clock domain alone acts as below.
 
@@ -815,7 +830,7 @@ its response port 1 + 1 + 10 + 2 + 128 + 1 = 143. Its link channels have 46
 (``lnk_req_``), 174 (``lnk_rsp_``), 38 (``lnk_prb_``) and 140 (``lnk_gnt_``)
 pins, 398 in all, and the cluster adds a 3-bit ``slice`` field to each, 410 in
 all. The scan port has ``scan_en`` and one input and one output a chain, so
-1 + 2 x 45 = 91 pins on a slice and 1 + 2 x 415 = 831 on the cluster. The
+1 + 2 x 45 = 91 pins on a slice and 1 + 2 x 420 = 841 on the cluster. The
 slice's pins are placed as below.
 
 =====  =====  ==========================================================
@@ -839,8 +854,8 @@ west   1,626  ``req_*`` (8 x 203), ``clk`` and ``rst_n`` in the channel
               between slices 3 and 4
 east   1,144  ``rsp_*`` (8 x 143)
 north  410    ``lnk_*``
-south  914    ``apb_*`` (83), ``scan_*`` (831)
-total  4,094
+south  924    ``apb_*`` (83), ``scan_*`` (841)
+total  4,104
 =====  =====  ==========================================================
 
 The request pins of slice k are placed on the cluster's west edge level with
@@ -1025,12 +1040,13 @@ smaller slice now has more margin.
 level  flops   chains  flops a chain
 =====  ======  ======  ================================
 slice  9,574   45      213 at most
-top    12,316  55      224 on average, 229 at most
+top    13,447  60      224 on average, 225 at most
 =====  ======  ======  ================================
 
-For the top, ceil(1.1 x 12,316 / 250) = 55. The top's ``apb_clk`` flops form
-chain 0, and its ``clk`` flops the other 54. The cluster has
-55 + 8 x 45 = 415 chains (SCAN_CHAINS). Each chain ends at a ``scan_out``
+For the top, ceil(1.1 x 13,447 / 250) = 60, from the synthesis of the
+re-pipelined top (13,447 flops, 39,063 cells). The top's ``apb_clk`` flops
+form chain 0, and its ``clk`` flops the other 59. The cluster has
+60 + 8 x 45 = 420 chains (SCAN_CHAINS). Each chain ends at a ``scan_out``
 pin on the south edge, in the order given in the Nettle-L2 Interface
 Specification, section 8. A shift simulation flushes every chain.
 

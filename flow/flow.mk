@@ -41,7 +41,7 @@ else
 $(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final or placed)
 endif
 
-.PHONY: synth-slice place-slice abstract-slice abstract-slice-placed synth-top place-top outline \
+.PHONY: synth-slice place-slice abstract-slice abstract-slice-placed synth-top place-top final-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top
 
 # -----------------------------------------------------------------------------
@@ -93,6 +93,10 @@ synth-top: $(SLICE_ABSTRACT_TARGET)
 place-top: synth-top
 	$(ORFS_TOP) place
 	$(ORFS_TOP) 3_place.odb.def
+
+# Clock tree, routing, fill and GDS of the top, on the routed slice's views.
+final-top: synth-top
+	$(ORFS_TOP) finish
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -24,7 +24,7 @@ package nettle_pkg;
   // Scan chains
   // ---------------------------------------------------------------------------
   localparam int SLICE_SCAN_CHAINS = 45;
-  localparam int TOP_SCAN_CHAINS   = 55;
+  localparam int TOP_SCAN_CHAINS   = 60;
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // ---------------------------------------------------------------------------

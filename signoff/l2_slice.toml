@@ -66,3 +66,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The SRAM models carry no power; the specification's estimates are drawn
+# continuously. The slice is fed over its M6 supply pins.
+[power]
+macro_mw.fakeram_256x128   = 2.0
+macro_mw.fakeram7_64x256   = 2.0
+macro_mw.fakeregfile_64x64 = 1.0

@@ -1,7 +1,7 @@
 # =============================================================================
 # outline.mk : l2_slice outline, written by flow/floorplan/plan.py outline
 # =============================================================================
-# Slice standard cells at synthesis     6142.5 um2
+# Slice standard cells at synthesis     6153.9 um2
 # Slice macros                         13260.1 um2
 # Core utilization                        53.0 %
 

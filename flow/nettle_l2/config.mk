@@ -76,11 +76,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NETTLE_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(NETTLE_ROOT)/flow/scripts/port_flops.tcl
+export POST_GLOBAL_PLACE_TCL         = $(NETTLE_ROOT)/flow/scripts/place_release.tcl
 export PRE_IO_PLACEMENT_TCL          = $(NETTLE_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PLACE_DENSITY                 = 0.40
+# The fences of top_floorplan.tcl crash timing-driven global placement
+# (signal 11), so the top places by wire length and is repaired afterwards.
+export GPL_TIMING_DRIVEN             = 0
 export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
 
@@ -88,6 +92,8 @@ export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
 # Clock tree
 # -----------------------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/top_clock.tcl
+export NETTLE_TAP_DELAY_STAGES ?= 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

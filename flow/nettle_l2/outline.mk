@@ -1,7 +1,7 @@
 # =============================================================================
 # outline.mk : nettle_l2 outline, written by flow/floorplan/plan.py outline
 # =============================================================================
-# Slice standard cells at synthesis     6142.5 um2
+# Slice standard cells at synthesis     6153.9 um2
 # Slice macros                         13260.1 um2
 # Slice outline                     410.832 x 91.800 um
 # North and south regions together       151.9 um

@@ -1,10 +1,89 @@
 # =============================================================================
-# post_cts.tcl : port budgets against the built tree, then repair
+# post_cts.tcl : SRAMs on the register tree, port budgets, then repair
 # =============================================================================
-# POST_CTS_TCL hook, with SKIP_CTS_REPAIR_TIMING set. Port delays count from
-# the mean clock arrival, which exists only once the tree is built, so the
-# SDC is read again before timing repair.
+# POST_CTS_TCL hook, with SKIP_CTS_REPAIR_TIMING set.
 
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+# Each SRAM taken off by pre_cts.tcl joins the nearest leaf net of the
+# register tree that no clock gate feeds, so it is clocked with the
+# registers around it.
+set block [ord::get_db_block]
+
+proc ungated_leaf {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers && [ungated_leaf $net]} {
+        lappend leaves [list $inst $net]
+    }
+}
+if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] && ![llength $leaves]} {
+    utl::error FLW 962 "post_cts: no ungated leaf of the register tree"
+}
+
+if {[info exists ::sram_clock_pins]} {
+    foreach entry $::sram_clock_pins {
+        lassign $entry sram pin_name
+        set box [[$sram findITerm $pin_name] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach leaf $leaves {
+            lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        [$sram findITerm $pin_name] connect [lindex $best 1]
+        puts [format "post_cts: %s/%s on %s, %.1f um away" [$sram getName] $pin_name [[lindex $best 1] getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Port budgets and repair
+# -----------------------------------------------------------------------------
+# Port delays count from the mean clock arrival, which exists only once the
+# tree is built, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 source $::env(NETTLE_SDC)
 set_propagated_clock [all_clocks]

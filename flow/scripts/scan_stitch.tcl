@@ -1,7 +1,7 @@
 # =============================================================================
 # scan_stitch.tcl : scan chains ordered by placement and stitched
 # =============================================================================
-# POST_GLOBAL_PLACE_SKIP_IO_TCL hook, after scan_swap.tcl. A chain is a
+# Sourced by place_release.tcl after global placement. A chain is a
 # scan_in bit that drives nothing and the scan_out bit of the same index that
 # a tie cell drives. Chains never mix clock domains.
 
@@ -216,20 +216,44 @@ while {$spare > 0} {
 # -----------------------------------------------------------------------------
 # Order by location
 # -----------------------------------------------------------------------------
-# A domain's flops are cut into columns by x, one a chain. Each chain climbs
-# the west half of its column and comes down the east half, so it starts and
-# ends near the scan pins on the south edge.
+# A domain's flops are cut into as many groups as it has chains by halving
+# the longer side of their bounding box, so each chain keeps to one patch of
+# the die. Each chain runs out along the west or south half of its patch and
+# comes back along the other half.
 proc by_x {inst} { lindex [$inst getLocation] 0 }
 proc by_y {inst} { lindex [$inst getLocation] 1 }
 
-proc column_order {flops} {
-    set sorted [lsort -command {apply {{a b} {expr {[by_x $a] - [by_x $b]}}}} $flops]
+proc long_axis {flops} {
+    set xs [lmap flop $flops { by_x $flop }]
+    set ys [lmap flop $flops { by_y $flop }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$width >= $height ? "by_x" : "by_y"}]
+}
+
+proc sorted_by {axis flops} {
+    lsort -command [list apply {{axis a b} {expr {[$axis $a] - [$axis $b]}}} $axis] $flops
+}
+
+proc patches {flops count} {
+    if {$count <= 1} {
+        return [list $flops]
+    }
+    set sorted [sorted_by [long_axis $flops] $flops]
+    set first  [expr {$count / 2}]
+    set cut    [expr {int(round([llength $sorted] * double($first) / $count))}]
+    return [concat [patches [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                   [patches [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc chain_order {flops} {
+    set along  [long_axis $flops]
+    set across [expr {$along eq "by_x" ? "by_y" : "by_x"}]
+    set sorted [sorted_by $across $flops]
     set middle [expr {[llength $sorted] / 2}]
-    set west   [lrange $sorted 0 [expr {$middle - 1}]]
-    set east   [lrange $sorted $middle end]
-    set up     [lsort -command {apply {{a b} {expr {[by_y $a] - [by_y $b]}}}} $west]
-    set down   [lsort -command {apply {{a b} {expr {[by_y $b] - [by_y $a]}}}} $east]
-    return [concat $up $down]
+    set out    [sorted_by $along [lrange $sorted 0 [expr {$middle - 1}]]]
+    set back   [lreverse [sorted_by $along [lrange $sorted $middle end]]]
+    return [concat $out $back]
 }
 
 set second_of [dict create]
@@ -247,10 +271,9 @@ dict for {source flops} $domains {
             lappend free $flop
         }
     }
-    set size [expr {int(ceil([llength $free] / double($count)))}]
-    for {set column 0} {$column < $count} {incr column} {
+    foreach patch [patches $free $count] {
         set order {}
-        foreach flop [column_order [lrange $free [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]] {
+        foreach flop [chain_order $patch] {
             lappend order $flop
             if {[dict exists $second_of [$flop getName]]} {
                 lappend order [dict get $second_of [$flop getName]]
@@ -295,6 +318,8 @@ foreach chain $chains domain_order $ordered {
     drop_dangling $tie_net
 
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $enable_net
     [$gate findITerm Y] connect $out_net

@@ -43,26 +43,45 @@ dict for {number name} $slices {
 # -----------------------------------------------------------------------------
 # Logic regions
 # -----------------------------------------------------------------------------
-# Registers are held to their region; the gates between them follow by
-# wire length. Each slice's port registers stand in the strips beside it.
-# Database names keep the escapes of the netlist, so members are found by
-# literal prefix.
-proc region_for {name box prefixes} {
+# The link agent's registers go to the north region beside the link pins,
+# and the APB registers and counters to the south region beside theirs. The
+# link agent's capture registers, its copies of the probe and grant buses and
+# its slice enables, and the counters' first event stage, belong by their
+# slices and stay free, as do the port registers, which the strips between
+# the pins and the slices hold. Each region is a fence for global placement
+# only: place_release.tcl removes it, so that repair and clock buffers may go
+# anywhere. Flat synthesis keeps names on registers alone, so the gates
+# between them follow by wire length. Database names keep the netlist's
+# escapes, so members are found by literal prefix.
+proc region_for {name box prefixes exceptions} {
     set block  [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
     lassign $box x0 y0 x1 y1
     odb::dbBox_create $region [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+    set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
+        set inst_name [$inst getName]
+        set member 0
         foreach prefix $prefixes {
-            if {[string first $prefix [$inst getName]] == 0} {
-                $region addInst $inst
-                incr members
+            if {[string first $prefix $inst_name] == 0} {
+                set member 1
                 break
             }
+        }
+        foreach exception $exceptions {
+            if {[string first $exception $inst_name] == 0} {
+                set member 0
+                break
+            }
+        }
+        if {$member} {
+            $group addInst $inst
+            incr members
         }
     }
     if {!$members} {
@@ -71,10 +90,15 @@ proc region_for {name box prefixes} {
     puts [format "top_floorplan: region %-7s %5d instances" $name $members]
 }
 
-dict for {number name} $slices {
-    regsub {u_slice$} $name {u_port_regs} port_regs
-    region_for west$number [dict get $::plan_regions west$number] [list "$port_regs.u_request."]
-    region_for east$number [dict get $::plan_regions east$number] [list "$port_regs.u_response."]
+region_for north [dict get $::plan_regions north] {u_link_agent.} {
+    u_link_agent.u_request.gen_capture
+    u_link_agent.u_response.gen_capture
+    u_link_agent.u_probe.slice_data
+    u_link_agent.u_grant.slice_data
+    u_link_agent.gen_enable
 }
-region_for north [dict get $::plan_regions north] {u_link_agent.}
-region_for south [dict get $::plan_regions south] {u_apb_regs. u_event_counters. u_reset_sync.}
+region_for south [dict get $::plan_regions south] {u_apb_regs. u_event_counters.} {
+    u_event_counters.request_event
+    u_event_counters.stale_event
+    u_event_counters.unexpected_event
+}
