@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := l2_slice nettle_l2
 
-.PHONY: all ci ci-function ci-physical bench mutants early synth-top-ci model test-model clean
+.PHONY: all ci ci-function ci-physical bench mutants early synth-top-ci model test-model signoff clean
 
 all: bench
 
@@ -30,6 +30,8 @@ test-model:
 
 include model/murphi/model.mk
 include flow/flow.mk
+include tb/latency.mk
+include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Early sign-off: constraints and taps before routing
@@ -60,6 +62,22 @@ ci-physical: early check-floorplan-bad
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-physical
 	@echo "ci: 8 passed, 0 failed"
+
+# -----------------------------------------------------------------------------
+# Sign-off: both levels to GDS, the sign-off command and the own checks
+# -----------------------------------------------------------------------------
+# The slice is hardened and its views written first, since the top is built
+# and judged on them. Every step runs even after a failure, and the target
+# fails if any did.
+signoff:
+	$(MAKE) abstract-slice
+	$(MAKE) final-top
+	@status=0; \
+	$(SIGNOFF) run signoff/l2_slice.toml -j $(FLOW_CORES_BIG) || status=1; \
+	$(SIGNOFF) run signoff/nettle_l2.toml -j $(FLOW_CORES_BIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-bad latency latency-bad || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
