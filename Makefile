@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := l2_slice nettle_l2
 
-.PHONY: all ci ci-function ci-physical bench mutants early synth-top-ci model test-model signoff clean
+.PHONY: all ci ci-function ci-physical bench mutants mutants-nettle_l2 mutants-l2_slice early synth-top-ci model test-model signoff clean
 
 all: bench
 
@@ -16,11 +16,13 @@ all: bench
 # -----------------------------------------------------------------------------
 bench:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/$$level.bench || exit 1; \
 	done
 
-mutants:
-	$(SIGNOFF) run signoff/nettle_l2.toml --only mutants --out build/signoff/nettle_l2.mutants
+mutants: mutants-nettle_l2 mutants-l2_slice
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml -j 4 --only mutants --out build/signoff/$*.mutants
 
 # -----------------------------------------------------------------------------
 # Reference model unit tests
@@ -56,12 +58,12 @@ ci-function: test-model bench mutants
 
 ci-physical: early check-floorplan-bad
 
-# The closing count: model tests, two benches, mutants, the slice flow, two
-# early runs and the floorplan check's bad input. make stops at the first
-# failure, so the line is printed only when all of them passed.
+# The closing count: model tests, two benches with coverage, two mutant checks,
+# the slice flow, two early runs and the floorplan check's bad input. make stops
+# at the first failure, so the line is printed only when all of them passed.
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-physical
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) -j 3 --output-sync=target ci-function ci-physical
+	@echo "ci: 9 passed, 0 failed"
 
 # -----------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off command and the own checks

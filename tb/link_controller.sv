@@ -125,6 +125,7 @@ module link_controller
   logic                tag_seen[SLICES];
   int                  probes_sent;
   longint              probe_taken_at[$];         // cycles at which the cluster took a probe
+  sector_t             probe_order[SLICES][$];    // probes taken and not answered, oldest first
   int                  probes_sent_to[SLICES];
   int                  grants_sent;
   int                  nodata_sent;
@@ -391,6 +392,7 @@ module link_controller
       fail($sformatf("probe answer for sector %h, which has no probe out", sector));
       return;
     end
+    order_answered(home_slice(sector), sector);
     record = scoreboard::lookup(sector);
     if (with_data) begin
       if (host[sector].directory != SEC_O)
@@ -413,6 +415,25 @@ module link_controller
       record.host_write(value);
       host_writes++;
     end
+  endfunction
+
+  // a slice answers its probes in the order in which it took them
+  function automatic void order_answered(int slice, sector_t sector);
+    int index;
+    index = -1;
+    foreach (probe_order[slice][position])
+      if (probe_order[slice][position] == sector) begin
+        index = position;
+        break;
+      end
+    if (index < 0) begin
+      fail($sformatf("slice %0d answered a probe of sector %h that it never took", slice, sector));
+      return;
+    end
+    if (index != 0)
+      fail($sformatf("slice %0d answered the probe of sector %h ahead of its older probe of sector %h",
+                     slice, sector, probe_order[slice][0]));
+    probe_order[slice].delete(index);
   endfunction
 
   function automatic void take_response(sector_data_t data);
@@ -496,6 +517,8 @@ module link_controller
     upgrade_list.delete();
     grant_queue.delete();
     probe_queue.delete();
+    for (int slice = 0; slice < SLICES; slice++)
+      probe_order[slice].delete();
     ack_wait.delete();
     writeback_acks.delete();
     grant_beat    = 1'b0;
@@ -672,6 +695,7 @@ module link_controller
     if (lnk_rsp_valid && lnk_rsp_ready)
       response_channel_beat();
     if (lnk_prb_valid && lnk_prb_ready && probe_queue.size() != 0) begin
+      probe_order[probe_queue[0].slice].push_back(probe_queue[0].sector);
       void'(probe_queue.pop_front());
       probe_taken_at.push_back(cycle);
     end

@@ -10,6 +10,7 @@ module nettle_l2_tb;
   // low, so the port checks start after four such edges.
   localparam int RESET_GRACE = 4;
   localparam int STALL_LIMIT = 2000;
+  localparam int ROUND_ROBIN_WAIT = 400;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_SCRATCH      = 12'h004;
@@ -326,6 +327,13 @@ module nettle_l2_tb;
       if (request_queue[slice].size() != 0)
         return 1'b0;
     return port_busy == 0 && scoreboard::outstanding() == 0;
+  endfunction
+
+  function automatic logic ports_idle_to_send();
+    for (int slice = 0; slice < SLICES; slice++)
+      if (request_queue[slice].size() != 0 || port_busy[slice])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   task automatic wait_cycles(input int count);
@@ -964,6 +972,143 @@ module nettle_l2_tb;
     end
   endtask
 
+  // stall 6, a miss while hits of its set are in flight takes the one way
+  // whose sectors are all I, so the three lines already there stay
+  task automatic empty_way_beside_hits();
+    logic [ADDR_BITS-1:0] line[SLICES][5];
+    int                   upgrades_before;
+    for (int spacing = 0; spacing < 6; spacing++) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int way = 0; way < 5; way++)
+          line[slice][way] = make_addr(slice, 200 + 8*spacing + way, 56 + spacing, 0);
+      for (int way = 0; way < 4; way++) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          stimulus::read(slice, line[slice][way]);
+        wait_idle(1000, "empty way setup");
+      end
+      wait_quiet(1000, "empty way fills");
+      for (int slice = 0; slice < SLICES; slice++)
+        link.send_probe(sector_of(line[slice][0]), LPRB_TO_I, 1'b0);
+      for (int slice = 0; slice < SLICES; slice++)
+        wait_probe_done(line[slice][0]);
+      wait_cycles(10);
+
+      // hits on one way just ahead of the miss, then idle cycles between
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int hit = 0; hit < 1 + spacing % 3; hit++)
+          stimulus::read(slice, line[slice][1]);
+      if (spacing >= 3) begin
+        while (!ports_idle_to_send())
+          @(negedge clk);
+        wait_cycles(spacing - 3);
+      end
+      for (int slice = 0; slice < SLICES; slice++)
+        stimulus::read(slice, line[slice][4]);
+      wait_quiet(1000, "miss beside hits");
+
+      upgrades_before = link.upgrades_seen;
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int way = 1; way < 5; way++)
+          stimulus::read(slice, line[slice][way]);
+      wait_quiet(1000, "empty way check");
+      if (link.upgrades_seen != upgrades_before)
+        fail($sformatf("empty way: %0d upgrades for lines that should all still be held in their set",
+                       link.upgrades_seen - upgrades_before));
+    end
+  endtask
+
+  // stall 3, a read parked at TG behind a read miss in entries 8 to 15 is
+  // woken by that entry's retire while the upgrades of lower entries stay
+  // held, for every entry of the parked read from 9 to 19
+  task automatic park_behind_high_entry();
+    logic [ADDR_BITS-1:0] held[SLICES][19];
+    logic [ADDR_BITS-1:0] addr[SLICES];
+    int                   first_id[SLICES];
+    int                   waited, behind, ahead;
+    logic                 open;
+    for (int trial = 0; trial < 11; trial++) begin
+      behind = 9 + trial;
+      ahead  = behind > 16 ? 15 : behind - 1;
+      wait_quiet(2000, "high entry setup");
+
+      // entries 0 to behind-1 wait on the link, then the one of the first
+      // read is freed
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < behind; index++) begin
+          held[slice][index] = make_addr(slice, 240 + trial, 24 + index / 4, index % 4);
+          link.hold(sector_of(held[slice][index]));
+          stimulus::read(slice, held[slice][index]);
+        end
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < behind; index++)
+          wait_upgrade(held[slice][index], 300);
+      if (ahead != behind - 1) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          link.release_hold(sector_of(held[slice][ahead]));
+        wait_cycles(60);
+      end
+      wait_cycles(10);
+
+      // the second read reaches TG while the first decides its miss
+      for (int slice = 0; slice < SLICES; slice++) begin
+        addr[slice]     = make_addr(slice, 239, 32 + trial, trial % 4);
+        first_id[slice] = int'(next_id[slice]);
+        stimulus::read(slice, addr[slice]);
+        stimulus::read(slice, addr[slice]);
+      end
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        open = 1'b0;
+        for (int slice = 0; slice < SLICES; slice++)
+          for (int offset = 0; offset < 2; offset++)
+            if (pending[slice].exists((first_id[slice] + offset) % 1024) || request_queue[slice].size() != 0)
+              open = 1'b1;
+      end while (open && waited < 300);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int offset = 0; offset < 2; offset++)
+          if (pending[slice].exists((first_id[slice] + offset) % 1024))
+            fail($sformatf("slice %0d: read id %0d of sector %h unanswered after %0d cycles while other sectors wait on the link",
+                           slice, (first_id[slice] + offset) % 1024, sector_of(addr[slice]), waited));
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < behind; index++)
+          link.release_hold(sector_of(held[slice][index]));
+    end
+    wait_quiet(2000, "high entry end");
+  endtask
+
+  // woken entries are taken round robin, so a write that is ready waits for
+  // at most one turn of the others while the response port is slow
+  task automatic woken_round_robin();
+    address_list_t pool[SLICES];
+    longint        worst;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pool[slice] = stimulus::make_pool(slice, 234, 0, 8);
+      stimulus::prime_owned(slice, pool[slice]);
+    end
+    wait_quiet(4000, "round robin setup");
+
+    // responses leave slower than writes arrive, so the entries fill
+    response_stall_percent = 70;
+    for (int index = 0; index < 300; index++)
+      for (int slice = 0; slice < SLICES; slice++)
+        stimulus::write(slice, pool[slice][(index * 5) % pool[slice].size()], random_sector(), 32'hFFFF_FFFF);
+    wait_cycles(150);
+    wait_from = cycle;
+    for (int slice = 0; slice < SLICES; slice++)
+      worst_wait[slice] = 0;
+    wait_idle(8000, "round robin");
+    response_stall_percent = 0;
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (worst_wait[slice] > worst)
+        worst = worst_wait[slice];
+    note($sformatf("round robin: longest write %0d cycles", worst));
+    if (worst > ROUND_ROBIN_WAIT)
+      fail($sformatf("round robin: a write waited %0d cycles for its response, more than %0d", worst, ROUND_ROBIN_WAIT));
+  endtask
+
   task automatic test_collide_pipe();
     for (int slice = 0; slice < SLICES; slice++)
       bank_interleave(slice);
@@ -975,6 +1120,9 @@ module nettle_l2_tb;
     end
     for (int slice = 0; slice < SLICES; slice += 4)
       victim_behind_atomic(slice);
+    empty_way_beside_hits();
+    park_behind_high_entry();
+    woken_round_robin();
   endtask
 
   // ===========================================================================
@@ -1053,6 +1201,9 @@ module nettle_l2_tb;
     logic                 epoch_before[SLICES];
     logic                 seen_before[SLICES];
     int                   stale_sent;
+    int                   counted_slice;
+    logic [31:0]          stale_value;
+    logic [31:0]          unexpected_value;
 
     for (int slice = 0; slice < SLICES; slice++) begin
       pool[slice] = stimulus::mixed_pool(slice, 0);
@@ -1076,6 +1227,23 @@ module nettle_l2_tb;
       if (request_queue[slice].size() == 0)
         fail($sformatf("core reset: slice %0d has no request waiting, traffic too short", slice));
     end
+
+    // counts from before the reset, which the reset clears
+    counted_slice = 0;
+    for (int slice = SLICES - 1; slice >= 0; slice--)
+      if (link.tag_seen[slice])
+        counted_slice = slice;
+    link.send_raw_grant(counted_slice, {!link.last_tag[counted_slice][TAG_BITS-1], 5'd3}, LGNT_WB_ACK);
+    link.send_raw_grant(counted_slice, {link.last_tag[counted_slice][TAG_BITS-1], 5'd29}, LGNT_WB_ACK);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      read_core(REG_STALE_GRANTS, stale_value);
+      read_core(REG_UNEXPECTED, unexpected_value);
+      if (stale_value == 1 && unexpected_value == 1)
+        break;
+    end
+    if (stale_value != 1 || unexpected_value != 1)
+      fail($sformatf("core reset: STALE_GRANTS %0d and UNEXPECTED %0d before the reset, expected 1 and 1",
+                     stale_value, unexpected_value));
 
     // responses pile up in the cluster when the reset comes
     response_stall_percent = 100;
@@ -1336,6 +1504,7 @@ module nettle_l2_tb;
     logic [ADDR_BITS-1:0] addr;
     logic [TAG_BITS-1:0]  idle_tag;
     int                   unexpected;
+    logic                 error;
 
     // illegal requests among legal ones on the same sectors
     for (int slice = 0; slice < SLICES; slice++)
@@ -1388,6 +1557,32 @@ module nettle_l2_tb;
     unexpected += 1;
 
     check_counters(0, unexpected);
+
+    // stale messages of the old epoch, one of each kind, counted once each
+    for (int slice = 0; slice < SLICES; slice++)
+      link.send_raw_grant(slice, {!link.last_tag[slice][TAG_BITS-1], 5'(2 * slice)}, LGNT_WB_ACK);
+    link.send_raw_grant(3, {!link.last_tag[3][TAG_BITS-1], 5'd1}, LGNT_O_DATA);
+    link.send_raw_grant(4, {!link.last_tag[4][TAG_BITS-1], 5'd27}, LGNT_S_DATA);
+    link.send_raw_grant(6, {!link.last_tag[6][TAG_BITS-1], 5'd5}, LGNT_O_NODATA);
+    wait_quiet(1000, "stale grants");
+    check_counters(SLICES + 3, unexpected);
+
+    // nothing counts while COUNT_EN is 0
+    apb.write(REG_CTRL, 32'h0, error);
+    wait_cycles(20);
+    link.send_raw_grant(5, {!link.last_tag[5][TAG_BITS-1], 5'd4}, LGNT_S_DATA);
+    link.send_raw_grant(2, {!link.last_tag[2][TAG_BITS-1], 5'd8}, LGNT_WB_ACK);
+    link.send_raw_grant(6, {link.last_tag[6][TAG_BITS-1], 5'd30}, LGNT_WB_ACK);
+    link.send_raw_grant(0, '0, LGNT_RESET_ACK);
+    wait_quiet(1000, "grants with COUNT_EN 0");
+    wait_cycles(20);
+    check_counters(SLICES + 3, unexpected);
+    apb.write(REG_CTRL, 32'h1, error);
+    wait_cycles(20);
+    link.send_raw_grant(7, {!link.last_tag[7][TAG_BITS-1], 5'd0}, LGNT_WB_ACK);
+    link.send_raw_grant(1, {link.last_tag[1][TAG_BITS-1], 5'd31}, LGNT_O_NODATA);
+    wait_quiet(1000, "grants with COUNT_EN 1");
+    check_counters(SLICES + 4, unexpected + 1);
   endtask
 
   // ===========================================================================
@@ -1612,6 +1807,46 @@ module nettle_l2_tb;
     link.grant_latency_max = latency_max;
   endtask
 
+  // ten grants released together into one slice while atomics and reads
+  // keep one of its banks busy, and each fill keeps its own granted data
+  task automatic fills_behind_bank_holds(input int slice);
+    logic [ADDR_BITS-1:0] addr[10];
+    address_list_t        busy;
+    int                   latency_min, latency_max;
+    for (int set = 50; set < 54; set++)
+      busy.push_back(make_addr(slice, 250, set, 1));
+    stimulus::prime_owned(slice, busy);
+    wait_quiet(1000, "fills behind holds setup");
+    latency_min = link.grant_latency_min;
+    latency_max = link.grant_latency_max;
+    link.grant_latency_min = 0;
+    link.grant_latency_max = 0;
+
+    for (int index = 0; index < 10; index++) begin
+      addr[index] = make_addr(slice, 251 + index, 54 + index % 4, 2 + index % 2);
+      link.hold(sector_of(addr[index]));
+      if (index % 2 == 0)
+        stimulus::read(slice, addr[index]);
+      else
+        stimulus::write(slice, addr[index], random_sector(), 32'hFFFF_FFFF);
+    end
+    for (int index = 0; index < 10; index++)
+      wait_upgrade(addr[index], 300);
+    for (int index = 0; index < 10; index++)
+      link.release_hold(sector_of(addr[index]));
+    for (int index = 0; index < 64; index++)
+      if (index % 2 == 0)
+        stimulus::random_atomic(slice, busy[(index / 2) % 4]);
+      else
+        stimulus::read(slice, busy[(index / 2 + 2) % 4]);
+    wait_idle(1000, "fills behind holds");
+    foreach (addr[index])
+      stimulus::read(slice, addr[index]);
+    wait_quiet(1000, "fills behind holds check");
+    link.grant_latency_min = latency_min;
+    link.grant_latency_max = latency_max;
+  endtask
+
   // reads and writes behind a held read of one sector, woken together, and
   // new requests arriving around the cycle in which the held read issues
   task automatic behind_held_read(input int slice);
@@ -1650,6 +1885,162 @@ module nettle_l2_tb;
     link.grant_latency_min = latency_min;
     link.grant_latency_max = latency_max;
     wait_quiet(1000, "held read end");
+  endtask
+
+  // a chain of reads behind a held read issues one read every two cycles
+  // once its head is woken
+  task automatic read_chain_spacing();
+    localparam int CHAIN = 8;
+    logic [ADDR_BITS-1:0] addr[SLICES];
+    int                   first_id[SLICES];
+    longint               first, last;
+    wait_quiet(2000, "read chain setup");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      addr[slice] = make_addr(slice, 236, 43, 3);
+      link.hold(sector_of(addr[slice]));
+      stimulus::read(slice, addr[slice]);
+    end
+    for (int slice = 0; slice < SLICES; slice++)
+      wait_upgrade(addr[slice], 300);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first_id[slice] = int'(next_id[slice]);
+      repeat (CHAIN)
+        stimulus::read(slice, addr[slice]);
+    end
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++)
+      link.release_hold(sector_of(addr[slice]));
+    wait_idle(1000, "read chain");
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first = 64'h7FFF_FFFF_FFFF_FFFF;
+      last  = 0;
+      for (int index = 0; index < CHAIN; index++) begin
+        int id;
+        id = (first_id[slice] + index) % 1024;
+        if (!answer_cycle[slice].exists(id)) begin
+          fail($sformatf("read chain: slice %0d id %0d not answered", slice, id));
+          continue;
+        end
+        if (answer_cycle[slice][id] < first)
+          first = answer_cycle[slice][id];
+        if (answer_cycle[slice][id] > last)
+          last = answer_cycle[slice][id];
+      end
+      if (last - first > 2 * (CHAIN - 1) + 3)
+        fail($sformatf("read chain: slice %0d answered %0d reads of one sector in %0d cycles, not one every two",
+                       slice, CHAIN, last - first));
+    end
+    wait_quiet(1000, "read chain end");
+  endtask
+
+  // A chain of reads behind a held read issues one read every two cycles,
+  // so new reads arriving every three cycles catch up with it by one cycle
+  // each, and one of them arrives in the cycle in which its tail issues.
+  // Upgrades of other sectors held in the low entries move the chain up
+  // through the entries from trial to trial.
+  task automatic reads_meet_issuing_tail();
+    logic [ADDR_BITS-1:0] addr[SLICES];
+    logic [ADDR_BITS-1:0] below[SLICES][12];
+    int                   occupied;
+    for (int trial = 0; trial < 13; trial++) begin
+      occupied = trial;
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < occupied; index++) begin
+          below[slice][index] = make_addr(slice, 170 + trial, 49 + index / 4, index % 4);
+          link.hold(sector_of(below[slice][index]));
+          stimulus::read(slice, below[slice][index]);
+        end
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < occupied; index++)
+          wait_upgrade(below[slice][index], 300);
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        addr[slice] = make_addr(slice, 200 + trial, 45 + trial % 4, trial % 4);
+        link.hold(sector_of(addr[slice]));
+        stimulus::read(slice, addr[slice]);
+      end
+      for (int slice = 0; slice < SLICES; slice++)
+        wait_upgrade(addr[slice], 300);
+      for (int slice = 0; slice < SLICES; slice++)
+        repeat (1 + trial % 3)
+          stimulus::read(slice, addr[slice]);
+      wait_cycles(10);
+      for (int slice = 0; slice < SLICES; slice++)
+        link.release_hold(sector_of(addr[slice]));
+      repeat (24) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          stimulus::read(slice, addr[slice]);
+        wait_cycles(3);
+      end
+      wait_cycles(60);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < occupied; index++)
+          link.release_hold(sector_of(below[slice][index]));
+      wait_idle(1000, "reads at the tail's issue");
+    end
+    wait_quiet(1000, "tail issue end");
+  endtask
+
+  // Writes and atomics on S sectors send UPGRADE_O with copy 1 from every
+  // tracker entry, and a probe to S passes each upgrade and the request
+  // waiting behind it.
+  task automatic upgrades_from_shared();
+    logic [ADDR_BITS-1:0] addr[SLICES][10];
+    logic [ADDR_BITS-1:0] filler[SLICES];
+    int                   count;
+    for (int round = 0; round < 3; round++) begin
+      count = 10;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        filler[slice] = make_addr(slice, 220 + round, 58, 3);
+        for (int index = 0; index < count; index++) begin
+          addr[slice][index] = make_addr(slice, 221 + round, 36 + index / 4, index % 4);
+          stimulus::read(slice, addr[slice][index]);
+        end
+      end
+      wait_quiet(2000, "shared upgrade setup");
+
+      // atomics ahead of the reads in one block, or each read behind its own
+      // atomic, or the same one entry higher
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = 0; index < count; index++)
+          link.hold(sector_of(addr[slice][index]));
+        if (round == 2) begin
+          link.hold(sector_of(filler[slice]));
+          stimulus::read(slice, filler[slice]);
+        end
+        for (int index = 0; index < count; index++) begin
+          stimulus::random_atomic(slice, addr[slice][index]);
+          if (round != 0)
+            stimulus::read(slice, addr[slice][index]);
+        end
+        if (round == 0)
+          for (int index = 0; index < count; index++)
+            stimulus::read(slice, addr[slice][index]);
+      end
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < count; index++) begin
+          wait_upgrade(addr[slice][index], 400);
+          if (link.host[sector_of(addr[slice][index])].upgrade_kind != LREQ_UPGRADE_O ||
+              !link.host[sector_of(addr[slice][index])].upgrade_copy)
+            fail($sformatf("slice %0d: atomic on S sector %h sent no UPGRADE_O with copy 1",
+                           slice, sector_of(addr[slice][index])));
+        end
+      wait_cycles(20);
+
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < count; index++)
+          link.send_probe(sector_of(addr[slice][index]), LPRB_TO_S, 1'b0);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < count; index++)
+          wait_probe_done(addr[slice][index]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = 0; index < count; index++)
+          link.release_hold(sector_of(addr[slice][index]));
+        link.release_hold(sector_of(filler[slice]));
+      end
+      wait_quiet(2000, "shared upgrade end");
+    end
   endtask
 
   // C4, a second core reset before the link answers the first RESET, with
@@ -1696,11 +2087,16 @@ module nettle_l2_tb;
     held_write_data(6);
     read_below_write(7);
     fills_among_atomics(0);
-    for (int slice = 0; slice < SLICES; slice += 4) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
       float_specials(slice);
       grant_burst(slice);
-      behind_held_read(slice);
+      fills_behind_bank_holds(slice);
     end
+    for (int slice = 0; slice < SLICES; slice += 4)
+      behind_held_read(slice);
+    read_chain_spacing();
+    reads_meet_issuing_tail();
+    upgrades_from_shared();
     reset_twice();
   endtask
 

@@ -459,6 +459,9 @@ package nettle_tb_pkg;
   longint        last_answer_cycle[SLICES];
   int            worst_latency;
   logic          measure_latency;
+  longint        answer_cycle[SLICES][int];  // last beat of each answered id
+  longint        worst_wait[SLICES];         // longest request, taken to last beat
+  longint        wait_from;                  // requests taken before are left out
 
   // completion cycles of each kind, for the interval figures
   longint        read_done[SLICES][$];
@@ -483,6 +486,8 @@ package nettle_tb_pkg;
       taken_total = 0;
       for (int slice = 0; slice < SLICES; slice++) begin
         pending[slice].delete();
+        answer_cycle[slice].delete();
+        worst_wait[slice]        = 0;
         taken_count[slice]       = 0;
         answered_count[slice]    = 0;
         last_answer_cycle[slice] = 0;
@@ -491,6 +496,7 @@ package nettle_tb_pkg;
         atomic_done[slice].delete();
       end
       worst_latency      = 0;
+      wait_from          = 0;
       measure_latency    = 1'b0;
       record_completions = 1'b0;
     endfunction
@@ -629,6 +635,9 @@ package nettle_tb_pkg;
       if (entry.kind != KIND_ERROR)
         lookup(entry.sector).answered(key, entry.kind == KIND_READ);
       pending[slice].delete(key);
+      answer_cycle[slice][key] = cycle;
+      if (entry.taken_cycle >= wait_from && cycle - entry.taken_cycle > worst_wait[slice])
+        worst_wait[slice] = cycle - entry.taken_cycle;
       completed(slice, entry.kind);
       return -1;
     endfunction
