@@ -162,16 +162,19 @@ core_outputs $apb  [get_ports {scan_out[0]}]                 $scan_budget
 # With scan_en free, the flow would time scan_en and the scan ports at the
 # functional period, which no sign-off mode does: func holds scan_en low,
 # which also quiets scan_in and scan_out, and shift runs at 10 ns. The flow
-# takes their delays as 0 and bounds the paths by 4 ns, less than the
-# 5970 ps that shift leaves, and still repairs their hold. Hold from scan_en
+# takes their delays as 0 and bounds the paths by 5.9 ns, within the
+# 5,970 ps that shift leaves after the 4 ns port budget, and still repairs
+# their hold. The scan enable reaches 13,400 top flops across 980 um, and
+# its tree took 4.66 ns at placement (run T7), so the 4 ns bound of earlier
+# runs failed on a path that no mode times at 1.111 ns. Hold from scan_en
 # into apb_clk has no common period with clk and is left to shift sign-off.
 if {!$scan_held} {
-    set_max_delay 4000   -from [get_ports {scan_en scan_in[*]}]
-    set_max_delay 4000   -to   [get_ports {scan_out[*]}]
+    set_max_delay 5900   -from [get_ports {scan_en scan_in[*]}]
+    set_max_delay 5900   -to   [get_ports {scan_out[*]}]
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
-# For the same reason the flow bounds every path into a scan-in pin by 4 ns:
+# For the same reason the flow bounds every path into a scan-in pin by 5.9 ns:
 # a scan-in pin takes data only while scan_en is high, which sign-off times
 # at 10 ns in shift and holds low in func. The chains are stitched by
 # location, and a hop between two regions is otherwise timed at 1.111 ns.
@@ -179,7 +182,7 @@ if {!$scan_held} {
 # there is no scan-in pin and nothing to bound.
 set scan_in_pins [get_pins -quiet */SI]
 if {!$scan_held && [llength $scan_in_pins]} {
-    set_max_delay 4000 -to $scan_in_pins
+    set_max_delay 5900 -to $scan_in_pins
 }
 
 # Inside each slice, a scan_in pin reaches only the scan-in pin of its

@@ -24,10 +24,22 @@ S2     l2_slice    9c1ef53    detailed place    -51.9     -0.769       n/a     n
 S3     l2_slice    9c1ef53+   detailed place    0.0       0.000        n/a     n/a       n/a    56.4% utilization
 T2     nettle_l2   6813272    detailed place    -674      -267         n/a     n/a       n/a    65% utilization
 T3     nettle_l2   61c82e6    detailed place    -879      -5.69        n/a     n/a       n/a    65% utilization
+S4     l2_slice    a5dadb5    detailed place    -37.0     -0.602       n/a     n/a       n/a    52,574 cells
+S5     l2_slice    2f493f2    clock tree        +0.4      0.000        met     n/a       n/a    56.0% utilization
+T4     nettle_l2   2f493f2    detailed place    -919      -110         n/a     n/a       n/a    66% utilization
+T5     nettle_l2   2f493f2+   detailed place    -2628     -786         n/a     n/a       n/a    n/a
+T6     nettle_l2   2f493f2+   detailed place    -138.8    -0.498       n/a     n/a       n/a    n/a
+T7     nettle_l2   2f493f2+   detailed place    -33.7     -0.055       n/a     n/a       n/a    n/a
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
-working tree with slice RTL changes that were committed afterwards.
+working tree with changes that were committed afterwards: for S3 slice RTL,
+for T5 to T7 flow scripts only. S5's timing is after the clock tree and its
+repair (setup met, hold met with 8,952 hold buffers); its placed figures are
+-36.8 ps and -0.146 ns. T4 and T5 are read with the flow's constraints,
+scan_en free, and their worst paths are functional ones. T6 and T7 are read
+with scan_en held at 0, as the mode func holds it; T7 reads the same with
+scan_en free under the flow's 5.9 ns scan bound.
 
 2 Records
 =========
@@ -36,3 +48,6 @@ working tree with slice RTL changes that were committed afterwards.
 * :doc:`slice_place_regions` covers S3, the slice after the logic regions were
   rebalanced.
 * :doc:`top_place_trial` covers T1 to T3, the first top placements.
+* :doc:`slice_place_ports` covers S4 and S5, port registers held at their
+  pins and chains stitched by location.
+* :doc:`top_place_fences` covers T4 to T7, the top with fenced regions.

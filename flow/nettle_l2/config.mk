@@ -77,6 +77,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_TCL          = $(NETTLE_ROOT)/flow/scripts/port_flops.tcl
+export NETTLE_HOLD_TCL               = $(NETTLE_ROOT)/flow/scripts/top_holds.tcl
 export POST_GLOBAL_PLACE_TCL         = $(NETTLE_ROOT)/flow/scripts/place_release.tcl
 export PRE_IO_PLACEMENT_TCL          = $(NETTLE_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H                   = M4
@@ -85,6 +86,9 @@ export PLACE_DENSITY                 = 0.40
 # The fences of top_floorplan.tcl crash timing-driven global placement
 # (signal 11), so the top places by wire length and is repaired afterwards.
 export GPL_TIMING_DRIVEN             = 0
+# Routability mode reads the slices' area as blocked and stalls at 62% of
+# tiles overflowed, so the placer spreads by density alone.
+export GPL_ROUTABILITY_DRIVEN        = 0
 export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
 
@@ -107,3 +111,6 @@ export OR_SEED = 4711
 # Run
 # -----------------------------------------------------------------------------
 export NUM_CORES ?= 4
+
+# The stock metrics report times the whole top after every stage.
+export SKIP_REPORT_METRICS = 1

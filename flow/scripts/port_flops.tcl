@@ -152,3 +152,7 @@ puts "port_flops: $held port registers held beside their pins"
 if {!$held} {
     utl::error FLW 951 "port_flops: no port register found"
 }
+
+if {[info exists ::env(NETTLE_HOLD_TCL)] && $::env(NETTLE_HOLD_TCL) ne ""} {
+    source $::env(NETTLE_HOLD_TCL)
+}

@@ -16,7 +16,7 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set units  [$block getDbUnitsPerMicron]
 set trunk  [$db findMaster BUFx12_ASAP7_75t_R]
-set delay  [$db findMaster BUFx4_ASAP7_75t_R]
+set delay  [$db findMaster BUFx2_ASAP7_75t_R]
 set stages $::env(NETTLE_TAP_DELAY_STAGES)
 
 proc microns {value} {

@@ -45,14 +45,15 @@ dict for {number name} $slices {
 # -----------------------------------------------------------------------------
 # The link agent's registers go to the north region beside the link pins,
 # and the APB registers and counters to the south region beside theirs. The
-# link agent's capture registers, its copies of the probe and grant buses and
-# its slice enables, and the counters' first event stage, belong by their
-# slices and stay free, as do the port registers, which the strips between
-# the pins and the slices hold. Each region is a fence for global placement
-# only: place_release.tcl removes it, so that repair and clock buffers may go
-# anywhere. Flat synthesis keeps names on registers alone, so the gates
-# between them follow by wire length. Database names keep the netlist's
-# escapes, so members are found by literal prefix.
+# link agent's capture registers and probe and grant copies stand there too:
+# their long wires to the slices then carry no logic, and the merge and
+# route logic stays beside the pins. The counters' first event stage belongs
+# by its slice and stays free, as do the port registers, which the strips
+# between the pins and the slices hold. Each region is a fence for global
+# placement only: place_release.tcl removes it, so that repair and clock
+# buffers may go anywhere. Flat synthesis keeps names on registers alone, so
+# the gates between them follow by wire length. Database names keep the
+# netlist's escapes, so members are found by literal prefix.
 proc region_for {name box prefixes exceptions} {
     set block  [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -90,13 +91,7 @@ proc region_for {name box prefixes exceptions} {
     puts [format "top_floorplan: region %-7s %5d instances" $name $members]
 }
 
-region_for north [dict get $::plan_regions north] {u_link_agent.} {
-    u_link_agent.u_request.gen_capture
-    u_link_agent.u_response.gen_capture
-    u_link_agent.u_probe.slice_data
-    u_link_agent.u_grant.slice_data
-    u_link_agent.gen_enable
-}
+region_for north [dict get $::plan_regions north] {u_link_agent.} {u_link_agent.u_request.slice_ready}
 region_for south [dict get $::plan_regions south] {u_apb_regs. u_event_counters.} {
     u_event_counters.request_event
     u_event_counters.stale_event

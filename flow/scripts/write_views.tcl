@@ -35,3 +35,17 @@ if {$tree_built} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $::env(CORNERS) $::env(NETTLE_VIEW_OUT)
+
+# The view carries no limits on the slice's pins. Inputs get the kit's slew
+# limit of 320 ps, and outputs the 10 fF load that the slice is closed
+# against, so that the top buffers its long nets at the slice's edge.
+set out  $::env(NETTLE_VIEW_OUT)
+set file [open $out]
+set view [read $file]
+close $file
+regsub -all {direction : input;} $view "direction : input;\n      max_transition : 320;" view
+regsub -all {direction : output;} $view "direction : output;\n      max_capacitance : 10;" view
+set file [open $out w]
+puts -nonewline $file $view
+close $file
+
