@@ -12,8 +12,10 @@ Flow Runs
 Every run that reached a stage worth recording is listed below. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
 and before the clock tree it uses ideal clocks. Hold is not judged before the
-clock tree. No run has reached global or detailed routing yet, so overflow and
-DRC counts are not available. Cell counts exclude taps and fill.
+clock tree. Only S5 has reached global routing, which did not converge: its
+overflow is the summed overflow of the router's congestion report after 15
+rounds. No run has reached detailed routing, so no DRC count is available.
+Cell counts exclude taps and fill.
 
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============
 run    level       RTL        stage reached     WNS (ps)  TNS (ns)     hold    overflow  DRC    area
@@ -25,7 +27,7 @@ S3     l2_slice    9c1ef53+   detailed place    0.0       0.000        n/a     n
 T2     nettle_l2   6813272    detailed place    -674      -267         n/a     n/a       n/a    65% utilization
 T3     nettle_l2   61c82e6    detailed place    -879      -5.69        n/a     n/a       n/a    65% utilization
 S4     l2_slice    a5dadb5    detailed place    -37.0     -0.602       n/a     n/a       n/a    52,574 cells
-S5     l2_slice    2f493f2    clock tree        +0.4      0.000        met     n/a       n/a    56.0% utilization
+S5     l2_slice    2f493f2    global route      +0.4      0.000        met     16,138    n/a    56.0% utilization
 T4     nettle_l2   2f493f2    detailed place    -919      -110         n/a     n/a       n/a    66% utilization
 T5     nettle_l2   2f493f2+   detailed place    -2628     -786         n/a     n/a       n/a    n/a
 T6     nettle_l2   2f493f2+   detailed place    -138.8    -0.498       n/a     n/a       n/a    n/a
@@ -51,3 +53,5 @@ scan_en free under the flow's 5.9 ns scan bound.
 * :doc:`slice_place_ports` covers S4 and S5, port registers held at their
   pins and chains stitched by location.
 * :doc:`top_place_fences` covers T4 to T7, the top with fenced regions.
+* :doc:`slice_route_congestion` covers the global route of S5, which did
+  not converge.

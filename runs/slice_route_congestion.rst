@@ -1,0 +1,79 @@
+.. =============================================================================
+.. slice_route_congestion.rst : global routing of the slice
+.. =============================================================================
+
+#############################################
+Run S5, global route: horizontal congestion
+#############################################
+
+1 Setup
+=======
+
+The clock-tree database of run S5 (commit 2f493f2) was routed globally by
+the flow's global route step on M2 to M6, with the clock on M4 to M6, first
+with the platform's margin of 25% on every layer and then with 5% on M4 and
+M6 and 15% on M2, M3 and M5 (``flow/scripts/slice_fastroute.tcl``, commit
+9abae96). The first-pass figures below come from a separate global route of
+the same database with no rip-up rounds, which is not part of the flow.
+
+2 Result
+========
+
+Neither attempt converged. The first-pass overflow by layer, as the router
+reports it:
+
+=======  ===================  ===================
+layer    25% margin           5% on M4 and M6
+=======  ===================  ===================
+M2       4,945                1,051
+M3       86                   51
+M4       33,268               6,913
+M5       91                   108
+M6       3,206                1,311
+total    41,596               9,434
+=======  ===================  ===================
+
+With 25% the router ran 30 rounds, dropped the clock's non-default rule and
+ran 30 more; its congestion report after round 25 of the second series still
+listed about 10,000 overflowed grid cells, with a summed overflow of 15,505.
+With the smaller margins the report after round 15 listed about 10,000 cells
+with 16,138. The runs were stopped there.
+
+The overflow is horizontal. The table gives its sum at the first pass (25%
+margin) in bins of 40 um by 20 um, x from the slice's west edge.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+y \\ x  0      40     80     120    160    200    240    280    320    360
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+80      0      0      0      8      85     264    0      33     1,117  106
+60      0      0      0      0      1,027  1,649  120    730    2,265  785
+40      0      0      0      29     2,460  2,638  132    440    1,141  184
+20      0      0      0      0      1,097  2,351  269    1,079  207    11
+0       0      0      0      0      93     1,453  13     392    49     0
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+3 Diagnosis
+===========
+
+The hot bins lie over bank pairs 0 and 1 (x = 139 to 233 um) and 2 and 3
+(x = 300 to 380 um), on either side of the data path and atomic unit. Over
+an upright data macro only M6 runs east and west, and M2 and M4 have no
+capacity there, so every net between the west end (request input, tracker,
+tag pipe and the incoming link pins), the data path in the middle and the
+east end (response port, outgoing link pins) crosses two bank pairs on M6
+or squeezes into the bank channels. The plan counted about 900 crossing
+nets against about 1,150 M6 tracks; the first pass shows more demand than
+that. The slice's logic is placed at 56% of the core, and the regions
+beside the macros' pin edges fill M4 as well.
+
+4 Next
+======
+
+The crossing count must come down or the horizontal capacity go up before
+the slice can be routed. The candidates, each to be judged at global route:
+move the outgoing link pins from the east end of the north edge to above
+the data path, which keeps about 170 link bits off bank pairs 2 and 3; take
+the incoming grant data to the data path rather than past bank pairs 0 and
+1; and widen the rows above and below the macros, which changes the outline
+and so goes through the design review. Detailed routing, GDS and the slice's
+routed views wait for this.

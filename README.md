@@ -9,91 +9,113 @@ coherent link. The top holds the port registers, the link agent that merges
 the slices' messages onto one link port, and the APB registers. The block
 owns its power grid from the bump array down to the rails.
 
-![Placed l2_slice (run S3)](runs/images/l2_slice_place.png)
+![Placed nettle_l2 (run T7)](runs/images/nettle_l2_place_t7.png)
 
-The placed slice above is run S3: the tag macro and tracker at the west end,
-four bank pairs facing their bank channels, the atomic unit and its operand
-queues between the second and third pairs.
+The placed cluster above is run T7: the eight slices in one column, each
+slice's request port registers in the west strip beside it and its response
+port registers in the east strip, the link agent in the north region and
+the APB registers in the south region.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in place at full size. Clock
-trees, routing, GDS, the power and IR analysis and the full sign-off runs have
-not been made yet, and the RTL is not frozen.
+The design is **not signed off**. RTL, testbench, protocol models,
+constraints and the flow through placement are in place at full size, and
+both levels are placed within the placement target. The slice has its clock
+tree, but its global routing does not converge yet (section Open items). The
+top's clock tree, routing, GDS, power and IR analysis and the full sign-off
+runs have not been made, and the RTL is not frozen.
 
 The table below gives each target against its measured result, with the run
-and commit that made it. Runs are described in `runs/runs.rst`.
+and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty,
+with ideal clocks unless the row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, 8b2e1f3 |
-| sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 8b2e1f3 |
-| sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 8b2e1f3 |
-| far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 | bench `test=workload`, 8b2e1f3 |
-| setup at SS, 0.63 V, 100 C, slice, after placement | 0 at sign-off, within 55 ps at placement | 0 ps (worst +21.6 ps) | S3, 9c1ef53 with slice changes committed in 61c82e6 |
-| setup at SS, top, after placement | as above | -674 ps, not met | T2, 6813272 |
-| hold at SS and FF | 0 | not measured (no clock tree yet) | |
+| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, 62ece1b |
+| sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 62ece1b |
+| sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 62ece1b |
+| far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 (sign-off's run) | bench `test=workload`, 62ece1b |
+| setup, slice, after placement | 0 at sign-off, within 55 ps at placement | -36.8 ps, TNS -0.146 ns | S5, 2f493f2 |
+| setup, slice, after clock tree and repair (propagated clocks) | 0 | +0.4 ps | S5, 2f493f2 |
+| setup, top, after placement (scan_en held at 0) | within 55 ps at placement | -33.7 ps, TNS -0.055 ns | T7, 9abae96 |
+| hold at SS and FF | 0 | not measured at sign-off; the slice flow's hold repair met its 10 ps margin with 8,952 buffers | S5 |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not measured | |
-| SLVT share | at most 25% of cells | 6.8% (slice, placed) | S3 |
-| scan chain length | at most 250 flops | 213 (slice), 229 (top) | S3, T2 |
-| slice utilization at the floorplan | 53% | 52.9% (placed 56.4%) | S3 |
-| slice cells | 26,000 planned, 52,000 locked | 43,711 synthesized | S3 |
-| top cells | 16,000 planned, 32,000 locked | 36,608 synthesized | T2, 6813272 |
+| SLVT share | at most 25% of cells | slice 6.6% (after clock tree), top 8.0% (synthesized) | S5; `make check-slvt-share` on the top's synthesis |
+| scan chain length | at most 250 flops | slice 213 (45 chains), top 228 (60 chains) | S5, T7 |
+| slice utilization at the floorplan | 53% | 53.0% (placed 56.0%) | S5, `make check-utilization-floorplan` |
+| slice cells | 26,000 planned, 52,000 locked | 43,789 synthesized | S5 |
+| top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at both levels | `make mutants`, 62ece1b |
+| coverage, all runs | 90% of lines and branches | top 99.33% and 99.23%, slice 99.68% and 99.79% | `make bench`, 62ece1b |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
 alone is about 18,500 cells at 28 request entries, and the top's port
 registers need a three-entry queue at every slice output to keep the slice
 pins flop to flop. TRACKER_ENTRIES is therefore at the bottom of its accepted
 range, 24 (20 request and 4 write-back entries). No function was cut and
-nothing was padded. The synthesized top (36,608 cells) is within the
-sign-off size limit of 1.5 times the locked 32,000, and the slice (43,711)
-within 1.5 times 52,000.
+nothing was padded. Both levels are within the sign-off size limit of 1.5
+times their locked cell counts. The read-hit latency is judged by the
+sign-off command's goal on the bench's figure; `make latency` measures the
+link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Top placement misses setup (run T2: -674 ps, TNS -267 ns; run T3 after the
-  first re-pipelining: -879 ps, TNS -5.7 ns). The link agent was re-pipelined
-  again in commit ba00428, which has not been placed yet. Until the top is
-  within 55 ps at placement, its clock tree and routing are not started.
-- Clock trees, routing, GDS, power and IR, and full `signoff` runs at both
-  levels are not made. Hold, IR drop and DRC have no figures yet.
-- Coverage is not yet in CI (it starts at RTL freeze).
-- The mutant check is open (`signoff/pending`). It passed its bars on commit
-  8b2e1f3 (26 of 30 over all modules, 14 of 20 in control logic), but after
-  the top's link agent rework (ba00428) a new survivor in the event counters
-  brings it to 25 of 30 (83.3%, bar 85%). Commit 3e01485 added stimulus for
-  the earlier survivors. Its FP32 special values run on slices 0 and 4 while
-  the mutant sits in slice 1, so that survivor remains. The other survivors
-  (tracker update park bit, way-busy victim rule, grant buffer hold, upgrade
-  load in `msg_builder`, tail-issue wake-up, slot pick, held-read match, PLRU
-  reset, response credit reset) have no test shown to catch them yet.
+- The slice's global routing does not converge. With the platform's 25%
+  margin on every layer, the first pass left a total overflow of 41,596,
+  and after the rip-up rounds the congestion report still summed 15,505.
+  With 5% on M4 and M6 and 15% elsewhere (`flow/scripts/slice_fastroute.tcl`)
+  the first pass left 9,434 and 16,138 remained after 15 rounds
+  (`runs/slice_route_congestion.rst`). The overflow is horizontal, over the
+  bank pairs on either side of the data path (x = 160 to 240 um and 300 to
+  380 um), where only M6 runs east and west over the upright macros. The
+  plan counted about 900 crossing nets against 1,150 M6 tracks; the routed
+  demand is higher. This blocks the slice's GDS, its views from the routed
+  database and everything after them at the top.
+- The top's clock trunk (`flow/scripts/top_clock.tcl`, entry at the middle
+  of the west edge, a node and a tap in every channel) is written but has
+  not been run. The slice's registers are clocked about 460 ps after its
+  clock pin (mean, run S5), which the trunk's delay lines must match.
+- No full `signoff` run, GDS, power, IR, DRC, LVS or hold figure at
+  sign-off exists for either level. `make signoff` is written but has not
+  been run to its end; its run time is not known.
+- The project's own checks (`make checks`, `make checks-bad`) were run on
+  the slice's placed and clock-tree netlists and on a trial top netlist;
+  each bad input was seen to fail. Flat timing was tried only without
+  parasitics.
+- Mutant survivors: at the top, the grant buffer hold in `link_in`, the
+  upgrade load in `msg_builder` (it changes request fields only while valid
+  is low) and the PLRU reset value (the specification leaves that victim
+  free); in the slice configuration, a probe passing an operation in BK for
+  one tracker entry, a read that arrives as its tail issues, and the old
+  value register's clock-gate enable. One caught mutant at the top (a read
+  meeting its issuing tail in entry 12 of slice 4) is caught only by the
+  sign-off seed's timing.
 - The reference model in `model/nettle_ref.py` hands out 32 tracker tags from
   one pool, while the RTL has 20 request and 4 write-back entries. The bench
   does not compare tags with the model, so no check depends on it.
-- The slice RTL of commit 8b2e1f3 (24 tracker entries, tracker updates
-  applied in BK) has not been placed by `make place-slice`; run S3 is of an
-  earlier tree. A placement of it outside the project flow's settings (RVT and
-  LVT only, no timing repair) missed on output-port paths by up to 47.6 ps,
-  because slice port flops are not yet held next to their pins.
 
 ## Test command
 
     make ci
 
 `.ci/run` installs what it needs and calls it. It runs the reference model's
-unit tests, `signoff run --only lock,design,bench` on both levels, the mutant
-check, the slice flow through global placement with the tool's own checks of
-constraints, macros and supplies, `signoff run --early` on both levels, and
-the floorplan check's test on a bad input.
+unit tests, `signoff run --only lock,design,bench,coverage` on both levels,
+the mutant check on both levels, the slice flow through global placement
+with the tool's own checks of constraints, macros and supplies, `signoff run
+--early` on both levels, and the floorplan check's test on a bad input.
 
 Other entry points:
 
 | command | what it does |
 |---|---|
 | `make model` | both Murphi models with rumur (outside CI, about 2.5 minutes) |
-| `make place-slice` | the slice through synthesis and placement (8 threads, about 15 minutes) |
-| `make abstract-slice-placed place-top` | the slice's abstract and views from its placement, then the top through placement |
+| `make place-slice` | the slice through synthesis and placement (8 threads, about 25 minutes) |
+| `make abstract-slice-placed place-top SLICE_ABSTRACT=placed` | the slice's abstract and views from its placement, then the top through placement |
+| `make abstract-slice`, `make final-top` | each level to GDS and the slice's views (not yet completed, see Open items) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
+| `make checks`, `make checks-bad` | the own checks on the final databases, and each on its bad input |
+| `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
 
 ## Tools
