@@ -15,8 +15,9 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show with a
 failing case. That review gave findings R1 to R12. The plan with those fixes
 was reviewed a second time, which gave cases C1 to C6. Changes to the
-architecture made later, while the RTL was built and placed, are A1 to A4, and
-the faults that the testbench found in the first RTL are T1 to T5. The fixes
+architecture made later, while the RTL was built and placed, are A1 to A4,
+the faults that the testbench found in the first RTL are T1 to T5, and those
+that the flow found in the floorplan are F1 onwards. The fixes
 are part of the Nettle-L2 Specification and the Nettle-L2 Interface
 Specification.
 
@@ -409,3 +410,38 @@ default seed passed.
        issues, and a new read whose held tail issues in its own allocation
        cycle is ready at once, so a chain issues one read every two cycles.
      - ``test=stream`` (``read_interval_cycles`` 2.000)
+
+7 Faults found by the flow
+==========================
+
+The flow found the fault below in the slice's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Global routing of the slice did not converge: the first pass left a
+       total overflow of 41,596 with the platform's 25% margins and 9,434
+       with 5% on M4 and M6, and rip-up left about 16,000. The overflow was
+       horizontal, over bank pairs 0 and 1 and pairs 2 and 3, where only M6
+       crosses the upright macros. Besides the request data, the two read
+       buses and the write bus, the link's incoming data crossed pairs 0
+       and 1 from the west end of the north edge, and its outgoing data
+       crossed pairs 2 and 3 to the east end.
+     - blocking
+     - The link pins stand on the north edge over the data path, between
+       bank pairs 1 and 2, incoming to the west of outgoing, so that no link
+       bit crosses a bank pair. The top's link agent is in the north region
+       and reaches every slice pin over the slices, so the pins' place
+       along the edge costs the top nothing. This cleared bank pairs 2 and 3
+       (run S6). The two register files then stood at the west side of the
+       middle region and, with bank 1, walled off M2 to M4 for the traffic
+       from the west; they move to its east side, pins facing west.
+     - runs S6 and S7, global route (``runs/slice_route_congestion.rst``)
+

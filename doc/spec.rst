@@ -780,7 +780,12 @@ no sector bus crosses more than two banks. Each half of the slice has one
 256-bit read bus, muxed in its bank channels, and one 256-bit write bus serves
 all four banks. Only M6 runs east and west over an upright macro, and these
 buses bring the bank crossings to about 900 nets against about 1,150 usable M6
-tracks. The response queue is at the east edge.
+tracks. The response queue is at the east edge. The link pins stand on the
+north edge over the data path, so that no link bit crosses a bank pair: the
+slice's first global route, with the link pins at the two ends of the north
+edge, did not converge (Nettle-L2 Design Review, F1). For the same reason
+the two register files stand at the east side of the middle region, pins
+facing west to the data path, where the traffic from the east is light.
 
 7.3 Cluster outline
 -------------------
@@ -838,9 +843,10 @@ edge   pins   signals
 =====  =====  ==========================================================
 west   203    ``req_*``
 east   143    ``rsp_*``
-north  405    398 ``lnk_*``, incoming near the west end with
-              ``rst_n``, ``enable``, ``sweep_done`` and three ``evt_*``,
-              outgoing near the east end, ``clk`` at the middle
+north  405    398 ``lnk_*`` over the data path between bank pairs 1
+              and 2, incoming to the west with ``rst_n``, ``enable``,
+              ``sweep_done`` and three ``evt_*``, outgoing to the east,
+              ``clk`` at the middle of the edge
 south  91     ``scan_*``
 total  842
 =====  =====  ==========================================================

@@ -66,14 +66,45 @@ nets against about 1,150 M6 tracks; the first pass shows more demand than
 that. The slice's logic is placed at 56% of the core, and the regions
 beside the macros' pin edges fill M4 as well.
 
-4 Next
+4 Run S6: link pins over the data path
+=======================================
+
+Run S6 places the slice with the link pins on the north edge over the data
+path, between bank pairs 1 and 2, incoming to the west of outgoing
+(``flow/floorplan/plan.py``, design review F1), with the margins of the
+second attempt. Its placement met setup (worst slack +10.1 ps, TNS 0), and
+after the tree and repair the worst setup slack was -55.1 ps on two clock
+gate enables of the response queue (``u_rsp_out.u_cg_out``), with 10,150
+hold buffers. Its global route's congestion report after round 5 summed
+11,889 over 6,790 grid cells, against 16,608 over about 10,000 for the
+second attempt of S5 at the same round. By bins 40 um wide:
+
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+x (um)          0-120   120     160     200     240     280     320     360
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+S6, round 5     0       0       1,635   10,204  9       30      5       0
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+
+The overflow over bank pairs 2 and 3 is gone. What remains lies in one
+column, x = 200 to 240 um, where bank pair 1 ends and the middle region
+begins. The two register files stood there, at the west side of the middle
+region, and with bank 1 they walled off M2 to M4 for everything that enters
+the data path from the west: the request data, the west half's read and
+write buses, the tracker's and tag pipe's control, and now the link's
+incoming control. The run was stopped after round 7.
+
+5 Run S7: register files at the east side
+==========================================
+
+Run S7 moves the two register files to the east side of the middle region,
+pins facing west to the data path (``flow/floorplan/plan.py``), where the
+traffic from the east is now light. Its result is recorded in the run table
+when it exists.
+
+6 Next
 ======
 
-The crossing count must come down or the horizontal capacity go up before
-the slice can be routed. The candidates, each to be judged at global route:
-move the outgoing link pins from the east end of the north edge to above
-the data path, which keeps about 170 link bits off bank pairs 2 and 3; take
-the incoming grant data to the data path rather than past bank pairs 0 and
-1; and widen the rows above and below the macros, which changes the outline
+If the west side of the data path stays congested, the remaining candidate
+is to widen the rows above and below the macros, which changes the outline
 and so goes through the design review. Detailed routing, GDS and the slice's
-routed views wait for this.
+routed views wait for a global route without overflow.

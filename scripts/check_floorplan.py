@@ -255,11 +255,13 @@ def check_macros(report, design, config, masters, args):
         for west, east in zip(data[0::2], data[1::2]):
             if (west[2], east[2]) != ("FN", "N"):
                 faults.append(f"bank pair {west[1]} ({west[2]}), {east[1]} ({east[2]}) is not mirrored to face its channel")
-        for master in ("fakeram7_64x256", "fakeregfile_64x64"):
-            for _, name, orient in found[master]:
-                if orient != "FN":
-                    faults.append(f"{name} is {orient}, its pins must face east (FN)")
-        summary = f"{len(data)} data macros in {len(data) // 2} mirrored pairs, tag and queues facing east"
+        for _, name, orient in found["fakeram7_64x256"]:
+            if orient != "FN":
+                faults.append(f"{name} is {orient}, its pins must face east (FN)")
+        for _, name, orient in found["fakeregfile_64x64"]:
+            if orient != "N":
+                faults.append(f"{name} is {orient}, its pins must face west to the data path (N)")
+        summary = f"{len(data)} data macros in {len(data) // 2} mirrored pairs, tag facing east, queues facing west"
     else:
         slices = sorted((design["components"][name]["at"][1], name) for _, name, _ in found["l2_slice"])
         orients = {design["components"][name]["orient"] for _, name in slices}

@@ -185,20 +185,26 @@ def slice_plan(args):
     tag_x = halves[0] - HALO - TAG_PIPE_ZONE - HALO - TAG_MACRO[0]
     slots["tag"] = (snap(tag_x, SITE, up=False), snap(y0 + VERTICAL_MARGIN + HALO, ROW), "MY")
 
-    # operand queues stacked at the west side of the middle region, pins east
-    queue_x = snap(halves[0] + half + HALO, SITE)
+    # operand queues stacked at the east side of the middle region, pins
+    # west towards the data path; at the west side they walled off the
+    # traffic from the west end (design review F1)
+    queue_x = snap(halves[1] - 2 * HALO - QUEUE_MACRO[0], SITE, up=False)
     middle_y = (y0 + y1) / 2
-    slots["queue_north"] = (queue_x, snap(middle_y + HALO, ROW), "MY")
-    slots["queue_south"] = (queue_x, snap(middle_y - HALO - QUEUE_MACRO[1], ROW, up=False), "MY")
+    slots["queue_north"] = (queue_x, snap(middle_y + HALO, ROW), "R0")
+    slots["queue_south"] = (queue_x, snap(middle_y - HALO - QUEUE_MACRO[1], ROW, up=False), "R0")
 
-    # pin regions along the die edges, in um from the edge's low end
-    west_end = x0 + west
+    # pin regions along the die edges, in um from the edge's low end; the
+    # link pins stand over the data path, between bank pairs 1 and 2, so
+    # that link data crosses no bank pair (design review F1)
     east_start = halves[1] + half
+    link_low = halves[0] + half
+    link_high = halves[1] - HALO
+    link_split = (link_low + link_high) / 2
     regions = {
         "request":  ("left", die[1] + CORE_MARGIN, die[3] - CORE_MARGIN),
         "response": ("right", die[1] + CORE_MARGIN, die[3] - CORE_MARGIN),
-        "link_in":  ("top", x0, west_end),
-        "link_out": ("top", slots["bank3_west"][0], x1),
+        "link_in":  ("top", link_low, link_split),
+        "link_out": ("top", link_split, link_high),
         "scan":     ("bottom", x0, x1),
         "clock":    ("top", (die[0] + die[2]) / 2 - 0.5, (die[0] + die[2]) / 2 + 0.5),
     }

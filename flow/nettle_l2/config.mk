@@ -97,7 +97,11 @@ export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
 # -----------------------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/top_clock.tcl
-export NETTLE_TAP_DELAY_STAGES ?= 2
+# Each BUFx2 stage takes about 70 ps at the slow corner. The slice's
+# registers are clocked about 460 ps after its pin (run S5) and the top's
+# about 180 ps after their tap, so four stages and the tap buffer make up
+# the difference.
+export NETTLE_TAP_DELAY_STAGES ?= 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -4,8 +4,8 @@
 # PRE_CTS_TCL hook of nettle_l2. The clock enters at the middle of the west
 # edge and runs east in the channel between slices 3 and 4 to the centre
 # line, then north and south along it. A node in every channel drives the
-# slice below it directly and, through a short delay line, the tap that the
-# tree builder grows the channel's local tree from. The delay line makes up
+# slice below it through one buffer and, through a short delay line, the tap
+# that the tree builder grows the channel's local tree from. The delay line makes up
 # for the slice's own insertion delay, so that the slices' registers and the
 # top's registers are clocked together. Only the taps and the clock gates'
 # outputs are given to the tree builder; the trunk is left as built here.
@@ -91,7 +91,7 @@ for {set channel 0} {$channel <= 8} {incr channel} {
         set arm $north_arm
     }
     set node [trunk_buffer clk_node$channel $trunk $arm $spine_x $y]
-    lappend node_nets $node
+    lappend node_nets [trunk_buffer clk_slice$channel $trunk $node [expr {$spine_x - 2.0}] $y]
     set net $node
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set net [trunk_buffer clk_delay${channel}_$stage $delay $net [expr {$spine_x + 2.0 * $stage}] $y]
@@ -102,8 +102,8 @@ for {set channel 0} {$channel <= 8} {incr channel} {
 # -----------------------------------------------------------------------------
 # Sinks
 # -----------------------------------------------------------------------------
-# A slice's clock pin is at the middle of its north edge, on the node of the
-# channel above it. Every other sink joins the tap of the nearest channel;
+# A slice's clock pin is at the middle of its north edge, on the slice
+# buffer of the channel above it. Every other sink joins the tap of the nearest channel;
 # the regions north and south go to the outer channels.
 set moved 0
 foreach iterm [$clock_net getITerms] {
@@ -148,5 +148,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
+# The tree builder splits -clk_nets at spaces and looks the names up as the
+# database spells them, escapes included, so the list goes as one string.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(CTS_BUF_LIST)]
