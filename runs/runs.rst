@@ -12,9 +12,10 @@ Flow Runs
 Every run that reached a stage worth recording is listed below. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
 and before the clock tree it uses ideal clocks. Hold is not judged before the
-clock tree. Only S5 has reached global routing, which did not converge: its
-overflow is the summed overflow of the router's congestion report after 15
-rounds. No run has reached detailed routing, so no DRC count is available.
+clock tree. Only S5 and S6 have reached global routing, which did not
+converge: their overflow is the summed overflow of the router's congestion
+report after 15 rounds (S5) and 5 rounds (S6). No run has reached detailed
+routing, so no DRC count is available.
 Cell counts exclude taps and fill.
 
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============
@@ -32,6 +33,8 @@ T4     nettle_l2   2f493f2    detailed place    -919      -110         n/a     n
 T5     nettle_l2   2f493f2+   detailed place    -2628     -786         n/a     n/a       n/a    n/a
 T6     nettle_l2   2f493f2+   detailed place    -138.8    -0.498       n/a     n/a       n/a    n/a
 T7     nettle_l2   2f493f2+   detailed place    -33.7     -0.055       n/a     n/a       n/a    n/a
+T8     nettle_l2   9abae96    clock tree        n/a       n/a          n/a     n/a       n/a    n/a
+S6     l2_slice    32759e3-   global route      -55.1     -0.055       met     11,889    n/a    n/a
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -41,7 +44,12 @@ repair (setup met, hold met with 8,952 hold buffers); its placed figures are
 -36.8 ps and -0.146 ns. T4 and T5 are read with the flow's constraints,
 scan_en free, and their worst paths are functional ones. T6 and T7 are read
 with scan_en held at 0, as the mode func holds it; T7 reads the same with
-scan_en free under the flow's 5.9 ns scan bound.
+scan_en free under the flow's 5.9 ns scan bound. T8 repeats T7's placement
+by make and builds the top's clock trunk without timing repair. S6's timing
+is after the tree and repair; its placement met setup (+10.1 ps). A minus
+sign after a commit marks the floorplan of that commit less its last
+change (S6 has the link pins over the data path, not the moved register
+files).
 
 2 Records
 =========
@@ -53,5 +61,6 @@ scan_en free under the flow's 5.9 ns scan bound.
 * :doc:`slice_place_ports` covers S4 and S5, port registers held at their
   pins and chains stitched by location.
 * :doc:`top_place_fences` covers T4 to T7, the top with fenced regions.
-* :doc:`slice_route_congestion` covers the global route of S5, which did
-  not converge.
+* :doc:`slice_route_congestion` covers the global routes of S5 and S6,
+  which did not converge.
+* :doc:`top_clock_trial` covers T8, the first run of the top's clock trunk.
