@@ -22,8 +22,10 @@ The design is **not signed off**. RTL, testbench, protocol models,
 constraints and the flow through placement are in place at full size, and
 both levels are placed within the placement target. The slice has its clock
 tree, but its global routing does not converge yet (section Open items). The
-top's clock tree, routing, GDS, power and IR analysis and the full sign-off
-runs have not been made, and the RTL is not frozen.
+top's clock trunk has been built once on the placed slice's views, without
+timing repair. Routing, GDS, power and IR analysis and the full sign-off runs
+have not been made at either level, and the RTL is not frozen. `.ci/run`
+passed on a clean clone of commit 9abae96 in 23.6 minutes.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -38,7 +40,7 @@ with ideal clocks unless the row says otherwise.
 | far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 (sign-off's run) | bench `test=workload`, 62ece1b |
 | setup, slice, after placement | 0 at sign-off, within 55 ps at placement | -36.8 ps, TNS -0.146 ns | S5, 2f493f2 |
 | setup, slice, after clock tree and repair (propagated clocks) | 0 | +0.4 ps | S5, 2f493f2 |
-| setup, top, after placement (scan_en held at 0) | within 55 ps at placement | -33.7 ps, TNS -0.055 ns | T7, 9abae96 |
+| setup, top, after placement | within 55 ps at placement | -33.7 ps, TNS -0.055 ns | T7, and T8 by make at 9abae96 |
 | hold at SS and FF | 0 | not measured at sign-off; the slice flow's hold repair met its 10 ps margin with 8,952 buffers | S5 |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not measured | |
 | SLVT share | at most 25% of cells | slice 6.6% (after clock tree), top 8.0% (synthesized) | S5; `make check-slvt-share` on the top's synthesis |
@@ -70,12 +72,18 @@ link agent's and the counters' latencies that the specification lists.
   bank pairs on either side of the data path (x = 160 to 240 um and 300 to
   380 um), where only M6 runs east and west over the upright macros. The
   plan counted about 900 crossing nets against 1,150 M6 tracks; the routed
-  demand is higher. This blocks the slice's GDS, its views from the routed
-  database and everything after them at the top.
+  demand is higher. Run S6 moved the link pins over the data path, which
+  cleared bank pairs 2 and 3 and left the overflow in one column where bank
+  pair 1 meets the register files (design review F1); the register files
+  now stand at the east side of the middle region, and that floorplan
+  (run S7) has not yet been routed. This blocks the slice's GDS, its views
+  from the routed database and everything after them at the top.
 - The top's clock trunk (`flow/scripts/top_clock.tcl`, entry at the middle
-  of the west edge, a node and a tap in every channel) is written but has
-  not been run. The slice's registers are clocked about 460 ps after its
-  clock pin (mean, run S5), which the trunk's delay lines must match.
+  of the west edge, a node and a tap in every channel) was built once (run
+  T8) on the placed slice's views, whose clock pin carries the slice's
+  whole unbuilt tree. Its delay lines are set from that run and the slice's
+  mean register clock arrival of about 460 ps (run S5); the balance must be
+  read again on the routed slice's views.
 - No full `signoff` run, GDS, power, IR, DRC, LVS or hold figure at
   sign-off exists for either level. `make signoff` is written but has not
   been run to its end; its run time is not known.
