@@ -14,7 +14,8 @@ the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
 and before the clock tree it uses ideal clocks. Hold is not judged before the
 clock tree. Only S5 and S6 have reached global routing, which did not
 converge: their overflow is the summed overflow of the router's congestion
-report after 15 rounds (S5) and 5 rounds (S6). No run has reached detailed
+report after 15 rounds (S5) and 5 rounds (S6, S7). Hold is the worst hold
+slack in ps after the flow's repair, or met. No run has reached detailed
 routing, so no DRC count is available.
 Cell counts exclude taps and fill.
 
@@ -35,6 +36,7 @@ T6     nettle_l2   2f493f2+   detailed place    -138.8    -0.498       n/a     n
 T7     nettle_l2   2f493f2+   detailed place    -33.7     -0.055       n/a     n/a       n/a    n/a
 T8     nettle_l2   9abae96    clock tree        n/a       n/a          n/a     n/a       n/a    n/a
 S6     l2_slice    32759e3-   global route      -55.1     -0.055       met     11,889    n/a    n/a
+S7     l2_slice    32759e3    global route      -17.1     -0.017       -57.5   9,722     n/a    n/a
 =====  ==========  =========  ================  ========  ===========  ======  ========  =====  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -61,6 +63,6 @@ files).
 * :doc:`slice_place_ports` covers S4 and S5, port registers held at their
   pins and chains stitched by location.
 * :doc:`top_place_fences` covers T4 to T7, the top with fenced regions.
-* :doc:`slice_route_congestion` covers the global routes of S5 and S6,
+* :doc:`slice_route_congestion` covers the global routes of S5 to S7,
   which did not converge.
 * :doc:`top_clock_trial` covers T8, the first run of the top's clock trunk.

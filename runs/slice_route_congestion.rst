@@ -96,10 +96,29 @@ incoming control. The run was stopped after round 7.
 5 Run S7: register files at the east side
 ==========================================
 
-Run S7 moves the two register files to the east side of the middle region,
-pins facing west to the data path (``flow/floorplan/plan.py``), where the
-traffic from the east is now light. Its result is recorded in the run table
-when it exists.
+Run S7 (commit 32759e3) moves the two register files to the east side of
+the middle region, pins facing west to the data path
+(``flow/floorplan/plan.py``), where the traffic from the east is now light.
+Its placement met setup with a worst slack of +50.7 ps. After the tree and
+repair, setup missed by 17.1 ps on one endpoint (the response queue's clock
+gate enable again), and hold repair stopped after 1,645 buffers with 57.5 ps
+and 4.15 ns of hold still missing, on scan-in pins of the atomic unit.
+
+Its global route's congestion report after round 5 summed 9,722 over 6,892
+grid cells, against 11,889 for S6. By bins 40 um wide:
+
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+x (um)          0-120   120     160     200     240     280     320     360
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+S6, round 5     0       0       1,635   10,204  9       30      5       0
+S7, round 5     0       0       1,712   7,668   0       299     42      0
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+
+The worst 10 um column is x = 220 to 230 um (4,035), over bank 1's east
+macro, where only M6 crosses. Moving the register files took a fifth off
+the column, but what crosses bank pair 1 (the west half's read and write
+buses, the request data and the control of the west end) still exceeds the
+M6 tracks over a macro.
 
 6 Next
 ======

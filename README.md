@@ -38,14 +38,14 @@ with ideal clocks unless the row says otherwise.
 | sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 62ece1b |
 | sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, 62ece1b |
 | far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 (sign-off's run) | bench `test=workload`, 62ece1b |
-| setup, slice, after placement | 0 at sign-off, within 55 ps at placement | -36.8 ps, TNS -0.146 ns | S5, 2f493f2 |
-| setup, slice, after clock tree and repair (propagated clocks) | 0 | +0.4 ps | S5, 2f493f2 |
+| setup, slice, after placement | 0 at sign-off, within 55 ps at placement | met, worst slack +50.7 ps (S5 on the earlier floorplan: -36.8 ps) | S7, 32759e3 |
+| setup, slice, after clock tree and repair (propagated clocks) | 0 | -17.1 ps on one clock-gate enable (S5: +0.4 ps) | S7, 32759e3 |
 | setup, top, after placement | within 55 ps at placement | -33.7 ps, TNS -0.055 ns | T7, and T8 by make at 9abae96 |
-| hold at SS and FF | 0 | not measured at sign-off; the slice flow's hold repair met its 10 ps margin with 8,952 buffers | S5 |
+| hold at SS and FF | 0 | not measured at sign-off; in the slice flow, repair left -57.5 ps on scan-in pins after 1,645 buffers (S5 met with 8,952) | S7 |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not measured | |
 | SLVT share | at most 25% of cells | slice 6.6% (after clock tree), top 8.0% (synthesized) | S5; `make check-slvt-share` on the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains), top 228 (60 chains) | S5, T7 |
-| slice utilization at the floorplan | 53% | 53.0% (placed 56.0%) | S5, `make check-utilization-floorplan` |
+| slice utilization at the floorplan | 53% | 53.0% (placed 56.0%) | S5, `make check-utilization-floorplan`; CI's check, 55.9% as placed |
 | slice cells | 26,000 planned, 52,000 locked | 43,789 synthesized | S5 |
 | top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at both levels | `make mutants`, 62ece1b |
@@ -74,10 +74,13 @@ link agent's and the counters' latencies that the specification lists.
   plan counted about 900 crossing nets against 1,150 M6 tracks; the routed
   demand is higher. Run S6 moved the link pins over the data path, which
   cleared bank pairs 2 and 3 and left the overflow in one column where bank
-  pair 1 meets the register files (design review F1); the register files
-  now stand at the east side of the middle region, and that floorplan
-  (run S7) has not yet been routed. This blocks the slice's GDS, its views
-  from the routed database and everything after them at the top.
+  pair 1 meets the register files (design review F1). Run S7 moved the
+  register files to the east side of the middle region: 9,722 after round
+  5, still over bank pair 1, where the west half's read and write buses,
+  the request data and the west end's control cross on M6 alone. The next
+  candidate is taller rows above and below the macros, which changes the
+  outline. This blocks the slice's GDS, its views from the routed database
+  and everything after them at the top.
 - The top's clock trunk (`flow/scripts/top_clock.tcl`, entry at the middle
   of the west edge, a node and a tap in every channel) was built once (run
   T8) on the placed slice's views, whose clock pin carries the slice's
