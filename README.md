@@ -25,7 +25,7 @@ tree, but its global routing does not converge yet (section Open items). The
 top's clock trunk has been built once on the placed slice's views, without
 timing repair. Routing, GDS, power and IR analysis and the full sign-off runs
 have not been made at either level, and the RTL is not frozen. `.ci/run`
-passed on a clean clone of commit 9abae96 in 23.6 minutes.
+passed on a clean clone of commit bd7ee11 in 25.4 minutes.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
