@@ -25,7 +25,8 @@ tree, but its global routing does not converge yet (section Open items). The
 top's clock trunk has been built once on the placed slice's views, without
 timing repair. Routing, GDS, power and IR analysis and the full sign-off runs
 have not been made at either level, and the RTL is not frozen. `.ci/run`
-passed on a clean clone of commit bd7ee11 in 25.4 minutes.
+passed on a clean clone of commit c1f4178 in 27.4 minutes, mutant checks of
+both levels included (earlier runs had skipped them, see commit c1f4178).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -48,8 +49,8 @@ with ideal clocks unless the row says otherwise.
 | slice utilization at the floorplan | 53% | 53.0% (placed 56.0%) | S5, `make check-utilization-floorplan`; CI's check, 55.9% as placed |
 | slice cells | 26,000 planned, 52,000 locked | 43,789 synthesized | S5 |
 | top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at both levels | `make mutants`, 62ece1b |
-| coverage, all runs | 90% of lines and branches | top 99.33% and 99.23%, slice 99.68% and 99.79% | `make bench`, 62ece1b |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at both levels | `signoff run --only mutants`, 62ece1b |
+| coverage, all runs | 90% of lines and branches | top 99.33% and 99.23%, slice 99.68% and 99.79% | `signoff run --only coverage`, 62ece1b |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
 alone is about 18,500 cells at 28 request entries, and the top's port
