@@ -22,7 +22,7 @@ bench:
 mutants: mutants-nettle_l2 mutants-l2_slice
 
 mutants-nettle_l2:
-	$(SIGNOFF) run signoff/nettle_l2.toml -j 4 --only mutants --out build/signoff/nettle_l2.mutants
+	$(SIGNOFF) run signoff/nettle_l2.toml -j 6 --only mutants --out build/signoff/nettle_l2.mutants
 
 mutants-l2_slice:
 	$(SIGNOFF) run signoff/l2_slice.toml -j 4 --only mutants --out build/signoff/l2_slice.mutants

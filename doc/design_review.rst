@@ -414,8 +414,8 @@ default seed passed.
 7 Faults found by the flow
 ==========================
 
-The flow found the faults below in the slice's floorplan and the top's clock
-distribution.
+The flow found the faults below in the slice's floorplan, the top's clock
+distribution and the top's routing.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,27 @@ distribution.
      - serious
      - After the tree, each channel's mean register arrival is measured and
        its delay line lengthened or shortened to the slices' arrival
-       (``flow/scripts/top_tap_balance.tcl``): 981 to 1,046 ps. Open: the
-       north tap drives the link agent's 5,638 registers through six
-       levels, and its grant registers are still about 200 ps late.
-     - run T9 (``runs/top_clock_balance.rst``)
+       (``flow/scripts/top_tap_balance.tcl``): 981 to 1,046 ps. The mean
+       hid the clock gates' own trees, which the tree builder does not
+       balance against the tap's other branches (965 to 1,089 ps on the
+       north tap), so each line is now set by its channel's latest branch
+       and every earlier branch gets BUFx2 stages ahead of its clock gate
+       or its registers: 982 to 1,054 ps over all branches, and hold
+       repair converges (8,041 buffers) where it stalled at -119.4 ps.
+     - runs T9 and T10 (``runs/top_clock_balance.rst``)
+   * - F3
+     - The top's global route did not converge: a first pass left a total
+       overflow of 2,051,407, over the slices, in the band where the
+       slices' link pins stand. The global router treats the top routing
+       layer over a macro as blocked, so with M7 as the top layer no net
+       may cross a slice at all, and the link buses fell onto the slices'
+       blocked layers.
+     - blocking
+     - Open. With M8 named as the top layer and derated to nothing, so
+       that no signal can use it, M7 over the slices carries the buses
+       (M7 demand 79,067 to 983,451) and the overflow halves to 1,194,647.
+       What remains lies over the link-pin window, where all eight
+       slices' buses rise to M7 within about 75 um. The next pass places
+       the buses' repeaters in the channels at spread x positions, so
+       that each bus jogs once and runs straight on M7.
+     - run T10 (``runs/top_route_congestion.rst``)

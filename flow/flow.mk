@@ -49,7 +49,8 @@ $(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final, cts or placed)
 endif
 
 .PHONY: synth-slice place-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top outline \
-        ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top
+        ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top \
+        congestion-map-slice congestion-map-top-trial
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -167,3 +168,22 @@ flow-images-top:
 	QT_QPA_PLATFORM=offscreen NETTLE_IMAGE_DB=$(TOP_RESULTS)/3_place.odb \
 	    NETTLE_IMAGE_OUT=build/flow/images/nettle_l2_place \
 	    openroad -no_splash -exit flow/scripts/layout_image.tcl
+
+# Congestion at global route: the slice's own result, and the top's first
+# global-route pass on its clock-tree database with overflow allowed.
+congestion-map-slice:
+	mkdir -p build/flow/images
+	NETTLE_GCELL_DB=$(SLICE_RESULTS)/5_1_grt.odb NETTLE_GCELL_LAYERS="M2 M3 M4 M5 M6" \
+	    NETTLE_GCELL_OUT=build/flow/images/l2_slice_gcells.txt \
+	    openroad -no_splash -exit flow/scripts/gcell_dump.tcl
+	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/l2_slice_gcells.txt \
+	    --out build/flow/images/l2_slice_congestion.png --width 1200
+
+congestion-map-top-trial:
+	mkdir -p build/flow/images
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_trial
+	NETTLE_GCELL_DB=$(TOP_RESULTS)/5_1_grt_trial.odb NETTLE_GCELL_LAYERS="M2 M3 M4 M5 M6 M7" \
+	    NETTLE_GCELL_OUT=build/flow/images/nettle_l2_gcells.txt \
+	    openroad -no_splash -exit flow/scripts/gcell_dump.tcl
+	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/nettle_l2_gcells.txt \
+	    --out build/flow/images/nettle_l2_congestion_trial.png --width 600

@@ -56,6 +56,20 @@ M5       13.0%       0
 M6       36.2%       0
 =======  ==========  ==========
 
+The congestion map below is drawn from the gcell usage stored in S8's
+global-route database (``make congestion-map-slice``, which runs
+``flow/scripts/gcell_dump.tcl`` and ``scripts/heat_map.py``). Each pixel is
+one gcell of 0.57 um, coloured by usage over capacity summed over M2 to M6,
+from blue (empty) through green and yellow to orange (full), with red for
+a gcell that has any layer over capacity; there is none. Blocked tracks
+count as used, so the macros read full. The bar at the foot is the scale
+from 0 to 100%. Outside the macros the busiest part is the data path
+between bank pairs 1 and 2, from 180 to 270 um, where gcells average 57
+to 68% with a 95th percentile of 84 to 86%; the ends of the slice
+average 24 to 30%.
+
+.. image:: images/l2_slice_congestion_s8.png
+
 With global-route parasitics, setup read -260.2 ps before repair and
 +0.003 ps after it. Hold read -184.2 ps over 3,195 endpoints, and the
 repair took the utilization from 57% to 61% and left -37.4 ps (TNS
@@ -110,8 +124,8 @@ thing to try before more area. The first pass's markers:
 5 Not checked
 =============
 
-No sign-off run of the layout exists for S8. The congestion map of the
-global route was not saved, because OpenROAD's heat map stays empty after
-a global route in batch mode (GUI-0066). Sign-off's function checks (lock,
+No sign-off run of the layout exists for S8. OpenROAD's own heat map
+stays empty after a global route in batch mode (GUI-0066), so the
+congestion map above is the project's own drawing of the same data. Sign-off's function checks (lock,
 design, bench, coverage, mutants, size) were run on S8's tree with
 ``signoff run --only`` and passed.

@@ -101,9 +101,60 @@ the lowest slices. The north region needs a tree of its own level with the
 slices' registers, which the next run must build, for example one tap for
 each group of link-agent registers.
 
-5 Global route
+5 Run T10: every branch balanced
+================================
+
+The mean of a channel hid the spread inside it. A probe of T9's database
+(each register's clock pin traced up to its first clock gate and its tap,
+placement parasitics, slow corner) found the gated branches of the north
+tap from 965 to 1,089 ps, and the few ungated registers of channels 1 to
+7 at 812 to 846 ps, against 1,032.5 ps for the slices' registers. The tree
+builder grows each clock gate's output as a tree of its own and does not
+balance it against the tap's other branches. The grant register of the
+worst hold path was clocked at 1,077 ps, while the port delay counted from
+a register at 1,019 ps.
+
+``top_tap_balance.tcl`` now sets each delay line by its channel's latest
+branch of eight registers or more, and then puts BUFx2 stages ahead of the
+clock pin of every clock gate whose branch is early, and ahead of early
+ungated registers, rounded to the channel's stage delay. Run T10 repeats
+T9's tree step on T9's placement with this script (commit of this record,
+4 threads, the same slice views):
+
+.. code-block:: text
+
+   top_tap_balance: channel 8, 5638 registers, latest branch at 1088.3 ps, 4 stages of 28.3 ps, -2
+   top_tap_balance: 9149 registers on 139 padded branches
+   top_tap_balance: channel 0 branches from 1001.9 to 1028.8 ps
+   top_tap_balance: channel 8 branches from 1004.1 to 1053.5 ps
+
+Over all nine channels the branches now lie from 981.6 to 1,053.5 ps,
+against 803 to 1,089 ps before.
+
+====================  ==========================  ====================================
+item                  T9                          T10
+====================  ==========================  ====================================
+setup, before repair  -500.9 ps, 688 endpoints    -500.9 ps, 604 endpoints
+setup, after repair   -95.6 ps, TNS -8.8 ns       -118.4 ps, TNS -0.27 ns, 7 endpoints
+hold, before repair   -185.8 ps, 7,936 endpoints  -188.0 ps, 7,757 endpoints
+hold, after repair    -119.4 ps, TNS -7.8 ns      met (10 ps margin)
+hold buffers          1,824 (repair stalled)      8,041
+tree step             28 min 40 s                 31 min 29 s
+====================  ==========================  ====================================
+
+Hold repair now converges. Where its 8,041 buffers stand was not
+counted. T9's worst path shows why an input port costs buffers even with
+every branch level: its delay counts from a register near the mean
+arrival, and the check derates that register's clock and the capturing
+register's clock by 5% each way, about 100 ps on a nanosecond of latency,
+with no common path credited. Setup misses remain on the
+APB hold gate's enable (worst, ``u_apb_regs.u_hold_gate``) and before
+repair on the grant data from the north region into slices 0 and 1,
+about 850 um away; neither was looked at further in this pass.
+
+6 Global route
 ==============
 
-The flow's global route of T9 (4 threads) was still removing overflow after
-ten rip-up rounds at the time of writing, so no congestion, timing or
-routed figure of the top exists yet.
+The flow's global route of T9 did not converge; the cause lies in the
+link buses over the slices and is described in
+``runs/top_route_congestion.rst``. T10 was not routed for that reason.

@@ -1,0 +1,109 @@
+.. =============================================================================
+.. top_route_congestion.rst : top global route, link buses over the slices
+.. =============================================================================
+
+##################################################
+Run T9, top global route: link buses over slices
+##################################################
+
+1 Setup
+=======
+
+The flow's global route of run T9 (the top on the clock-tree views of run
+S8, 4 threads) had not converged after ten rounds of overflow removal.
+Each round ended with GRT-0273, which takes the non-default rule off one
+clock net and starts five more iterations, so the run would not end in
+useful time. To see where the overflow lies, T9's clock-tree database was
+routed once more with overflow allowed and no removal rounds
+(``flow/scripts/grt_trial.tcl``, ``make congestion-map-top-trial``), and
+the usage of every gcell was read back from the database
+(``flow/scripts/gcell_dump.tcl``) and drawn by ``scripts/heat_map.py``.
+
+2 Result
+========
+
+The first pass took 1 minute 27 seconds and left the overflow below.
+
+=====  =========  =========  ==========
+layer  capacity   demand     overflow
+=====  =========  =========  ==========
+M2     4,702,544  654,906    17,120
+M3     6,027,778  1,998,839  1,467,123
+M4     4,581,736  388,191    16,322
+M5     4,443,863  638,774    487,186
+M6     2,990,204  76,206     6,162
+M7     2,840,728  79,067     57,494
+total  25,586,853 3,835,983  2,051,407
+=====  =========  =========  ==========
+
+.. image:: images/nettle_l2_congestion_t9.png
+
+In the map each pixel is two by two gcells of 0.57 um. The colour gives
+usage over capacity, summed over M2 to M7, from blue (empty) through green
+and yellow to orange (full), and red marks a gcell with any layer over its
+capacity. Usage includes blocked tracks, so the slices read full. The
+bar at the foot is the scale from 0 to 100%.
+
+The overflow lies over the slices, in a band from about 150 to 320 um,
+and runs the whole height of the column. The strips and the channels
+have room. Nets in the band are the link buses between the north region
+and the slices' link pins, with the repeaters that the resizer put in
+every channel on their way (``wire*`` buffers, such as the net from
+``wire12098`` to ``wire12097``), and the scan wiring south.
+
+3 Cause
+=======
+
+Over a slice the top has only M7, and it runs north and south. The
+routing guides of the same pass (``-guide_file``) hold no M7 guide over
+any slice, and the gcells there read M7 as full before any net is
+routed: the global router treats the top routing layer over a macro as
+blocked. Removing the slice's obstructions from its abstract, all layers
+at once, changed nothing in that reading, while naming M8 as the top
+layer did (below). With M7 closed, every net that must cross a slice fell
+onto the slice's blocked layers.
+
+4 Trial with M8 named as the top layer
+======================================
+
+The pass was repeated on T10's clock-tree database with the signal layers
+set to M2 to M8 and M8 derated to nothing (``set_routing_layers -signal
+M2-M8`` and ``set_global_routing_layer_adjustment M8 1.0``), so that no
+signal can use M8 while M7 is no longer the top layer.
+
+=====  =========  =========  ==========
+layer  capacity   demand     overflow
+=====  =========  =========  ==========
+M2     4,702,544  652,148    16,754
+M3     6,027,778  1,238,958  755,747
+M4     4,581,736  393,703    16,827
+M5     4,443,863  507,580    348,613
+M6     2,990,204  153,754    12,463
+M7     5,195,128  983,451    44,243
+M8     0          0          0
+total  27,941,253 3,929,594  1,194,647
+=====  =========  =========  ==========
+
+.. image:: images/nettle_l2_congestion_t10_m8.png
+
+M7 now carries the buses over the slices, and the overflow narrows to the
+band above the slices' link pins, from about 245 to 320 um. A slice's 398
+link pins stand together on its north edge over the data path, which
+design review F1 chose so that no link bit crosses a bank pair inside the
+slice. Every bus then rises to M7 in that window, and the buses of all
+eight slices share it on their way to the north region: about 3,200 wires
+at the north end against roughly 1,000 M7 tracks in 75 um. The global
+router does not move them sideways in the 10 um channels, where the
+horizontal layers have room.
+
+5 Fix for the next pass
+=======================
+
+The buses must be spread across the slices' width in the channels. The
+top will place each link bus's repeaters itself, one in every channel
+that the bus crosses, at an x position of its own, with each slice's
+buses given their own share of the width. A bus then jogs once, in the
+channel at its slice's pins, and runs straight on M7 from there. M8
+stays named as the top layer for the global route, derated to nothing,
+and the detailed route is held to M7. Neither change was run in this
+pass, and the top has no routed result.
