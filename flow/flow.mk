@@ -179,11 +179,16 @@ congestion-map-slice:
 	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/l2_slice_gcells.txt \
 	    --out build/flow/images/l2_slice_congestion.png --width 1200
 
+# NETTLE_GRT_TRIAL: stock (as the flow stands), m8 (M8 named the top layer
+# with no capacity) or buses (m8 and the link buses spread).
+NETTLE_GRT_TRIAL ?= stock
+
 congestion-map-top-trial:
 	mkdir -p build/flow/images
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_trial
-	NETTLE_GCELL_DB=$(TOP_RESULTS)/5_1_grt_trial.odb NETTLE_GCELL_LAYERS="M2 M3 M4 M5 M6 M7" \
-	    NETTLE_GCELL_OUT=build/flow/images/nettle_l2_gcells.txt \
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_trial_$(NETTLE_GRT_TRIAL) \
+	    NETTLE_GRT_TRIAL=$(NETTLE_GRT_TRIAL)
+	NETTLE_GCELL_DB=$(TOP_RESULTS)/5_1_grt_trial_$(NETTLE_GRT_TRIAL).odb NETTLE_GCELL_LAYERS="M2 M3 M4 M5 M6 M7" \
+	    NETTLE_GCELL_OUT=build/flow/images/nettle_l2_gcells_$(NETTLE_GRT_TRIAL).txt \
 	    openroad -no_splash -exit flow/scripts/gcell_dump.tcl
-	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/nettle_l2_gcells.txt \
-	    --out build/flow/images/nettle_l2_congestion_trial.png --width 600
+	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/nettle_l2_gcells_$(NETTLE_GRT_TRIAL).txt \
+	    --out build/flow/images/nettle_l2_congestion_$(NETTLE_GRT_TRIAL).png --width 600

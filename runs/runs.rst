@@ -39,6 +39,7 @@ S6     l2_slice    32759e3-   global route      -55.1     -0.055       met     1
 S7     l2_slice    32759e3    global route      -17.1     -0.017       -57.5   9,722     n/a     n/a
 S8     l2_slice    1d1508a    detailed route    -33.9     -0.304       -37.4   0         33,454  61% utilization
 T9     nettle_l2   752b81d    clock tree        -95.6     -8.8         -119.4  n/a       n/a     65% utilization
+T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1,194,647 n/a     n/a
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -60,7 +61,11 @@ um). Its timing and hold are at global route after the flow's repair, and
 its DRC count is the detailed router's after its first pass; detailed
 routing had not ended when this table was written. T9 is the top on the
 outline that follows, read with the slice's clock-tree views; its timing is
-after the tree, the tap balance and repair, with placement parasitics.
+after the tree, the tap balance and repair, with placement parasitics. T10
+repeats T9's tree step with every clock-gate branch balanced; its overflow
+is a first global-route pass with M8 named as the top layer and no
+rip-up (``runs/top_route_congestion.rst``), and T9's stock first pass left
+2,051,407.
 
 2 Records
 =========
@@ -78,4 +83,8 @@ after the tree, the tap balance and repair, with placement parasitics.
 * :doc:`slice_route_bands` covers S8, the slice with crossing bands, from
   placement to detailed routing.
 * :doc:`top_clock_balance` covers T9, the top on the new outline, with
-  each tap's delay line set after the tree.
+  each tap's delay line set after the tree, and T10, with every clock-gate
+  branch balanced.
+* :doc:`top_route_congestion` covers the top's global route on T9 and
+  T10 and the trials with M7 opened over the slices and the link buses
+  spread.

@@ -15,7 +15,8 @@ Each round ended with GRT-0273, which takes the non-default rule off one
 clock net and starts five more iterations, so the run would not end in
 useful time. To see where the overflow lies, T9's clock-tree database was
 routed once more with overflow allowed and no removal rounds
-(``flow/scripts/grt_trial.tcl``, ``make congestion-map-top-trial``), and
+(``flow/scripts/grt_trial.tcl``, ``make congestion-map-top-trial``, 4
+threads), and
 the usage of every gcell was read back from the database
 (``flow/scripts/gcell_dump.tcl``) and drawn by ``scripts/heat_map.py``.
 
@@ -69,7 +70,8 @@ onto the slice's blocked layers.
 The pass was repeated on T10's clock-tree database with the signal layers
 set to M2 to M8 and M8 derated to nothing (``set_routing_layers -signal
 M2-M8`` and ``set_global_routing_layer_adjustment M8 1.0``), so that no
-signal can use M8 while M7 is no longer the top layer.
+signal can use M8 while M7 is no longer the top layer
+(``NETTLE_GRT_TRIAL=m8``).
 
 =====  =========  =========  ==========
 layer  capacity   demand     overflow
@@ -96,14 +98,54 @@ at the north end against roughly 1,000 M7 tracks in 75 um. The global
 router does not move them sideways in the 10 um channels, where the
 horizontal layers have room.
 
-5 Fix for the next pass
-=======================
+5 Trial with the buses spread
+=============================
 
-The buses must be spread across the slices' width in the channels. The
-top will place each link bus's repeaters itself, one in every channel
-that the bus crosses, at an x position of its own, with each slice's
-buses given their own share of the width. A bus then jogs once, in the
-channel at its slice's pins, and runs straight on M7 from there. M8
-stays named as the top layer for the global route, derated to nothing,
-and the detailed route is held to M7. Neither change was run in this
-pass, and the top has no routed result.
+``flow/scripts/top_link_buses.tcl`` gives every link net that joins one
+slice to the north region a BUFx4 in the channel above its slice and one
+at the foot of the north region, both at an x position of its own. The
+positions of the eight slices' nets are interleaved over the slices'
+width (slice k's j-th net in slot 8 j + k), so that each slice's buses
+jog both ways in their own channel and then run straight north. On T10's
+database the script spread 2,544 nets at a pitch of 0.143 um and left 640
+nets alone that reach more than one slice (the broadcast probe fields).
+The buffers were legalized (largest move 33.7 um) and the first pass
+repeated with M8 named as the top layer (``NETTLE_GRT_TRIAL=buses``).
+The three passes of this record were run from scripts with the same
+commands as ``grt_trial.tcl``, on T9's and T10's clock-tree databases in
+a copy of the working tree, and the make target repeats them.
+
+=====  =========  =========  ==========
+layer  capacity   demand     overflow
+=====  =========  =========  ==========
+M2     4,702,544  947,207    55,506
+M3     6,027,778  1,904,268  1,193,597
+M4     4,581,736  714,233    41,235
+M5     4,443,863  1,410,176  1,068,066
+M6     2,990,204  385,924    41,452
+M7     5,195,128  2,408,431  426,208
+total  27,941,253 7,770,239  2,826,064
+=====  =========  =========  ==========
+
+.. image:: images/nettle_l2_congestion_t10_bus.png
+
+The buses now spread over the whole width, and M7 demand rises to
+2,408,431. Over the northern slices, which every bus crosses, the first
+pass put part of the wiring onto the slices' blocked M3 and M5, so the
+overflow grew rather than shrank. That pass does no rip-up, so this
+shows where the wires want to go, not whether they fit. By count, about
+2,900 wires cross slice 7 (the link nets of slices 0 to 6 and the shared
+probe fields) against about 4,950 usable M7 tracks over its width (5,737
+at 64 nm, less the top's straps). The router's stock 25% derating leaves
+about 3,700 of them, so the buses would fill 78% of what the router sees
+before any other net.
+
+6 Next pass
+===========
+
+The top keeps the spread buses, takes the stock derating off M7, which
+carries only the long buses, names M8 as the top layer for the global
+route with no capacity, and holds the detailed route to M7. A global
+route with its rip-up rounds then decides whether the buses fit or the
+link pins must spread along the slices' north edge as well. None of this
+was run to the end in this pass, and the top has no routed result.
