@@ -890,6 +890,25 @@ channel between slices 3 and 4 to the centre line, and then north and south
 along the centre line on M7, with a tap in each channel. The slice's clock pin
 is at the middle of its north edge.
 
+Each tap's delay line and each clock gate's branch are set after the tree is
+built, so that every branch of the top's registers meets the slices'
+registers, which are clocked at the slice's clock pin plus the slice's own
+insertion delay.
+
+7.6 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at commit 2f493f2, the last commit that changed ``rtl/``.
+A later RTL change needs a reason from a report, a review or a failing
+test. At 53% partition utilization the frozen RTL gives the outlines below.
+
+=========  ==========  ===========  ================
+level      width (um)  height (um)  die area (um2)
+=========  ==========  ===========  ================
+l2_slice   367.200     102.600      37,674.72
+nettle_l2  487.296     975.240      475,230.55
+=========  ==========  ===========  ================
+
 8 Timing
 ========
 

@@ -24,17 +24,34 @@ the west end, the four bank pairs around the data path and atomic unit, and
 a band of rows above and below the macros that carries the bank crossings
 on M2 and M4.
 
+![Global-route congestion of l2_slice (run S8)](runs/images/l2_slice_congestion_s8.png)
+
+The slice's global route (S8) has no gcell over capacity. The colour is
+usage over capacity summed over M2 to M6, from blue (empty) to orange
+(full), red marks a gcell with a layer over capacity, and the macros read
+full because blocked tracks count as used. The top's maps, with the
+overflow over the slices, are in `runs/top_route_congestion.rst`.
+
 ## Status
 
 The design is **not signed off**. RTL, testbench, protocol models,
-constraints and the flow are in place at full size. The slice's global
-routing now converges (run S8): a band of 5.40 um of rows above and below
-the macros gives the bank crossings M2 and M4, which changed the slice to
-367.200 x 102.600 um and the cluster to 487.296 x 975.240 um. The slice was
-in detailed routing when this was written, and the top (run T9) had its
-clock tree, with each tap's delay line set to the slices' clock arrival.
-Neither level has a GDS, power, IR, DRC, LVS or full `signoff` run yet,
-and the RTL is not frozen. `.ci/run` passed on a clean clone of commit
+constraints and the flow are in place at full size, and the RTL is frozen
+at commit 2f493f2 (`doc/spec.rst`, section 7.6). At 53% partition
+utilization the frozen RTL gives these outlines:
+
+| level | width (um) | height (um) | die area (um2) |
+|---|---|---|---|
+| `l2_slice` | 367.200 | 102.600 | 37,674.72 |
+| `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
+
+The slice's global routing converges (run S8), and its detailed routing
+was in progress at this writing. The top's clock tree now balances every
+clock gate's branch against the slices' registers, and its hold repair
+converges (run T10). The top's global route does not converge yet: the
+global router closes its top layer, M7, over the slices, and the slices'
+link buses crowd into one window (design review F3,
+`runs/top_route_congestion.rst`). Neither level has a GDS, power, IR, DRC,
+LVS or full `signoff` run yet. `.ci/run` passed on a clean clone of commit
 6ed86b2 in 25.5 minutes, mutant checks of both levels included.
 
 The table below gives each target against its measured result, with the run
@@ -53,8 +70,9 @@ with ideal clocks unless the row says otherwise.
 | setup, slice, at global route after repair | 0 at sign-off | -33.9 ps, TNS -0.30 ns | S8 |
 | hold, slice, at global route after repair | 0 at sign-off | -37.4 ps, TNS -0.29 ns, on scan-in pins | S8 |
 | global route overflow, slice | 0 | 0 (S7 without the bands: 9,722) | S8 |
-| setup, top, after clock tree and repair | 0 at sign-off | -95.6 ps, TNS -8.8 ns | T9, 752b81d, slice's clock-tree views (estimate) |
-| hold, top, after clock tree and repair | 0 at sign-off | -119.4 ps, TNS -7.8 ns, on the link agent's grant registers | T9 (estimate) |
+| setup, top, after clock tree and repair | 0 at sign-off | -118.4 ps, TNS -0.27 ns, 7 endpoints (T9: -95.6 ps) | T10, 6174fbe, slice's clock-tree views (estimate) |
+| hold, top, after clock tree and repair | 0 at sign-off | met with 8,041 hold buffers (T9: -119.4 ps) | T10 (estimate) |
+| global route overflow, top | 0 | 2,051,407 after a first pass; 1,194,647 with M7 opened over the slices | T9, T10 (`runs/top_route_congestion.rst`) |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not measured | |
 | SLVT share | at most 25% of cells | slice 6.6% (after clock tree), top 8.0% (synthesized) | S5; `make check-slvt-share` on the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains), top 228 (60 chains) | S8 (`make check-floorplan`), T7 |
@@ -76,41 +94,41 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- The slice's detailed routing had not ended at this writing. Its first
-  pass left 33,454 violations, mostly end-of-line keep-out, spacing and
-  shorts on M2 and M3 (`runs/slice_route_bands.rst`), the second 10,254
-  and the third 8,715, so the router is converging slowly. The slice is at 61% after about 13,000 hold buffers
-  (10,001 after the tree, more at global route). The router's result
-  decides whether the slice needs fewer hold buffers or more room.
+- The slice's detailed routing (S8, 10 threads) was in its third pass at
+  this writing; its first two passes left 33,454 and 10,254 violations,
+  mostly end-of-line keep-out, spacing and shorts on M2 and M3
+  (`runs/slice_route_bands.rst`). The slice is at 61% after about 13,000
+  hold buffers.
 - Most of the slice's hold buffers come from its clock gates' tree. The
   tree builder puts the 71 clock gates on a sparse tree of their own,
   balanced against the registers' tree by delay buffers, and with global
   route parasitics that tree came about 100 ps later than at placement, so
   every path from an ungated into a gated register lost that much hold.
-  Hold repair then ran about an hour and stalled twice (RSZ-0064).
-- The top's north tap drives the link agent's 5,638 registers through six
-  levels, so the grant registers that take the `lnk_gnt_*` pins are clocked
-  about 200 ps after the mean that the port delays count from: hold -119.4
-  ps after repair in T9, and about -260 ps of setup on the grant data into
-  slices 0 and 1 before repair (`runs/top_clock_balance.rst`). The north
-  region needs its own taps, level with the slices' registers.
-- T9 read the slice's clock-tree views; its figures are estimates, and its
-  balance must be set again from the routed slice's insertion delay
-  (`NETTLE_SLICE_INSERTION_PS`, 535 ps from S8's tree).
-- No GDS, power, IR, DRC, LVS or full `signoff` run exists for either level,
-  and no hold or setup figure at sign-off. Of sign-off's checks, only lock,
-  design, bench, coverage, mutants and size were run on S8's tree
+- The top's global route does not converge (design review F3). The router
+  closes its top layer over a macro, so with M7 as the top layer nothing
+  may cross a slice; naming M8 as the top layer with no capacity opens M7
+  and halves the overflow. The rest lies where all eight slices' link
+  buses rise to M7 in one window about 75 um wide. Spreading the buses by
+  their own repeaters (`flow/scripts/top_link_buses.tcl`) fills the whole
+  width instead; whether they fit after the router's rip-up rounds, with
+  M7's stock derating removed, is not known. None of this is in the top's
+  flow yet.
+- The top's remaining setup misses are on the APB hold gate's enable and,
+  before repair, on the grant data from the north region into slices 0
+  and 1 (T10).
+- T9 and T10 read the slice's clock-tree views; their figures are
+  estimates, and the tap balance must be set again from the routed slice's
+  insertion delay (`NETTLE_SLICE_INSERTION_PS`, 535 ps from S8's tree).
+- No GDS, power, IR, DRC, LVS or full `signoff` run exists for either
+  level, and no hold or setup figure at sign-off. The static IR drop at
+  1.25 times peak power is therefore not known. Of sign-off's checks, only
+  lock, design, bench, coverage, mutants and size were run on S8's tree
   (`signoff run --only`, 5 passed). `make signoff` has not been run to its
   end, and its run time is not known. Flat timing was tried only without
   parasitics.
-- The congestion map of the slice's global route is not committed. OpenROAD
-  leaves its routing heat map empty when the global route ran in batch
-  mode (GUI-0066), and a GUI session did not fill it either. The per-layer
-  usage of S8's global route stands in `runs/slice_route_bands.rst`.
-- `.ci/run` takes 25.5 minutes on a clean clone, over the 20-minute aim;
-  the top's mutant check (977 s) is the long pole.
-- The top's global route (T9) was still removing overflow after ten
-  rounds at this writing.
+- `.ci/run` took 25.5 minutes on a clean clone of 6ed86b2, over the
+  20-minute aim; the top's mutant check (977 s on 4 threads) was the long
+  pole and now runs on 6 threads, whose effect on the total was not timed.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
   upgrade load in `msg_builder` (it changes request fields only while valid
   is low) and the PLRU reset value (the specification leaves that victim
