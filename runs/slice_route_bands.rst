@@ -121,7 +121,38 @@ thing to try before more area. The first pass's markers:
    Short                0   3786    194   1400     34   1106     34    184
    eolKeepOut           0   7188      0   2300      0   2486      0    304
 
-5 Not checked
+5 Trial S9t: tree without insertion delay
+=========================================
+
+By default the tree builder puts the 71 clock gates on a tree of their own
+and matches its insertion delay with a chain of delay buffers (27 in S8).
+Trial S9t repeated S8's tree step from S8's placement with
+``-no_insertion_delay`` (4 threads), so that no such chain is built, and
+then both tree databases were routed globally and timed with global-route
+parasitics and no repair (``flow/scripts/grt_hold_trial.tcl``, five
+rip-up rounds, the same script for both):
+
+======================================  ==============  ==============
+item                                    S8              S9t
+======================================  ==============  ==============
+hold buffers after the tree's repair    10,001          8,477
+setup after the tree's repair           +1.8 ps         +1.2 ps
+hold at global route, before repair     -150.8 ps       -83.1 ps
+register inputs failing hold there      3,209           1,452
+setup at global route, before repair    -154.3 ps       -143.1 ps
+======================================  ==============  ==============
+
+The slice's flow now builds its tree without insertion delay
+(``CTS_ARGS`` in ``flow/l2_slice/config.mk``); S8's layout keeps the stock
+tree. The worst hold path left in S9t runs from a bank SRAM, clocked from a
+leaf of the registers' tree at 406 ps, into a channel register behind its
+clock gate at 716 ps: the gate hangs on a leaf of the same tree, and its
+own three levels come on top. Moving such gates up the tree is the next
+step. An attempt to pad early clock-gate branches with BUFx2 stages found
+no early branch in S9t (every gated branch was later than the ungated
+registers' mean of 386 ps) and was dropped.
+
+6 Not checked
 =============
 
 No sign-off run of the layout exists for S8. OpenROAD's own heat map

@@ -78,6 +78,13 @@ export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 # Clock tree
 # -----------------------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Without insertion delay the tree builder adds no chain of delay buffers to
+# match the clock gates' trees. In S8 that chain's delay grew by about 100 ps
+# from placement to global route; without it, hold at global route before
+# repair went from -150.8 ps on 3,209 register inputs to -83.1 ps on 1,452
+# (runs/slice_route_bands.rst, trial S9t).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
