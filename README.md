@@ -99,11 +99,15 @@ link agent's and the counters' latencies that the specification lists.
   mostly end-of-line keep-out, spacing and shorts on M2 and M3
   (`runs/slice_route_bands.rst`). The slice is at 61% after about 13,000
   hold buffers.
-- Most of the slice's hold buffers come from its clock gates' tree. The
-  tree builder puts the 71 clock gates on a sparse tree of their own,
-  balanced against the registers' tree by delay buffers, and with global
-  route parasitics that tree came about 100 ps later than at placement, so
-  every path from an ungated into a gated register lost that much hold.
+- Most of the slice's hold buffers come from its clock gates' tree. In S8
+  the tree builder matched the gates' tree with a chain of delay buffers,
+  whose delay grew by about 100 ps from placement to global route. The
+  flow now builds the tree without insertion delay (trial S9t): hold at
+  global route before repair improved from -150.8 ps on 3,209 register
+  inputs to -83.1 ps on 1,452, with 8,477 hold buffers after the tree
+  instead of 10,001. The gated branches still come up to about 300 ps
+  after the ungated registers, because each gate hangs on a leaf of the
+  registers' tree; S8's layout keeps the stock tree.
 - The top's global route does not converge (design review F3). The router
   closes its top layer over a macro, so with M7 as the top layer nothing
   may cross a slice; naming M8 as the top layer with no capacity opens M7
