@@ -39,6 +39,7 @@ S6     l2_slice    32759e3-   global route      -55.1     -0.055       met     1
 S7     l2_slice    32759e3    global route      -17.1     -0.017       -57.5   9,722     n/a     n/a
 S8     l2_slice    1d1508a    detailed route    -33.9     -0.304       -37.4   0         33,454  61% utilization
 T9     nettle_l2   752b81d    clock tree        -95.6     -8.8         -119.4  n/a       n/a     65% utilization
+S9     l2_slice    6fbb3d7    global route      -2.2      -0.004       met     0         n/a     59% utilization
 T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1,194,647 n/a     n/a
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
@@ -65,7 +66,8 @@ after the tree, the tap balance and repair, with placement parasitics. T10
 repeats T9's tree step with every clock-gate branch balanced; its overflow
 is a first global-route pass with M8 named as the top layer and no
 rip-up (``runs/top_route_congestion.rst``), and T9's stock first pass left
-2,051,407.
+2,051,407. S9 is S8's placement with the tree built without insertion
+delay, through the flow's global route and repair.
 
 2 Records
 =========

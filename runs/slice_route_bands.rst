@@ -144,7 +144,21 @@ setup at global route, before repair    -154.3 ps       -143.1 ps
 
 The slice's flow now builds its tree without insertion delay
 (``CTS_ARGS`` in ``flow/l2_slice/config.mk``); S8's layout keeps the stock
-tree. The worst hold path left in S9t runs from a bank SRAM, clocked from a
+tree. Run S9 took S9t's tree database through the flow's own global route
+and repair (commit 6fbb3d7, 4 threads, 56 minutes):
+
+======================================  ==================  ==================
+item                                    S8                  S9
+======================================  ==================  ==================
+overflow after the rip-up rounds        0 (5 rounds)        0 (5 rounds)
+setup before repair                     -260.2 ps           -72.5 ps
+hold before repair                      -184.2 ps, 3,195    -52.7 ps, 2,114
+setup after repair                      -33.9 ps, -0.30 ns  -2.2 ps, -3.9 ps
+hold after repair                       -37.4 ps            met
+utilization                             61%                 59%
+======================================  ==================  ==================
+
+S9 is the slice that detailed routing should start from in the next pass. The worst hold path left in S9t runs from a bank SRAM, clocked from a
 leaf of the registers' tree at 406 ps, into a channel register behind its
 clock gate at 716 ps: the gate hangs on a leaf of the same tree, and its
 own three levels come on top. Moving such gates up the tree is the next
