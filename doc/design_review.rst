@@ -480,7 +480,10 @@ distribution and the top's routing.
        that no signal can use it, M7 over the slices carries the buses
        (M7 demand 79,067 to 983,451) and the overflow halves to 1,194,647.
        What remains lies over the link-pin window, where all eight
-       slices' buses rise to M7 within about 75 um. The next pass places
-       the buses' repeaters in the channels at spread x positions, so
-       that each bus jogs once and runs straight on M7.
+       slices' buses rise to M7 within about 75 um. The top's flow now
+       places the buses' repeaters in the channels at spread x positions,
+       so that each bus jogs once and runs straight on M7
+       (``flow/scripts/top_link_buses.tcl``), and names M8 as the global
+       route's top layer (``flow/scripts/top_grt_layers.tcl``); whether
+       the buses then fit is not yet known.
      - run T10 (``runs/top_route_congestion.rst``)

@@ -143,9 +143,13 @@ before any other net.
 6 Next pass
 ===========
 
-The top keeps the spread buses, takes the stock derating off M7, which
-carries only the long buses, names M8 as the top layer for the global
-route with no capacity, and holds the detailed route to M7. A global
-route with its rip-up rounds then decides whether the buses fit or the
-link pins must spread along the slices' north edge as well. None of this
-was run to the end in this pass, and the top has no routed result.
+The top's flow now spreads the buses after global placement
+(``NETTLE_LINK_BUSES`` and ``flow/scripts/place_release.tcl``), takes the
+stock derating off M7, which carries only the long buses, names M8 as the
+top layer for the global route with no capacity
+(``flow/scripts/top_grt_layers.tcl``), and holds the detailed route to M7
+(``DETAILED_ROUTE_ARGS``). A global route with its rip-up rounds then
+decides whether the buses fit or the link pins must spread along the
+slices' north edge as well. Run T11, the first with these settings, was
+started from T9's pin placement; none of it was run to the end in this
+pass, and the top has no routed result.

@@ -98,6 +98,10 @@ export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
 # 150 um along it.
 export DETAIL_PLACEMENT_ARGS         = -max_displacement {150 30}
 export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
+# Each link net joining one slice to the north region gets two repeaters at
+# an x position of its own (flow/scripts/top_link_buses.tcl), so that the
+# buses spread over the slices' width instead of crowding over their pins.
+export NETTLE_LINK_BUSES             = 1
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -120,6 +124,10 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 # -----------------------------------------------------------------------------
 export OR_SEED = 4711
+export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_grt_layers.tcl
+# The stock arguments, held to M7: the global route names M8 as its top layer.
+export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 5 \
+                              -bottom_routing_layer M2 -top_routing_layer M7
 
 # -----------------------------------------------------------------------------
 # Run

@@ -31,3 +31,8 @@ foreach region [$block getRegions] {
 puts "place_release: $fences fences removed"
 
 source $::env(NETTLE_ROOT)/flow/scripts/scan_stitch.tcl
+
+# At the top, the link buses get their own repeaters across the slices' width.
+if {[info exists ::env(NETTLE_LINK_BUSES)] && $::env(NETTLE_LINK_BUSES)} {
+    source $::env(NETTLE_ROOT)/flow/scripts/top_link_buses.tcl
+}

@@ -115,8 +115,10 @@ link agent's and the counters' latencies that the specification lists.
   buses rise to M7 in one window about 75 um wide. Spreading the buses by
   their own repeaters (`flow/scripts/top_link_buses.tcl`) fills the whole
   width instead; whether they fit after the router's rip-up rounds, with
-  M7's stock derating removed, is not known. None of this is in the top's
-  flow yet.
+  M7's stock derating removed, is not known. The top's flow now does all
+  three (`NETTLE_LINK_BUSES`, `top_grt_layers.tcl` and the detailed route
+  held to M7 in `flow/nettle_l2/config.mk`); run T11, the first with them,
+  had not reached its global route at this writing.
 - The top's remaining setup misses are on the APB hold gate's enable and,
   before repair, on the grant data from the north region into slices 0
   and 1 (T10).
