@@ -97,29 +97,37 @@ end).
 4 Detailed route
 ================
 
-Detailed routing (8 threads) took 45 minutes for its first pass, and the
-violation count fell as below:
+Detailed routing (8 threads) took 45 minutes for its first pass in the
+first attempt, which was stopped after three passes (33,454, 10,254 and
+8,715 violations). It was run again from the same global route on 10
+threads, and the violation count after each pass fell as below:
 
-=========  ==========  =================================================
-pass       violations  main kinds
-=========  ==========  =================================================
-first      33,454      end-of-line keep-out, shorts, spacing on M2 and M3
-second     10,254      the same kinds
-third      8,715       the same kinds
-=========  ==========  =================================================
+=====  ==========  =====  ==========  =====  ==========
+pass   violations  pass   violations  pass   violations
+=====  ==========  =====  ==========  =====  ==========
+0      27,142      5      1,894       10     1,007
+1      9,796       6      1,678       11     834
+2      8,321       7      1,531       12     601
+3      2,872       8      1,442
+4      2,393       9      1,266
+=====  ==========  =====  ==========  =====  ==========
 
-The third pass took off only 15%, so the router is not converging fast at
-61% utilization. The run had not ended at the time of writing, so S8 has
-no GDS, no routed views and no sign-off figures. Fewer hold buffers, from a
-clock-gate tree that stays level with the registers' tree, are the first
-thing to try before more area. The first pass's markers:
+The first three passes took about 40 to 55 minutes each and the later
+ones about 10 to 18. The router's table after pass 12 holds end-of-line
+keep-out, shorts and spacing on M2 to M4, as after the first pass:
 
 .. code-block:: text
 
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-   Metal Spacing      214    865      0   2184      0    773      0    133
-   Short                0   3786    194   1400     34   1106     34    184
-   eolKeepOut           0   7188      0   2300      0   2486      0    304
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     20      0     12      0      1      0
+   EOL                  0     17      0     16      0     28      0      2      0      1
+   Metal Spacing        3     19      0     38      0     14      0      0      0      1
+   Recheck              0      7      0     12      0      3      0      0      0      0
+   Short                0     79      4     22      1     42      1      3      0      1
+   eolKeepOut           0     72      0     50      0    133      0     18      0      3
+
+The route had not ended at this writing, so S8 has no GDS, no routed views
+and no sign-off figures yet.
 
 5 Trial S9t: tree without insertion delay
 =========================================

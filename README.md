@@ -94,11 +94,13 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- The slice's detailed routing (S8, 10 threads) was in its third pass at
-  this writing; its first two passes left 33,454 and 10,254 violations,
-  mostly end-of-line keep-out, spacing and shorts on M2 and M3
-  (`runs/slice_route_bands.rst`). The slice is at 61% after about 13,000
-  hold buffers.
+- The slice's detailed routing (S8, 10 threads) was still converging at
+  this writing: 27,142 violations after its first pass, 2,872 after the
+  fourth and 601 after the thirteenth, mostly end-of-line keep-out,
+  shorts and spacing on M2 to M4 (`runs/slice_route_bands.rst`). S8 is at
+  61% after about 13,000 hold buffers. Run S9, with the tree built
+  without insertion delay, reached global route with setup -2.2 ps, hold
+  met and 59%, and is the slice to route next.
 - Most of the slice's hold buffers come from its clock gates' tree. In S8
   the tree builder matched the gates' tree with a chain of delay buffers,
   whose delay grew by about 100 ps from placement to global route. The
