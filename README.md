@@ -119,8 +119,10 @@ link agent's and the counters' latencies that the specification lists.
   width instead; whether they fit after the router's rip-up rounds, with
   M7's stock derating removed, is not known. The top's flow now does all
   three (`NETTLE_LINK_BUSES`, `top_grt_layers.tcl` and the detailed route
-  held to M7 in `flow/nettle_l2/config.mk`); run T11, the first with them,
-  had not reached its global route at this writing.
+  held to M7 in `flow/nettle_l2/config.mk`). Run T11, the first with them,
+  read setup -230.9 ps and hold -49.1 ps after 18,005 hold buffers after
+  its tree, worse than T10, because the long link paths now run through
+  the spread repeaters; its global route was running at this writing.
 - The top's remaining setup misses are on the APB hold gate's enable and,
   before repair, on the grant data from the north region into slices 0
   and 1 (T10).
