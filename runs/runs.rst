@@ -41,7 +41,7 @@ S8     l2_slice    1d1508a    detailed route    -33.9     -0.304       -37.4   0
 T9     nettle_l2   752b81d    clock tree        -95.6     -8.8         -119.4  n/a       n/a     65% utilization
 S9     l2_slice    6fbb3d7    global route      -2.2      -0.004       met     0         n/a     59% utilization
 T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1,194,647 n/a     n/a
-T11    nettle_l2   3c4a09a    clock tree        -230.9    -4.96        -49.1   n/a       n/a     n/a
+T11    nettle_l2   3c4a09a    clock tree        -230.9    -4.96        -49.1   n/a       n/a     stopped
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -70,8 +70,9 @@ rip-up (``runs/top_route_congestion.rst``), and T9's stock first pass left
 2,051,407. S9 is S8's placement with the tree built without insertion
 delay, through the flow's global route and repair. T11 is the top placed
 again from T9's pin placement with the link buses spread by their own
-repeaters; its timing is after the tree and repair, with 18,005 hold
-buffers, and its global route was running at this writing.
+repeaters; its tree step stopped in hold repair at the resizer's buffer
+limit (RSZ-0060) after 18,005 hold buffers, and its timing is from that
+repair's last report.
 
 2 Records
 =========

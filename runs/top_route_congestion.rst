@@ -154,9 +154,12 @@ slices' north edge as well. Run T11, the first with these settings, was
 started from T9's pin placement (commit 3c4a09a, 4 threads). Its global
 placement spread 1,792 link nets at a pitch of 0.203 um and left 1,392
 alone, the probe and grant fields that every slice shares. After the tree
-and repair it read setup -230.9 ps on 62 endpoints (worst on the ready
-signal into slice 1, which now runs through the spread repeaters) and
-hold -49.1 ps after 18,005 hold buffers, against -118.4 ps and met with
-8,041 in T10, so the spread costs the long link paths time that the next
-pass must win back. Its global route was running at this writing, and the
-top has no routed result.
+its setup repair left -230.9 ps on 62 endpoints (worst on the ready
+signal into slice 1, which now runs through the spread repeaters), against
+-118.4 ps in T10. Its hold repair then stopped at the resizer's buffer
+limit (RSZ-0060) after 18,005 hold buffers, with -49.1 ps left on the
+grant register that takes ``lnk_gnt_kind[1]``, the path that T10 had
+mended; the tree step failed, so T11 has no global route. The spread
+costs the long link paths time that the next pass must win back, and
+why hold repair stalls on that path again was not looked at. The top has
+no routed result.

@@ -120,9 +120,10 @@ link agent's and the counters' latencies that the specification lists.
   M7's stock derating removed, is not known. The top's flow now does all
   three (`NETTLE_LINK_BUSES`, `top_grt_layers.tcl` and the detailed route
   held to M7 in `flow/nettle_l2/config.mk`). Run T11, the first with them,
-  read setup -230.9 ps and hold -49.1 ps after 18,005 hold buffers after
-  its tree, worse than T10, because the long link paths now run through
-  the spread repeaters; its global route was running at this writing.
+  stopped in its tree step: setup repair left -230.9 ps, worse than T10,
+  because the long link paths now run through the spread repeaters, and
+  hold repair reached the resizer's buffer limit (RSZ-0060) after 18,005
+  buffers with -49.1 ps left. T11 has no global route.
 - The top's remaining setup misses are on the APB hold gate's enable and,
   before repair, on the grant data from the north region into slices 0
   and 1 (T10).
