@@ -16,7 +16,7 @@ tree. Overflow is the summed overflow of the global router's congestion
 report after 15 rounds (S5) and 5 rounds (S6, S7), or 0 where the route
 converged (S8). Hold is the worst hold slack in ps after the flow's repair,
 or met. Only S8 has reached detailed routing, and its DRC count is the
-router's after the first pass.
+router's after its last pass (pass 14, where it was stopped).
 Cell counts exclude taps and fill.
 
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
@@ -37,7 +37,7 @@ T7     nettle_l2   2f493f2+   detailed place    -33.7     -0.055       n/a     n
 T8     nettle_l2   9abae96    clock tree        n/a       n/a          n/a     n/a       n/a     n/a
 S6     l2_slice    32759e3-   global route      -55.1     -0.055       met     11,889    n/a     n/a
 S7     l2_slice    32759e3    global route      -17.1     -0.017       -57.5   9,722     n/a     n/a
-S8     l2_slice    1d1508a    detailed route    -33.9     -0.304       -37.4   0         33,454  61% utilization
+S8     l2_slice    1d1508a    detailed route    -33.9     -0.304       -37.4   0         560     61% utilization
 T9     nettle_l2   752b81d    clock tree        -95.6     -8.8         -119.4  n/a       n/a     65% utilization
 S9     l2_slice    6fbb3d7    global route      -2.2      -0.004       met     0         n/a     59% utilization
 T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1,194,647 n/a     n/a
@@ -60,8 +60,8 @@ files).
 
 S8 has the crossing bands above and below the macros (367.200 x 102.600
 um). Its timing and hold are at global route after the flow's repair, and
-its DRC count is the detailed router's after its first pass; detailed
-routing had not ended when this table was written. T9 is the top on the
+its DRC count is the detailed router's after pass 14, where the route was
+stopped without an end. T9 is the top on the
 outline that follows, read with the slice's clock-tree views; its timing is
 after the tree, the tap balance and repair, with placement parasitics. T10
 repeats T9's tree step with every clock-gate branch balanced; its overflow

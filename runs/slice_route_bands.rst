@@ -108,8 +108,8 @@ pass   violations  pass   violations  pass   violations
 0      27,142      5      1,894       10     1,007
 1      9,796       6      1,678       11     834
 2      8,321       7      1,531       12     601
-3      2,872       8      1,442
-4      2,393       9      1,266
+3      2,872       8      1,442       13     558
+4      2,393       9      1,266       14     560
 =====  ==========  =====  ==========  =====  ==========
 
 The first three passes took about 40 to 55 minutes each and the later
@@ -126,8 +126,10 @@ keep-out, shorts and spacing on M2 to M4, as after the first pass:
    Short                0     79      4     22      1     42      1      3      0      1
    eolKeepOut           0     72      0     50      0    133      0     18      0      3
 
-The route had not ended at this writing, so S8 has no GDS, no routed views
-and no sign-off figures yet.
+The count stopped falling after pass 13, and the route was stopped after
+pass 14, four hours and three quarters in, because it would not end within
+the session; S8 has no GDS, no routed views and no sign-off figures. S9,
+with fewer hold buffers and 59% utilization, replaces it.
 
 5 Trial S9t: tree without insertion delay
 =========================================

@@ -45,7 +45,7 @@ utilization the frozen RTL gives these outlines:
 | `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
 
 The slice's global routing converges (run S8), and its detailed routing
-was in progress at this writing. The top's clock tree now balances every
+stopped falling at 560 violations after 14 passes. The top's clock tree now balances every
 clock gate's branch against the slices' registers, and its hold repair
 converges (run T10). The top's global route does not converge yet: the
 global router closes its top layer, M7, over the slices, and the slices'
@@ -94,11 +94,11 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- The slice's detailed routing (S8, 10 threads) was still converging at
-  this writing: 27,142 violations after its first pass, 2,872 after the
-  fourth and 601 after the thirteenth, mostly end-of-line keep-out,
-  shorts and spacing on M2 to M4 (`runs/slice_route_bands.rst`). S8 is at
-  61% after about 13,000 hold buffers. Run S9, with the tree built
+- The slice's detailed routing (S8, 10 threads) did not end: 27,142
+  violations after its first pass, 2,872 after the fourth, 601 after the
+  thirteenth, then 558 and 560, mostly end-of-line keep-out, shorts and
+  spacing on M2 to M4 (`runs/slice_route_bands.rst`). It was stopped
+  after pass 14. S8 is at 61% after about 13,000 hold buffers. Run S9, with the tree built
   without insertion delay, reached global route with setup -2.2 ps, hold
   met and 59%, and is the slice to route next.
 - Most of the slice's hold buffers come from its clock gates' tree. In S8
