@@ -52,7 +52,8 @@ global router closes its top layer, M7, over the slices, and the slices'
 link buses crowd into one window (design review F3,
 `runs/top_route_congestion.rst`). Neither level has a GDS, power, IR, DRC,
 LVS or full `signoff` run yet. `.ci/run` passed on a clean clone of commit
-6ed86b2 in 25.5 minutes, mutant checks of both levels included.
+e6d5780 in 28.5 minutes, mutant checks of both levels included, with an
+empty environment whose Python takes pytest from the distribution.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -137,9 +138,10 @@ link agent's and the counters' latencies that the specification lists.
   (`signoff run --only`, 5 passed). `make signoff` has not been run to its
   end, and its run time is not known. Flat timing was tried only without
   parasitics.
-- `.ci/run` took 25.5 minutes on a clean clone of 6ed86b2, over the
-  20-minute aim; the top's mutant check (977 s on 4 threads) was the long
-  pole and now runs on 6 threads, whose effect on the total was not timed.
+- `.ci/run` took 28.5 minutes on a clean clone of e6d5780, over the
+  20-minute aim. The top's mutant check now runs on 6 threads (730 s,
+  against 977 s on 4), and the slice's flow through global placement with
+  the two early runs, on 4 threads, is now the long pole.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
   upgrade load in `msg_builder` (it changes request fields only while valid
   is low) and the PLRU reset value (the specification leaves that victim
