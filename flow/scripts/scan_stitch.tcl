@@ -246,7 +246,7 @@ proc patches {flops count} {
                    [patches [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-proc chain_order {flops} {
+proc location_order {flops} {
     set along  [long_axis $flops]
     set across [expr {$along eq "by_x" ? "by_y" : "by_x"}]
     set sorted [sorted_by $across $flops]
@@ -254,6 +254,67 @@ proc chain_order {flops} {
     set out    [sorted_by $along [lrange $sorted 0 [expr {$middle - 1}]]]
     set back   [lreverse [sorted_by $along [lrange $sorted $middle end]]]
     return [concat $out $back]
+}
+
+# The clock gates between a flop's clock pin and its port, nearest first.
+proc clock_gates {inst} {
+    set gates {}
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates [$gate getName]
+            set net [[$gate findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$gate findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $gates
+}
+
+proc centroid {axis flops} {
+    set sum 0.0
+    foreach flop $flops {
+        set sum [expr {$sum + [$axis $flop]}]
+    }
+    return [expr {$sum / [llength $flops]}]
+}
+
+# Within a chain, the flops of one clock gate follow each other, and runs
+# behind more gates come first. A gated branch's clock arrives later than the
+# free register tree (about 300 ps in run S9, where the gate hangs on a leaf
+# of that tree), so a chain that steps from a free flop to a gated one needs
+# that much hold delay on the scan input, and a chain that steps the other
+# way needs none. Ordered by location alone, the chains of S9 stepped so
+# often that 9,142 of its 11,547 hold buffers drove scan inputs. Runs of
+# equal depth follow their centroids along the patch's long axis.
+proc chain_order {flops} {
+    set runs [dict create]
+    foreach flop $flops {
+        dict lappend runs [clock_gates $flop] $flop
+    }
+    set along [long_axis $flops]
+    set keyed {}
+    dict for {gates members} $runs {
+        lappend keyed [list [llength $gates] [centroid $along $members] $gates]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -decreasing -index 0 $keyed]
+    set order {}
+    foreach entry $keyed {
+        lappend order {*}[location_order [dict get $runs [lindex $entry 2]]]
+    }
+    return $order
 }
 
 set second_of [dict create]
