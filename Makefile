@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := l2_slice nettle_l2
 
-.PHONY: all ci ci-function ci-physical bench mutants mutants-nettle_l2 mutants-l2_slice early synth-top-ci model test-model signoff clean
+.PHONY: all ci ci-function ci-physical bench mutants mutants-nettle_l2 mutants-l2_slice early early-l2_slice early-nettle_l2 synth-top-ci model test-model signoff clean
 
 all: bench
 
@@ -49,8 +49,12 @@ synth-top-ci:
 	    WORK_HOME=$(CURDIR)/build/flow/nettle_l2_ci NETTLE_SLICE_VIEWS=$(CURDIR)/build/flow/nettle_l2_ci/no_views \
 	    $(CURDIR)/build/flow/nettle_l2_ci/results/asap7/nettle_l2/base/1_2_yosys.v
 
-early: ci-flow synth-top-ci
+early: early-l2_slice early-nettle_l2
+
+early-l2_slice: ci-flow
 	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE_RESULTS)/3_9_ci_legal.def --out build/signoff/l2_slice.early
+
+early-nettle_l2: synth-top-ci
 	$(SIGNOFF) run signoff/nettle_l2.toml --early build/flow/nettle_l2_ci/results/asap7/nettle_l2/base/1_2_yosys.v \
 	    --out build/signoff/nettle_l2.early
 
