@@ -414,8 +414,8 @@ default seed passed.
 7 Faults found by the flow
 ==========================
 
-The flow found the faults below in the slice's floorplan, the top's clock
-distribution and the top's routing.
+The flow found the faults below in the slice's floorplan and scan chains,
+the top's clock distribution and the top's routing.
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +487,21 @@ distribution and the top's routing.
        route's top layer (``flow/scripts/top_grt_layers.tcl``); whether
        the buses then fit is not yet known.
      - run T10 (``runs/top_route_congestion.rst``)
+   * - F4
+     - The slice's detailed route stalled at 560 violations (run S8).
+       After its tenth pass all 1,037 violations lay along the north edge
+       of the middle region, between 200 and 250 um and above 80 um, where
+       the link pins and their registers stand. Hold buffers crowded that
+       corner: 1,480 of run S9's 11,547 stood between 205 and 262 um and
+       above 88 um, and 9,142 of the 11,547 drove scan inputs. The chains
+       were ordered by location alone, so they stepped again and again from a
+       free register into one behind a clock gate, whose clock comes
+       138 ps later on average and up to 213 ps later at the slow corner
+       (run S10's tree, placement parasitics).
+     - serious
+     - Each chain takes the flops of one clock gate in a run, and runs
+       behind more gates come first, so that a chain steps only from a
+       later clock to an earlier one, or between gates of equal depth
+       (``flow/scripts/scan_stitch.tcl``). Run S10: 4,729 hold buffers,
+       713 of them on scan inputs, and 874 in the corner.
+     - run S10 (``runs/slice_route_chains.rst``)

@@ -80,6 +80,13 @@ if {[info exists ::sram_clock_pins]} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates of the slice
+# -----------------------------------------------------------------------------
+if {[info exists ::env(NETTLE_GATE_LIFT)] && $::env(NETTLE_GATE_LIFT)} {
+    source $::env(NETTLE_ROOT)/flow/scripts/slice_gate_lift.tcl
+}
+
+# -----------------------------------------------------------------------------
 # Port budgets and repair
 # -----------------------------------------------------------------------------
 # At the top, each tap's delay line is set to the slices' clock arrival

@@ -292,10 +292,10 @@ proc centroid {axis flops} {
 
 # Within a chain, the flops of one clock gate follow each other, and runs
 # behind more gates come first. A gated branch's clock arrives later than the
-# free register tree (about 300 ps in run S9, where the gate hangs on a leaf
-# of that tree), so a chain that steps from a free flop to a gated one needs
-# that much hold delay on the scan input, and a chain that steps the other
-# way needs none. Ordered by location alone, the chains of S9 stepped so
+# free register tree (138 ps on average and up to 213 ps at the slow corner
+# in run S10, where each gate hangs on a leaf of that tree), so a chain that
+# steps from a free flop to a gated one needs that much hold delay on the
+# scan input, and a chain that steps the other way needs none. Ordered by location alone, the chains of S9 stepped so
 # often that 9,142 of its 11,547 hold buffers drove scan inputs. Runs of
 # equal depth follow their centroids along the patch's long axis.
 proc chain_order {flops} {
