@@ -42,6 +42,8 @@ T9     nettle_l2   752b81d    clock tree        -95.6     -8.8         -119.4  n
 S9     l2_slice    6fbb3d7    global route      -2.2      -0.004       met     0         n/a     59% utilization
 T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1,194,647 n/a     n/a
 T11    nettle_l2   3c4a09a    clock tree        -230.9    -4.96        -49.1   n/a       n/a     stopped
+S10    l2_slice    779c189    global route      -1.1      -0.001       -23.6   0         n/a     58% utilization
+S11    l2_slice    779c189+   global route      -28.7     -0.106       -24.9   0         n/a     58% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -72,7 +74,11 @@ delay, through the flow's global route and repair. T11 is the top placed
 again from T9's pin placement with the link buses spread by their own
 repeaters; its tree step stopped in hold repair at the resizer's buffer
 limit (RSZ-0060) after 18,005 hold buffers, and its timing is from that
-repair's last report.
+repair's last report. S10 is the slice from synthesis with its scan chains
+ordered by clock gate. S11 is S10's placement with the clock gates moved
+up the tree after it was built (``NETTLE_GATE_LIFT``, committed later in
+83ecf2d); its figures are at global route after the flow's repair, like
+S10's there.
 
 2 Records
 =========
@@ -95,3 +101,5 @@ repair's last report.
 * :doc:`top_route_congestion` covers the top's global route on T9 and
   T10 and the trials with M7 opened over the slices and the link buses
   spread.
+* :doc:`slice_route_chains` covers S10, with the scan chains ordered by
+  clock gate, and trial S11, with the clock gates moved up the tree.

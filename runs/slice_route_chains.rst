@@ -108,5 +108,8 @@ of them in the link-pin corner          874                 1,006
 
 Hold into the gated registers' data inputs fell by two thirds, but the
 rest grew by more, and setup got worse. The flow keeps the gates where the
-tree builder put them (``NETTLE_GATE_LIFT`` is not set). A trial with the
-tree builder's own level balancing (``-balance_levels``) follows as S12.
+tree builder put them (``NETTLE_GATE_LIFT`` is not set). A repeat of
+S10's tree step with the tree builder's level balancing (``-balance_levels``)
+gave S10's figures exactly: this OpenROAD ignores the option
+(``[WARNING CTS-0132] -balance_levels is obsolete``), and the repeat was
+stopped at its global route.
