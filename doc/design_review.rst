@@ -485,7 +485,16 @@ the top's clock distribution and the top's routing.
        so that each bus jogs once and runs straight on M7
        (``flow/scripts/top_link_buses.tcl``), and names M8 as the global
        route's top layer (``flow/scripts/top_grt_layers.tcl``); whether
-       the buses then fit is not yet known.
+       the buses then fit is not yet known. Without the spread, a global
+       route with M7 opened still listed over 20,000 congested gcells
+       after 15 rounds, in the column above the link pins. About 1,714
+       wires cross slice 7 there (seven slices' 220 outgoing link nets and
+       the 174 shared grant and probe nets) against about 715 M7 tracks
+       in the 52.5 um window, so each slice's outgoing bus must leave the
+       window sideways by up to about 100 um. Either the top spreads them
+       (run T11 stopped in its tree step) or the slice's outgoing link
+       pins spread along its north edge, which would move the output
+       registers' wiring into the band above bank pairs 2 and 3.
      - run T10 (``runs/top_route_congestion.rst``)
    * - F4
      - The slice's detailed route stalled at 560 violations (run S8).

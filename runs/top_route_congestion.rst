@@ -163,3 +163,35 @@ mended; the tree step failed, so T11 has no global route. The spread
 costs the long link paths time that the next pass must win back, and
 why hold repair stalls on that path again was not looked at. The top has
 no routed result.
+
+7 Full global route with M7 opened
+==================================
+
+T10's clock-tree database was routed globally once more with M8 named as
+the top layer and derated to nothing, M7's derating taken off, and up to
+50 rounds of overflow removal with overflow allowed (ORFS ``make run``
+with the layer settings of ``flow/scripts/top_grt_layers.tcl`` and
+``global_route -allow_congestion -congestion_iterations 50``, one thread).
+The rounds grew slower, from about 4 minutes each at first to about 17
+after the tenth. The router's congestion report lists at most 20,000
+congested gcells, and it was full after every fifth round:
+
+=====  ======================  ==================  =================
+round  congested gcells shown  their overflow      worst gcell
+=====  ======================  ==================  =================
+5      20,000 (list full)      48,179              15
+10     20,000 (list full)      48,961              15
+15     20,000 (list full)      42,824              12
+=====  ======================  ==================  =================
+
+Nearly all of it lies in the column above the link pins, from 250 to 350
+um, and grows towards the north region: in 50 by 100 um bins after round
+5, 6,754 at 300 to 350 um and 700 to 800 um, 6,209 above it and 4,236
+below it. The count of wires explains it. Each slice has 220 outgoing link
+nets of its own (``lnk_req_`` and ``lnk_rsp_``), and the 174 grant and
+probe nets are shared by all slices, so about 1,714 wires run north over
+slice 7 (7 x 220 + 174). The slices' 52.5 um link-pin window holds about
+715 M7 tracks once the top's straps are taken out (88% of 820). Every
+slice's outgoing bus must therefore leave the window sideways in its own
+channel, by up to about 100 um, and the router's rip-up rounds do not
+find that within the session.
