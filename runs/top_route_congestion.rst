@@ -190,7 +190,7 @@ um, and grows towards the north region: in 50 by 100 um bins after round
 below it. The count of wires explains it. Each slice has 220 outgoing link
 nets of its own (``lnk_req_`` and ``lnk_rsp_``), and the 174 grant and
 probe nets are shared by all slices, so about 1,714 wires run north over
-slice 7 (7 x 220 + 174). The slices' 52.5 um link-pin window holds about
+slice 7 (7 x 220 + 174; section 4 counted the shared nets once a slice). The slices' 52.5 um link-pin window holds about
 715 M7 tracks once the top's straps are taken out (88% of 820). Every
 slice's outgoing bus must therefore leave the window sideways in its own
 channel, by up to about 100 um, and the router's rip-up rounds do not
