@@ -34,8 +34,8 @@ export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The register files ship no layout.
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The SRAM macros ship no layout; the merge takes one pattern.
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 
 export LAYER_PARASITICS_FILE = $(NETTLE_ROOT)/flow/scripts/wire_rc.tcl
 

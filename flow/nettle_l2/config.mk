@@ -39,7 +39,7 @@ export ADDITIONAL_LIBS     = $(NETTLE_SLICE_SLOW_LIB) \
                              $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_GDS      = $(NETTLE_ROOT)/build/flow/l2_slice/results/asap7/l2_slice/base/6_final.gds
 # The SRAMs inside the slice ship no layout.
-export GDS_ALLOW_EMPTY     = fakeram.* fakeregfile.*
+export GDS_ALLOW_EMPTY     = fakeram.*|fakeregfile.*
 
 # Synthesis alone (CI) runs before any slice view exists, and the slice is a
 # black box there. Placement checks that the views are in place.
