@@ -15,8 +15,8 @@ and before the clock tree it uses ideal clocks. Hold is not judged before the cl
 tree. Overflow is the summed overflow of the global router's congestion
 report after 15 rounds (S5) and 5 rounds (S6, S7), or 0 where the route
 converged (S8). Hold is the worst hold slack in ps after the flow's repair,
-or met. Only S8 has reached detailed routing, and its DRC count is the
-router's after its last pass (pass 14, where it was stopped).
+or met. S8 and S10 reached detailed routing, and their DRC counts are the
+router's after their last pass (pass 14 for S8, where it was stopped).
 Cell counts exclude taps and fill.
 
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
@@ -42,7 +42,7 @@ T9     nettle_l2   752b81d    clock tree        -95.6     -8.8         -119.4  n
 S9     l2_slice    6fbb3d7    global route      -2.2      -0.004       met     0         n/a     59% utilization
 T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1,194,647 n/a     n/a
 T11    nettle_l2   3c4a09a    clock tree        -230.9    -4.96        -49.1   n/a       n/a     stopped
-S10    l2_slice    779c189    global route      -1.1      -0.001       -23.6   0         n/a     58% utilization
+S10    l2_slice    779c189    GDS, sign-off     -54.2     -0.496       -15.0   0         107     58% utilization
 S11    l2_slice    779c189+   global route      -28.7     -0.106       -24.9   0         n/a     58% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
@@ -77,8 +77,11 @@ limit (RSZ-0060) after 18,005 hold buffers, and its timing is from that
 repair's last report. S10 is the slice from synthesis with its scan chains
 ordered by clock gate. S11 is S10's placement with the clock gates moved
 up the tree after it was built (``NETTLE_GATE_LIFT``, committed later in
-83ecf2d); its figures are at global route after the flow's repair, like
-S10's there.
+83ecf2d); its figures are at global route after the flow's repair. S10's
+timing is sign-off's (extracted parasitics, setup at SS, hold at FF, where
+it is worst), its DRC count the detailed router's after the fourth and last
+pass, and its overflow that of the global route. ``runs/signoff.csv`` holds
+S10's main figures as ``signoff run --record`` wrote them.
 
 2 Records
 =========

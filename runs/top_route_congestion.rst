@@ -194,4 +194,4 @@ slice 7 (7 x 220 + 174; section 4 counted the shared nets once a slice). The sli
 715 M7 tracks once the top's straps are taken out (88% of 820). Every
 slice's outgoing bus must therefore leave the window sideways in its own
 channel, by up to about 100 um, and the router's rip-up rounds do not
-find that within the session.
+find that within 15 rounds.

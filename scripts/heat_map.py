@@ -175,8 +175,8 @@ def drop_map(args):
         header = next(reader, None)
         if header is None:
             raise MapError(f"{args.input}: empty")
-        x_col = column(header, {"x", "x_um"})
-        y_col = column(header, {"y", "y_um"})
+        x_col = column(header, {"x", "x_um", "x location"})
+        y_col = column(header, {"y", "y_um", "y location"})
         v_col = column(header, {"voltage", "v", "voltage_v"})
         layer_col = None
         if args.layer:

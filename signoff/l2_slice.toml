@@ -59,6 +59,14 @@ name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["lnk_req_kind[1]"]
+reason = "a slice sends only UPGRADE_S and UPGRADE_O; the third kind, the cluster reset handshake, comes from the link agent, which keeps the same two-bit field"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]

@@ -17,16 +17,16 @@ port registers in the east strip, the link agent in the north region, the
 APB registers in the south region, and the repeaters of the link buses in
 the channels between the slices.
 
-![Placed l2_slice (run S8)](runs/images/l2_slice_place_s8.png)
+![Routed l2_slice (run S10)](runs/images/l2_slice_route_s10.png)
 
-The placed slice (run S8) has the request input, tracker and tag macro at
+The routed slice (run S10) has the request input, tracker and tag macro at
 the west end, the four bank pairs around the data path and atomic unit, and
 a band of rows above and below the macros that carries the bank crossings
-on M2 and M4.
+on M2 and M4. M6 (light blue) crosses the upright macros.
 
-![Global-route congestion of l2_slice (run S8)](runs/images/l2_slice_congestion_s8.png)
+![Global-route congestion of l2_slice (run S10)](runs/images/l2_slice_congestion_s10.png)
 
-The slice's global route (S8) has no gcell over capacity. The colour is
+The slice's global route (S10) has no gcell over capacity. The colour is
 usage over capacity summed over M2 to M6, from blue (empty) to orange
 (full), red marks a gcell with a layer over capacity, and the macros read
 full because blocked tracks count as used. The top's maps, with the
@@ -44,16 +44,20 @@ utilization the frozen RTL gives these outlines:
 | `l2_slice` | 367.200 | 102.600 | 37,674.72 |
 | `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
 
-The slice's global routing converges (run S8), and its detailed routing
-stopped falling at 560 violations after 14 passes. The top's clock tree now balances every
-clock gate's branch against the slices' registers, and its hold repair
-converges (run T10). The top's global route does not converge yet: the
-global router closes its top layer, M7, over the slices, and the slices'
-link buses crowd into one window (design review F3,
-`runs/top_route_congestion.rst`). Neither level has a GDS, power, IR, DRC,
-LVS or full `signoff` run yet. `.ci/run` passed on a clean clone of commit
-e6d5780 in 28.5 minutes, mutant checks of both levels included, with an
-empty environment whose Python takes pytest from the distribution.
+The slice has been taken to GDS and through a whole `signoff` run (run
+S10, `runs/slice_route_chains.rst`): 20 checks pass, among them bench,
+coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained, power
+and drc, and seven fail (structure, routing, lvs, slack, clocks, electrical
+and ir). Its scan chains now take each clock gate's flops in a run, which
+cut the hold buffers from 11,547 to 4,729, and its detailed route, ended
+after four passes, left 107 violations where S8's had stalled at 560. The
+top's clock tree balances every clock gate's branch against the slices'
+registers (run T10), but its global route does not converge: the slices'
+outgoing link buses need about 1,714 M7 tracks above their pins where
+about 715 exist (design review F3, `runs/top_route_congestion.rst`). The
+top has no GDS and no sign-off run. `.ci/run` passed on a clean clone of
+commit dfe22bd in 28.2 minutes with an empty environment, on a machine
+busy with the slice's detailed route.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -62,25 +66,30 @@ with ideal clocks unless the row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, `signoff run --only` on S8's tree, 752b81d |
+| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, S10's `signoff run` (`runs/signoff.csv`) |
 | sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
 | sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
 | far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 | bench `test=workload`, as above |
 | setup, slice, after placement | within 55 ps at placement | met, worst slack +46.8 ps | S8, 1d1508a |
 | setup, slice, after clock tree and repair (propagated clocks) | 0 | +1.8 ps | S8 |
-| setup, slice, at global route after repair | 0 at sign-off | -33.9 ps, TNS -0.30 ns | S8 |
-| hold, slice, at global route after repair | 0 at sign-off | -37.4 ps, TNS -0.29 ns, on scan-in pins | S8 |
-| global route overflow, slice | 0 | 0 (S7 without the bands: 9,722) | S8 |
+| setup, slice, at global route after repair | 0 at sign-off | -1.1 ps (S8: -33.9 ps) | S10, 779c189 |
+| setup, slice, sign-off (SS, extracted) | 0 | -54.2 ps, 32 endpoints, TNS -0.50 ns | S10, `signoff run` |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -15.0 ps at FF (14 endpoints), -4.6 ps at SS, on scan inputs | S10, `signoff run` |
+| hold buffers, slice | | 4,729 (S9: 11,547) | S10 |
+| global route overflow, slice | 0 | 0 (S7 without the bands: 9,722) | S8, S10 |
+| detailed route violations, slice | 0 | 107 after four passes (S8: 560 after fifteen) | S10 |
+| slice power at the peak workload (TT) | | 64.98 mW, SRAMs at the specification's estimates | S10, `signoff run` |
 | setup, top, after clock tree and repair | 0 at sign-off | -118.4 ps, TNS -0.27 ns, 7 endpoints (T9: -95.6 ps) | T10, 6174fbe, slice's clock-tree views (estimate) |
 | hold, top, after clock tree and repair | 0 at sign-off | met with 8,041 hold buffers (T9: -119.4 ps) | T10 (estimate) |
 | global route overflow, top | 0 | 2,051,407 after a first pass; 1,194,647 with M7 opened over the slices | T9, T10 (`runs/top_route_congestion.rst`) |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not measured | |
-| SLVT share | at most 25% of cells | slice 6.6% (after clock tree), top 8.0% (synthesized) | S5; `make check-slvt-share` on the top's synthesis |
-| scan chain length | at most 250 flops | slice 213 (45 chains), top 228 (60 chains) | S8 (`make check-floorplan`), T7 |
+| static IR drop at peak power, slice | 0.4% | 1.48% on VDD, 1.38% on VSS (99.9% of nodes within 0.44% and 0.52%) | S10, `signoff run` |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured; the slice's share alone is 1.85% at 1.25 x | S10 (slice only) |
+| SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
+| scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
 | slice cells | 26,000 planned, 52,000 locked | 43,789 synthesized | `signoff run --only size`, S8 |
 | top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
-| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 18 of 20 (62ece1b) | `signoff run --only mutants` on S8's tree, 752b81d |
+| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 18 of 20 (62ece1b) | S10's `signoff run`; top `signoff run --only mutants`, 752b81d |
 | coverage, all runs | 90% of lines and branches | top 99.33% and 99.23%, slice 99.68% and 99.79% | `signoff run --only coverage`, 62ece1b; slice again on 752b81d |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
@@ -95,22 +104,29 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- The slice's detailed routing (S8, 10 threads) did not end: 27,142
-  violations after its first pass, 2,872 after the fourth, 601 after the
-  thirteenth, then 558 and 560, mostly end-of-line keep-out, shorts and
-  spacing on M2 to M4 (`runs/slice_route_bands.rst`). It was stopped
-  after pass 14. S8 is at 61% after about 13,000 hold buffers. Run S9, with the tree built
-  without insertion delay, reached global route with setup -2.2 ps, hold
-  met and 59%, and is the slice to route next.
-- Most of the slice's hold buffers come from its clock gates' tree. In S8
-  the tree builder matched the gates' tree with a chain of delay buffers,
-  whose delay grew by about 100 ps from placement to global route. The
-  flow now builds the tree without insertion delay (trial S9t): hold at
-  global route before repair improved from -150.8 ps on 3,209 register
-  inputs to -83.1 ps on 1,452, with 8,477 hold buffers after the tree
-  instead of 10,001. The gated branches still come up to about 300 ps
-  after the ungated registers, because each gate hangs on a leaf of the
-  registers' tree; S8's layout keeps the stock tree.
+- The slice is not signed off. S10's whole `signoff` run failed seven
+  checks (`runs/slice_route_chains.rst`, section 5): a constant output
+  (`lnk_req_kind[1]`, since listed under `[[allow]]` with its reason), the
+  router's 107 markers and 14 shorts, setup -54.2 ps and hold -15.0 ps,
+  port-register clock skew of 168 ps against 55.6 ps and clock-pin slew
+  of 154 ps against 60 ps, signal slew on 190 pins, the scan-out gates'
+  load and unbuffered scan ports, and IR drop. No ECO round has been run
+  on the routed database yet.
+- The slice's IR drop is 1.48% on VDD and 1.38% on VSS at 64.98 mW,
+  against its share of 0.4%. The worst spots are a row end in bank pair
+  1's register channel, which has one M5 strap, and the register files'
+  supply pins; 99.9% of nodes are within 0.44% and 0.52%. The slice's grid
+  needs more M5 (12% used by signals). With the top not measured, the
+  drop at 1.25 times peak power is not known; the slice's share alone
+  would be 1.85% there.
+- The clock gates hang on leaves of the registers' tree, so gated
+  registers are clocked 138 ps later than free ones on average and up to
+  213 ps later (slow corner). This fails sign-off's port-register skew and
+  costs hold buffers. Moving the gates up the tree (trial S11) removed the
+  lateness but slowed the whole tree by 69 ps and cost more buffers and
+  setup than it saved, so the moves need buffers of their own.
+- S10's detailed route was ended after four passes so that the slice could
+  reach GDS and sign-off sooner; a route to its end was not run.
 - The top's global route does not converge (design review F3). The router
   closes its top layer over a macro, so with M7 as the top layer nothing
   may cross a slice; naming M8 as the top layer with no capacity opens M7
@@ -124,24 +140,23 @@ link agent's and the counters' latencies that the specification lists.
   stopped in its tree step: setup repair left -230.9 ps, worse than T10,
   because the long link paths now run through the spread repeaters, and
   hold repair reached the resizer's buffer limit (RSZ-0060) after 18,005
-  buffers with -49.1 ps left. T11 has no global route.
+  buffers with -49.1 ps left. T11 has no global route. Without the
+  spread, a global route of T10 with M7 opened still listed more than
+  20,000 congested gcells after 15 rounds, in the column above the link
+  pins, where about 1,714 wires meet about 715 M7 tracks.
 - The top's remaining setup misses are on the APB hold gate's enable and,
   before repair, on the grant data from the north region into slices 0
   and 1 (T10).
 - T9 and T10 read the slice's clock-tree views; their figures are
   estimates, and the tap balance must be set again from the routed slice's
   insertion delay (`NETTLE_SLICE_INSERTION_PS`, 535 ps from S8's tree).
-- No GDS, power, IR, DRC, LVS or full `signoff` run exists for either
-  level, and no hold or setup figure at sign-off. The static IR drop at
-  1.25 times peak power is therefore not known. Of sign-off's checks, only
-  lock, design, bench, coverage, mutants and size were run on S8's tree
-  (`signoff run --only`, 5 passed). `make signoff` has not been run to its
-  end, and its run time is not known. Flat timing was tried only without
+  The top has no GDS, power, IR, DRC, LVS or sign-off run. `make signoff`
+  has not been run to its end. Flat timing was tried only without
   parasitics.
-- `.ci/run` took 28.5 minutes on a clean clone of e6d5780, over the
-  20-minute aim. The top's mutant check now runs on 6 threads (730 s,
-  against 977 s on 4), and the slice's flow through global placement with
-  the two early runs, on 4 threads, is now the long pole.
+- `.ci/run` took 28.2 minutes on a clean clone of dfe22bd, over the
+  20-minute aim, with the slice's detailed route running beside it. The
+  slice's placement in CI now has 8 threads and the two early runs go side
+  by side; their gain on an idle machine was not measured.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
   upgrade load in `msg_builder` (it changes request fields only while valid
   is low) and the PLRU reset value (the specification leaves that victim
