@@ -1090,8 +1090,7 @@ Chains are stitched after global placement. Each takes one patch of its
 domain's flops, and within it the flops behind one clock gate follow each
 other, with the runs behind more gates first. A gated flop is clocked later
 than a free one, so a chain then steps only towards an earlier clock or
-between gates of equal depth, and
-its shift needs no hold delay at those steps.
+between gates of equal depth, and its shift needs little hold delay.
 
 11 Verification
 ===============
