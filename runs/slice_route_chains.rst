@@ -39,8 +39,9 @@ the slow corner, because each gate hangs on a leaf of the registers' tree
 and its own tree comes on top. Every step from a free register into a gated
 one needs that much hold delay on the scan input, some ten BUFx2 stages.
 
-S9's own detailed route (11 threads, restarted with an end after pass 14)
-was stopped during its second pass, since the same corner would hold it.
+S9's own detailed route (11 threads, with an end after pass 14) left
+24,783 violations after its first pass and was stopped during its second,
+to give its threads to S10.
 
 2 Run S10: chains by clock gate
 ===============================
