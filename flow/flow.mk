@@ -11,11 +11,11 @@ PYTHON         ?= python3
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# CI's slice placement runs on 8 threads beside the top's mutant check on 6,
-# and so do the full slice and top runs.
+# CI's slice placement runs on 4 threads beside the two mutant checks on 6
+# and 4; the full slice and top runs take 8.
 ORFS           = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_SLICE     = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
-ORFS_SLICE_CI  = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
+ORFS_SLICE_CI  = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
 
 SLICE_BASE    = asap7/l2_slice/base

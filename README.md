@@ -56,8 +56,8 @@ registers (run T10), but its global route does not converge: the slices'
 outgoing link buses need about 1,714 M7 tracks above their pins where
 about 715 exist (design review F3, `runs/top_route_congestion.rst`). The
 top has no GDS and no sign-off run. `.ci/run` passed on a clean clone of
-commit dfe22bd in 28.2 minutes with an empty environment, on a machine
-busy with the slice's detailed route.
+commit f098a3a with an empty environment, in 37.8 minutes on a machine
+that was also running a detailed route of the slice.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -153,10 +153,12 @@ link agent's and the counters' latencies that the specification lists.
   The top has no GDS, power, IR, DRC, LVS or sign-off run. `make signoff`
   has not been run to its end. Flat timing was tried only without
   parasitics.
-- `.ci/run` took 28.2 minutes on a clean clone of dfe22bd, over the
-  20-minute aim, with the slice's detailed route running beside it. The
-  slice's placement in CI now has 8 threads and the two early runs go side
-  by side; their gain on an idle machine was not measured.
+- `.ci/run` took 28.2 minutes on a clean clone of dfe22bd and 37.8 on one
+  of f098a3a, both beside a detailed route of the slice, over the 20-minute
+  aim. With 8 threads the slice's placement in CI took 624 s against 488 s
+  on 4 in an earlier run, since the two mutant checks (6 and 4 threads)
+  run at the same time, so it is back on 4 threads. The two early runs now
+  go side by side. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
   upgrade load in `msg_builder` (it changes request fields only while valid
   is low) and the PLRU reset value (the specification leaves that victim
