@@ -155,10 +155,11 @@ link agent's and the counters' latencies that the specification lists.
   parasitics.
 - `.ci/run` took 28.2 minutes on a clean clone of dfe22bd and 37.8 on one
   of f098a3a, both beside a detailed route of the slice, over the 20-minute
-  aim. With 8 threads the slice's placement in CI took 624 s against 488 s
-  on 4 in an earlier run, since the two mutant checks (6 and 4 threads)
-  run at the same time, so it is back on 4 threads. The two early runs now
-  go side by side. CI was not timed on an idle machine.
+  aim. With 8 threads the slice's global placement in CI took 624 s,
+  against 488 s on 4 threads in an earlier run. The two mutant checks (6
+  and 4 threads) run at the same time, so 8 more threads oversubscribe the
+  15 cores, and the placement is back on 4. The two early runs now go side
+  by side. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
   upgrade load in `msg_builder` (it changes request fields only while valid
   is low) and the PLRU reset value (the specification leaves that victim
