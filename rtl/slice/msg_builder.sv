@@ -192,8 +192,6 @@ module msg_builder
   // ---------------------------------------------------------------------------
   // Port register, one beat a cycle
   // ---------------------------------------------------------------------------
-  logic out_gclk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lnk_rsp_valid <= 1'b0;
@@ -212,15 +210,13 @@ module msg_builder
     end
   end
 
-  clock_gate u_cg_out (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gclk        (out_gclk)
-  );
-
-  always_ff @(posedge out_gclk) begin
-    lnk_rsp_data <= beat_q ? head_data[255:128] : head_data[127:0];
+  // The data bits take the free clock with an enable, not a clock gate: a
+  // gate's branch put these port registers 175 ps behind the others at the
+  // slow corner, against a 55.6 ps window for port registers (run S10).
+  always_ff @(posedge clk) begin
+    if (load) begin
+      lnk_rsp_data <= beat_q ? head_data[255:128] : head_data[127:0];
+    end
   end
 
 endmodule

@@ -136,8 +136,6 @@ module rsp_out
   // ---------------------------------------------------------------------------
   // Port register
   // ---------------------------------------------------------------------------
-  logic out_gclk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid  <= 1'b0;
@@ -154,15 +152,13 @@ module rsp_out
     end
   end
 
-  clock_gate u_cg_out (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gclk        (out_gclk)
-  );
-
-  always_ff @(posedge out_gclk) begin
-    rsp_data <= from_queue ? head_data : enq_data0;
+  // The data bits take the free clock with an enable, not a clock gate: a
+  // gate's branch put these port registers 175 ps behind the others at the
+  // slow corner, against a 55.6 ps window for port registers (run S10).
+  always_ff @(posedge clk) begin
+    if (load) begin
+      rsp_data <= from_queue ? head_data : enq_data0;
+    end
   end
 
 endmodule
