@@ -73,6 +73,7 @@ export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PLACE_DENSITY                 = 0.62
 export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export NETTLE_SCAN_BUFFER            = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -85,6 +86,8 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7
 # (runs/slice_route_bands.rst, trial S9t).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                 -buf_list {$(CTS_BUF_LIST)}
+# post_cts.tcl gives each SRAM's clock pins a buffer of their own.
+export NETTLE_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl

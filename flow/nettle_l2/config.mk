@@ -92,6 +92,7 @@ export GPL_TIMING_DRIVEN             = 0
 # tiles overflowed, so the placer spreads by density alone.
 export GPL_ROUTABILITY_DRIVEN        = 0
 export NETTLE_SCAN_GATE              = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export NETTLE_SCAN_BUFFER            = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 # Repeaters on the link buses that run north over the slices land where the
 # buses cross a channel, a few hundred at one point, and the stock search of
 # 27 um cannot legalize them. The channel is long, so the search reaches

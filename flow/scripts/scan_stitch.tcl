@@ -314,6 +314,22 @@ proc chain_order {flops} {
     foreach entry $keyed {
         lappend order {*}[location_order [dict get $runs [lindex $entry 2]]]
     }
+    # A chain's first flop is a port register in every mode, since its scan
+    # input comes from a port, and port registers must arrive within 5% of
+    # the period of their mean. The free flop nearest the first gated one
+    # heads the chain, so that only that one step needs hold delay.
+    if {[dict exists $runs {}] && [llength $order] > [llength [dict get $runs {}]]} {
+        set lead [lindex $order 0]
+        set best ""
+        foreach flop [dict get $runs {}] {
+            set distance [expr {abs([by_x $flop] - [by_x $lead]) + abs([by_y $flop] - [by_y $lead])}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set head $flop
+            }
+        }
+        set order [linsert [lsearch -all -inline -not -exact $order $head] 0 $head]
+    }
     return $order
 }
 
@@ -351,14 +367,33 @@ dict for {source flops} $domains {
 # Stitch
 # -----------------------------------------------------------------------------
 set gate_master [$db findMaster $::env(NETTLE_SCAN_GATE)]
+set buffer_master [$db findMaster $::env(NETTLE_SCAN_BUFFER)]
+if {$gate_master eq "NULL" || $buffer_master eq "NULL"} {
+    utl::error FLW 919 "scan_stitch: no cell $::env(NETTLE_SCAN_GATE) or $::env(NETTLE_SCAN_BUFFER)"
+}
 set enable_net  [[$block findBTerm scan_en] getNet]
+
+# Each scan port meets a buffer of its own at its pin, as every other port
+# does; the chain's wire then starts or ends at that buffer.
+proc port_buffer {block master port name} {
+    set inst [odb::dbInst_create $block $master $name]
+    set box [$port getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    return $inst
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 foreach chain $chains domain_order $ordered {
     lassign $chain index in_net out_port
     lassign $domain_order source order
 
-    set previous $in_net
+    set in_port [lindex [$in_net getBTerms] 0]
+    set in_buffer [port_buffer $block $buffer_master $in_port "scan_in_buffer_$index"]
+    [$in_buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block "scan_in_chain_$index"]
+    [$in_buffer findITerm Y] connect $previous
     foreach flop $order {
         [$flop findITerm SI] connect $previous
         set output [$flop findITerm QN]
@@ -383,7 +418,11 @@ foreach chain $chains domain_order $ordered {
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $enable_net
-    [$gate findITerm Y] connect $out_net
+    set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gate_net
+    set out_buffer [port_buffer $block $buffer_master $out_port "scan_out_buffer_$index"]
+    [$out_buffer findITerm A] connect $gate_net
+    [$out_buffer findITerm Y] connect $out_net
 
     puts $report [format "chain %3d  clock %-8s  flops %4d  first %s  last %s" \
         $index $source [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
