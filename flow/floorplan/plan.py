@@ -200,20 +200,23 @@ def slice_plan(args):
     slots["queue_north"] = (queue_x, snap(middle_y + HALO, ROW), "R0")
     slots["queue_south"] = (queue_x, snap(middle_y - HALO - QUEUE_MACRO[1], ROW, up=False), "R0")
 
-    # pin regions along the die edges, in um from the edge's low end; the
-    # link pins stand over the data path, between bank pairs 1 and 2, so
-    # that link data crosses no bank pair (design review F1)
+    # pin regions along the die edges, in um from the edge's low end. The
+    # link pins spread along the whole north edge, west and east of the
+    # clock pin: at the top, the outgoing buses of the seven lower slices
+    # and the shared grant and probe buses cross the slices above them on
+    # M7, and a 52.5 um window between bank pairs 1 and 2 held about 715
+    # tracks for about 1,934 wires (design review F3). The inputs and the
+    # request channel take the west half, above the tag pipe and the
+    # tracker; the response channel the east half, above bank pairs 2 and 3.
     east_start = halves[1] + half
-    link_low = halves[0] + half
-    link_high = halves[1] - HALO
-    link_split = (link_low + link_high) / 2
+    clock_x = (die[0] + die[2]) / 2
     regions = {
         "request":  ("left", die[1] + CORE_MARGIN, die[3] - CORE_MARGIN),
         "response": ("right", die[1] + CORE_MARGIN, die[3] - CORE_MARGIN),
-        "link_in":  ("top", link_low, link_split),
-        "link_out": ("top", link_split, link_high),
+        "link_west": ("top", x0, clock_x - 1.5),
+        "link_east": ("top", clock_x + 1.5, x1),
         "scan":     ("bottom", x0, x1),
-        "clock":    ("top", (die[0] + die[2]) / 2 - 0.5, (die[0] + die[2]) / 2 + 0.5),
+        "clock":    ("top", clock_x - 0.5, clock_x + 0.5),
     }
 
     lines = [

@@ -32,12 +32,12 @@ set_io_pin_constraint -region [pin_region response] -group -order \
     -pin_names [port_names {rsp_valid rsp_ready rsp_last rsp_opcode* rsp_id* rsp_data*}]
 
 # -----------------------------------------------------------------------------
-# North: link, reset and status, clock at the middle
+# North: link, reset and status, clock at the middle. The link inputs and
+# the request channel west of the clock, the response channel east of it.
 # -----------------------------------------------------------------------------
-set_io_pin_constraint -region [pin_region link_in] \
-    -pin_names [port_names {rst_n enable lnk_prb_* lnk_gnt_* sweep_done evt_*}]
-set_io_pin_constraint -region [pin_region link_out] \
-    -pin_names [port_names {lnk_req_* lnk_rsp_*}]
+set_io_pin_constraint -region [pin_region link_west] \
+    -pin_names [port_names {rst_n enable lnk_prb_* lnk_gnt_* sweep_done evt_* lnk_req_*}]
+set_io_pin_constraint -region [pin_region link_east] -pin_names [port_names {lnk_rsp_*}]
 set_io_pin_constraint -region [pin_region clock] -pin_names [port_names {clk}]
 
 # -----------------------------------------------------------------------------
