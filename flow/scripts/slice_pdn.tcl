@@ -19,19 +19,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.40  -offset 0.300
+# M5 at 2.7 um: at 5.4 um a bank channel's rows held one strap, and a row
+# end 5.2 um from it dropped 10.3 mV of the slice's 2.8 mV (run S10).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.70  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # -----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # -----------------------------------------------------------------------------
 # The macros' supply pins are M4 stripes across their width. M5 straps over
-# each macro drop onto them and rise to the core grid's M6.
+# each macro drop onto them and rise to the core grid's M6. A register file
+# is 8.36 um wide and draws 1 mW: two straps at 5.4 um left 9.6 mV at its
+# pins (run S10), so it gets one every 1.08 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.40 -offset 1.0
+    -cells {fakeram_256x128 fakeram7_64x256} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.70 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name regfiles -voltage_domains CORE -macro \
+    -cells {fakeregfile_64x64} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
