@@ -6,9 +6,12 @@
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
-# Each SRAM taken off by pre_cts.tcl joins the nearest leaf net of the
-# register tree that no clock gate feeds, so it is clocked with the
-# registers around it.
+# Each SRAM taken off by pre_cts.tcl gets a clock buffer of its own beside
+# its clock pins, driven from the nearest leaf net of the register tree that
+# no clock gate feeds, so it is clocked with the registers around it. An
+# SRAM clock pin loads 25 fF; hung on a leaf net directly, two of them and
+# up to 32 um of wire took the leaf's far registers to 154 ps of clock slew
+# (run S10), against 60 ps.
 set block [ord::get_db_block]
 
 proc ungated_leaf {net} {
@@ -58,12 +61,29 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] && ![llength
     utl::error FLW 962 "post_cts: no ungated leaf of the register tree"
 }
 
-if {[info exists ::sram_clock_pins]} {
+if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
+    set buffer_master [[ord::get_db] findMaster $::env(NETTLE_SRAM_CLOCK_BUFFER)]
+    if {$buffer_master eq "NULL"} {
+        utl::error FLW 964 "post_cts: no cell $::env(NETTLE_SRAM_CLOCK_BUFFER)"
+    }
+    # the clock pins of each SRAM, with their centre
+    set srams [dict create]
     foreach entry $::sram_clock_pins {
         lassign $entry sram pin_name
-        set box [[$sram findITerm $pin_name] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend srams [$sram getName] $pin_name
+    }
+    set count 0
+    dict for {name pin_names} $srams {
+        set sram [$block findInst $name]
+        set xs {}
+        set ys {}
+        foreach pin_name $pin_names {
+            set box [[$sram findITerm $pin_name] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
         set best ""
         foreach leaf $leaves {
             lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
@@ -73,9 +93,19 @@ if {[info exists ::sram_clock_pins]} {
                 set best_distance $distance
             }
         }
-        [$sram findITerm $pin_name] connect [lindex $best 1]
-        puts [format "post_cts: %s/%s on %s, %.1f um away" [$sram getName] $pin_name [[lindex $best 1] getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$count"]
+        set net [odb::dbNet_create $block "clknet_sram_$count"]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [lindex $best 1]
+        [$buffer findITerm Y] connect $net
+        foreach pin_name $pin_names {
+            [$sram findITerm $pin_name] connect $net
+        }
+        puts [format "post_cts: %s/{%s} on clkbuf_sram_%d, from %s %.1f um away" $name [join $pin_names ,] \
+            $count [[lindex $best 1] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        incr count
     }
 }
 
