@@ -649,7 +649,7 @@ top and one for each slice, all loaded from the synchronizer on the same edge
 ``clk`` runs at 1.111 ns and ``apb_clk`` at 10 ns, asynchronous to ``clk``. No
 clock is divided or generated inside the cluster. Clock gates are used
 throughout, only through ``clock_gate``, with the test enable tied to
-``scan_en``. The slice has 71 of them, on the request entries' fields, the
+``scan_en``. The slice has 69 of them, on the request entries' fields, the
 write-back entries' sectors, the tag words, the bank channel registers, the
 data stages and the queue slots, and the top has 97.
 
