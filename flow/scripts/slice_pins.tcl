@@ -35,9 +35,32 @@ set_io_pin_constraint -region [pin_region response] -group -order \
 # North: link, reset and status, clock at the middle. The link inputs and
 # the request channel west of the clock, the response channel east of it.
 # -----------------------------------------------------------------------------
-set_io_pin_constraint -region [pin_region link_west] \
-    -pin_names [port_names {rst_n enable lnk_prb_* lnk_gnt_* sweep_done evt_* lnk_req_*}]
-set_io_pin_constraint -region [pin_region link_east] -pin_names [port_names {lnk_rsp_*}]
+# The link pins are set at even steps along their regions, each on the
+# nearest M5 track, in name order. Left to place_pins, the response channel
+# gathered within 88 um, and at the top the seven lower slices' buses then
+# need more M7 tracks than cross that width.
+proc spread_pins {group patterns} {
+    lassign [dict get $::plan_pins $group] edge low high
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M5]
+    set grid  [$block findTrackGrid $layer]
+    set tracks [lsort -integer -unique [$grid getGridX]]
+    set units [$block getDbUnitsPerMicron]
+    set top   [[$block getDieArea] yMax]
+    set names [port_names $patterns]
+    set step  [expr {($high - $low) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set target [expr {round(($low + ($index + 0.5) * $step) * $units)}]
+        set track [lindex $tracks [expr {max(0, [lsearch -sorted -integer -bisect $tracks $target])}]]
+        place_pin -pin_name $name -layer M5 -location [list [expr {double($track) / $units}] [expr {double($top) / $units}]] \
+            -pin_size {0.024 0.168} -force_to_die_boundary
+        incr index
+    }
+}
+
+spread_pins link_west {rst_n enable sweep_done evt_* lnk_req_* lnk_prb_* lnk_gnt_*}
+spread_pins link_east {lnk_rsp_*}
 set_io_pin_constraint -region [pin_region clock] -pin_names [port_names {clk}]
 
 # -----------------------------------------------------------------------------
