@@ -476,25 +476,21 @@ the top's clock distribution and the top's routing.
        may cross a slice at all, and the link buses fell onto the slices'
        blocked layers.
      - blocking
-     - Open. With M8 named as the top layer and derated to nothing, so
-       that no signal can use it, M7 over the slices carries the buses
-       (M7 demand 79,067 to 983,451) and the overflow halves to 1,194,647.
-       What remains lies over the link-pin window, where all eight
-       slices' buses rise to M7 within about 75 um. The top's flow now
-       places the buses' repeaters in the channels at spread x positions,
-       so that each bus jogs once and runs straight on M7
-       (``flow/scripts/top_link_buses.tcl``), and names M8 as the global
-       route's top layer (``flow/scripts/top_grt_layers.tcl``); whether
-       the buses then fit is not yet known. Without the spread, a global
-       route with M7 opened still listed over 20,000 congested gcells
-       after 15 rounds, in the column above the link pins. About 1,714
-       wires cross slice 7 there (seven slices' 220 outgoing link nets and
-       the 174 shared grant and probe nets) against about 715 M7 tracks
-       in the 52.5 um window, so each slice's outgoing bus must leave the
-       window sideways by up to about 100 um. Either the top spreads them
-       (run T11 stopped in its tree step) or the slice's outgoing link
-       pins spread along its north edge, which would move the output
-       registers' wiring into the band above bank pairs 2 and 3.
+     - With M8 named as the top layer and derated to nothing, so that no
+       signal can use it, M7 over the slices carries the buses (M7 demand
+       79,067 to 983,451) and the overflow halves to 1,194,647. What
+       remained lay over the link-pin window, where all eight slices' buses
+       rose to M7 within about 75 um. About 1,714 wires cross slice 7 there
+       (seven slices' 220 outgoing link nets and the 174 shared grant and
+       probe nets) against about 715 M7 tracks in the 52.5 um window, and
+       a global route with M7 opened still listed over 20,000 congested
+       gcells after 15 rounds. The slice's link pins therefore spread along
+       its whole north edge: the incoming channels and ``lnk_req_*`` west
+       of the clock pin, over the tag pipe and bank pairs 0 and 1, and
+       ``lnk_rsp_*`` east of it, over bank pairs 2 and 3
+       (``flow/floorplan/plan.py``). Their wires run east and west in the
+       5.4 um band of rows above the bank pairs, which crosses no macro.
+       This reverses the pin window of F1.
      - run T10 (``runs/top_route_congestion.rst``)
    * - F4
      - The slice's detailed route stalled at 560 violations (run S8).
@@ -514,3 +510,36 @@ the top's clock distribution and the top's routing.
        (``flow/scripts/scan_stitch.tcl``). Run S10: 4,729 hold buffers,
        713 of them on scan inputs, and 874 in the corner.
      - run S10 (``runs/slice_route_chains.rst``)
+   * - F5
+     - The slice's port registers were spread over 168 ps at the slow
+       corner against 5% of the period (55.6 ps): 513 of 793 were outside
+       that window around their mean (run S10, sign-off check clocks). The
+       256 data bits of ``rsp_data`` and ``lnk_rsp_data`` hung behind their
+       own clock gates, whose branches arrive 175 ps after the free
+       registers, and each chain's first flop, which takes its scan input
+       from a port, was the chain's latest gated flop (F4).
+     - serious
+     - The two port registers take the free clock with an enable (RTL,
+       ``rsp_out`` and ``msg_builder``), and each chain starts at a free
+       flop (``flow/scripts/scan_stitch.tcl``). The top's port registers
+       follow the same rule.
+     - run S12
+   * - F6
+     - The clock pins of 75 registers saw up to 154 ps of slew at the
+       typical corner against 60 ps (run S10). Every one of them sat on a
+       leaf net that also drove an SRAM's clock pin, which loads 25 fF,
+       hung there directly after the tree was built and up to 32 um away.
+     - serious
+     - Each SRAM's clock pins get a ``BUFx8`` of their own beside them, fed
+       from the nearest free leaf (``flow/scripts/post_cts.tcl``).
+     - run S12
+   * - F7
+     - The slice dropped 1.48% on VDD and 1.38% on VSS against its 0.4%
+       share (run S10). 99.9% of nodes were within 0.44%. The worst lay at
+       the row ends of a bank channel, whose 6.5 um of rows held one M5
+       strap at 5.4 um pitch, beside two clock buffers, and at the register
+       files' supply pins, which two M5 straps fed.
+     - serious
+     - M5 straps at 2.7 um in the core and over the SRAMs, and at 1.08 um
+       over the register files (``flow/scripts/slice_pdn.tcl``).
+     - run S12

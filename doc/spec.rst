@@ -744,7 +744,7 @@ starting utilization, counted as cell and macro area over core area. The
 outline is placed on a grid of 0.432 um across and 1.08 um up, which the site,
 the row and the M4 and M5 pitches all divide, and the core is set 1.08 um in
 from each edge. The derivation is below, from the synthesis with 24 tracker
-entries.
+entries and the port registers on the free clock (section 6.1).
 
 ======================================================  ==================
 item                                                    value
@@ -753,14 +753,14 @@ data macros, 8 x 16.72 x 84.00                          11,235.8 um2
 tag macro, 33.25 x 46.80                                1,556.1 um2
 register files, 2 x 8.36 x 28.00                        468.2 um2
 macros                                                  13,260.1 um2
-standard cells at synthesis                             6,153.9 um2
-core area at 53%, 19,414.0 / 0.53                       36,630.2 um2
+standard cells at synthesis                             6,208.5 um2
+core area at 53%, 19,468.6 / 0.53                       36,733.2 um2
 core height, 84.00 + 2 x (2.16 + 0.54 + 5.40), on grid  100.44 um
-core width, 36,630.2 / 100.44                           364.70 um
-outline width, 364.70 + 2 x 1.08, on grid               367.200 um
+core width, 36,733.2 / 100.44                           365.72 um
+outline width, 365.72 + 2 x 1.08, on grid               368.064 um
 outline height, 100.44 + 2 x 1.08                       102.60 um
-core width on the grid, 367.200 - 2 x 1.08              365.040 um
-utilization, 19,414.0 / (365.040 x 100.44)              53.0%
+core width on the grid, 368.064 - 2 x 1.08              365.904 um
+utilization, 19,468.6 / (365.904 x 100.44)              53.0%
 ======================================================  ==================
 
 The height is set by the data macros, which stand upright with their M4 pins
@@ -854,10 +854,10 @@ edge   pins   signals
 =====  =====  ==========================================================
 west   203    ``req_*``
 east   143    ``rsp_*``
-north  405    398 ``lnk_*`` over the data path between bank pairs 1
-              and 2, incoming to the west with ``rst_n``, ``enable``,
-              ``sweep_done`` and three ``evt_*``, outgoing to the east,
-              ``clk`` at the middle of the edge
+north  405    398 ``lnk_*`` along the whole edge, the incoming channels
+              and ``lnk_req_*`` west of ``clk`` with ``rst_n``,
+              ``enable``, ``sweep_done`` and three ``evt_*``,
+              ``lnk_rsp_*`` east of it, ``clk`` at the middle
 south  91     ``scan_*``
 total  842
 =====  =====  ==========================================================
@@ -1025,8 +1025,10 @@ on M8, each joined by vias only to bumps of its own rail. M8 allows straps of
 at most 2.0 um, so each rail has at least two 1.6 um straps a column and a
 row. The top adds M7 vertical straps at about 10 um pitch over the whole
 outline, and M5, M6 and rails in its own regions. A slice has M1 and M2 rails,
-M5 and M6 straps, and M5 straps over its macros to reach their M4 supply pins.
-Its M6 straps are its supply pins, joined by the top's M7 straps.
+M5 straps at 2.7 um and M6 straps at 10.8 um, and M5 straps over its macros
+to reach their M4 supply pins, at 2.7 um over the SRAMs and 1.08 um over the
+register files. Its M6 straps are its supply pins, joined by the top's M7
+straps.
 
 9.2 IR budget
 -------------
@@ -1090,7 +1092,12 @@ Chains are stitched after global placement. Each takes one patch of its
 domain's flops, and within it the flops behind one clock gate follow each
 other, with the runs behind more gates first. A gated flop is clocked later
 than a free one, so a chain then steps only towards an earlier clock or
-between gates of equal depth, and its shift needs little hold delay.
+between gates of equal depth, and its shift needs little hold delay. The
+one exception is the chain's first flop, which takes its scan input from a
+port and so counts as a port register (section 6.1). It is a free flop, the
+one nearest the first gated run. Every scan port meets a ``BUFx4`` at its pin,
+and the last flop drives ``scan_out`` through an AND with ``scan_en`` and
+that buffer.
 
 11 Verification
 ===============

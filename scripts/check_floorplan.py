@@ -190,25 +190,14 @@ def check_keepouts(report, design, config, masters, args):
                  + "".join(f"\n      {line}" for line in (intruders + clashes)[:10]))
 
 
-def data_path_span(design, config, masters):
-    """The gap between bank pairs 1 and 2, less bank 2's keep-out, over which the slice's link pins stand."""
-    banks = sorted(footprint(c, masters) for c in design["components"].values()
-                   if c["master"] == "fakeram_256x128" and c["at"])
-    if len(banks) != 8:
-        return None
-    return banks[3][2], banks[4][0] - float(config.get("MACRO_ROWS_HALO_X", HALO))
-
-
-def pin_rules(level, die, span=None):
+def pin_rules(level, die):
     middle = (die[0] + die[2]) / 2
     if level == "l2_slice":
-        low, high = span if span else (middle, middle)
-        split = (low + high) / 2
         return [
             (r"req_", "west", None),
             (r"rsp_", "east", None),
-            (r"(lnk_prb_|lnk_gnt_|rst_n$|enable$|sweep_done$|evt_)", "north", lambda x: low <= x <= split),
-            (r"(lnk_req_|lnk_rsp_)", "north", lambda x: split <= x <= high),
+            (r"(lnk_prb_|lnk_gnt_|lnk_req_|rst_n$|enable$|sweep_done$|evt_)", "north", lambda x: x < middle - 0.5),
+            (r"lnk_rsp_", "north", lambda x: x > middle + 0.5),
             (r"clk$", "north", lambda x: abs(x - middle) <= 2.0),
             (r"scan_", "south", None),
         ]
@@ -225,13 +214,7 @@ def check_pins(report, design, config, masters, args):
     die = design["die"]
     wrong = []
     judged = 0
-    span = None
-    if args.level == "l2_slice":
-        span = data_path_span(design, config, masters)
-        if span is None:
-            wrong.append("the data macros are not all placed, so the link pins' span is unknown")
-            span = (0.0, 0.0)
-    rules = pin_rules(args.level, die, span)
+    rules = pin_rules(args.level, die)
     for name, pin in sorted(design["pins"].items()):
         if pin["special"]:
             continue
