@@ -393,7 +393,6 @@ foreach chain $chains domain_order $ordered {
     [$in_buffer findITerm A] connect $in_net
     set previous [odb::dbNet_create $block "scan_in_chain_$index"]
     [$in_buffer findITerm Y] connect $previous
-    $in_buffer setDoNotTouch 1
     foreach flop $order {
         [$flop findITerm SI] connect $previous
         set output [$flop findITerm QN]
@@ -423,7 +422,6 @@ foreach chain $chains domain_order $ordered {
     set out_buffer [port_buffer $block $buffer_master $out_port "scan_out_buffer_$index"]
     [$out_buffer findITerm A] connect $gate_net
     [$out_buffer findITerm Y] connect $out_net
-    $out_buffer setDoNotTouch 1
 
     puts $report [format "chain %3d  clock %-8s  flops %4d  first %s  last %s" \
         $index $source [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
