@@ -651,7 +651,9 @@ clock is divided or generated inside the cluster. Clock gates are used
 throughout, only through ``clock_gate``, with the test enable tied to
 ``scan_en``. The slice has 69 of them, on the request entries' fields, the
 write-back entries' sectors, the tag words, the bank channel registers, the
-data stages and the queue slots, and the top has 97.
+data stages and the queue slots, and the top has 75. Port registers of the top
+take the free clock with an enable instead, so that they arrive together with
+the other port registers.
 
 The crossings between the clocks and from the reset pins are listed below.
 Each passes through ``sync_2ff``, or is data held stable and qualified by a

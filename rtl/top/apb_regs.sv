@@ -100,10 +100,6 @@ module apb_regs
   logic        pending;
   logic        core_done;
   logic        core_abort;
-  logic        prdata_load;
-  logic        scratch_load;
-  logic        prdata_clk;
-  logic        scratch_clk;
 
   assign start      = apb_psel && !active;
   assign access_end = apb_psel && apb_penable && apb_pready;
@@ -168,40 +164,23 @@ module apb_regs
   // Data registers
   // ---------------------------------------------------------------------------
   // prdata reads zero on writes and errors. A core read takes core_hold, which
-  // the core domain keeps still while read_request is high.
-  assign prdata_load  = !apb_rst_n || start || core_done;
-  assign scratch_load = !apb_rst_n || (access_end && apb_pwrite && word == 10'd1);
-
-  clock_gate u_prdata_gate (
-    .clk         (apb_clk),
-    .enable      (prdata_load),
-    .test_enable (scan_en),
-    .gclk        (prdata_clk)
-  );
-
-  always_ff @(posedge prdata_clk) begin
+  // the core domain keeps still while read_request is high. Both registers
+  // meet APB pins, so they take the free clock with an enable rather than a
+  // clock gate, which would put them well behind the other APB port registers.
+  always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
     end else if (core_done) begin
       apb_prdata <= core_hold;
-    end else if (is_local && !apb_pwrite) begin
-      apb_prdata <= local_data;
-    end else begin
-      apb_prdata <= '0;
+    end else if (start) begin
+      apb_prdata <= (is_local && !apb_pwrite) ? local_data : '0;
     end
   end
 
-  clock_gate u_scratch_gate (
-    .clk         (apb_clk),
-    .enable      (scratch_load),
-    .test_enable (scan_en),
-    .gclk        (scratch_clk)
-  );
-
-  always_ff @(posedge scratch_clk) begin
+  always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       scratch <= '0;
-    end else begin
+    end else if (access_end && apb_pwrite && word == 10'd1) begin
       scratch <= apb_pwdata;
     end
   end

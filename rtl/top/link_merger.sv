@@ -437,17 +437,13 @@ module link_merger
     assign entry[e] = message_q;
   end
 
-  logic out_clk;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free && (from_queue || merge_valid)),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    {out_slice, out_local, out_last, out_data} <= from_queue ? entry[read_index] : merge_message;
+  // The output register drives the link pins, so it takes the free clock with
+  // an enable. Behind a clock gate it would arrive well after the other port
+  // registers.
+  always_ff @(posedge clk) begin
+    if (out_free && (from_queue || merge_valid)) begin
+      {out_slice, out_local, out_last, out_data} <= from_queue ? entry[read_index] : merge_message;
+    end
   end
 
 endmodule

@@ -118,8 +118,6 @@ module slice_receiver #(
   // An empty queue passes the slice's beat straight to the output register,
   // through the only mux between a slice pin and a top flop. That keeps the
   // response path at one register.
-  logic out_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -128,15 +126,13 @@ module slice_receiver #(
     end
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free && (from_queue || credit_2)),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= from_queue ? entry[read_index] : slice_data;
+  // The data bits drive cluster pins, so they take the free clock with an
+  // enable. Behind a clock gate they would arrive well after the other port
+  // registers.
+  always_ff @(posedge clk) begin
+    if (out_free && (from_queue || credit_2)) begin
+      out_data <= from_queue ? entry[read_index] : slice_data;
+    end
   end
 
 endmodule

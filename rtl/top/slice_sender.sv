@@ -10,7 +10,9 @@ module slice_sender #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             scan_en,       // unread without STAGE
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             open,
 
   // cluster side, same-cycle valid and ready
@@ -45,6 +47,10 @@ module slice_sender #(
   // ---------------------------------------------------------------------------
   // With STAGE set, a beat taken at the pins is registered first and routed
   // in the next cycle, so the pins reach only this register and in_ready.
+  // Every register that meets a cluster pin runs on the free clock with an
+  // enable, because a clock gate's branch puts it well behind the other port
+  // registers. Without the stage the entries and the output register meet
+  // the pins as well, and only with it do they keep their clock gates.
   logic             take;
   logic             beat_valid;
   logic [LANES-1:0] beat_lane;
@@ -55,8 +61,6 @@ module slice_sender #(
   assign take = in_valid && accept;
 
   if (STAGE) begin : gen_stage
-    logic stage_clk;
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         beat_valid <= 1'b0;
@@ -65,16 +69,11 @@ module slice_sender #(
       end
     end
 
-    clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (accept),
-      .test_enable (scan_en),
-      .gclk        (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk) begin
-      beat_lane <= in_lane;
-      beat_data <= in_data;
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        beat_lane <= in_lane;
+        beat_data <= in_data;
+      end
     end
   end else begin : gen_direct
     assign beat_valid = take;
@@ -179,7 +178,6 @@ module slice_sender #(
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
-    logic             entry_clk;
     logic [LANES-1:0] lane_q;
     logic [WIDTH-1:0] data_q;
 
@@ -193,16 +191,27 @@ module slice_sender #(
       end
     end
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (insert[e]),
-      .test_enable (scan_en),
-      .gclk        (entry_clk)
-    );
+    if (STAGE) begin : gen_gated
+      logic entry_clk;
 
-    always_ff @(posedge entry_clk) begin
-      lane_q <= beat_lane;
-      data_q <= beat_data;
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (insert[e]),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        lane_q <= beat_lane;
+        data_q <= beat_data;
+      end
+    end else begin : gen_enabled
+      always_ff @(posedge clk) begin
+        if (insert[e]) begin
+          lane_q <= beat_lane;
+          data_q <= beat_data;
+        end
+      end
     end
 
     assign entry_lane[e] = lane_q;
@@ -231,22 +240,33 @@ module slice_sender #(
     end
   end
 
-  logic out_clk;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (send),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
   // With COPIES above one, each group of LANES/COPIES lanes has its own copy
   // of the payload register, which stands among its slices. The keep holds the
   // copies apart in synthesis.
-  for (genvar c = 0; c < COPIES; c++) begin : gen_copy
-    (* keep *)
-    always_ff @(posedge out_clk) begin
-      slice_data[c*WIDTH +: WIDTH] <= send_data;
+  if (STAGE) begin : gen_gated_out
+    logic out_clk;
+
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (send),
+      .test_enable (scan_en),
+      .gclk        (out_clk)
+    );
+
+    for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+      (* keep *)
+      always_ff @(posedge out_clk) begin
+        slice_data[c*WIDTH +: WIDTH] <= send_data;
+      end
+    end
+  end else begin : gen_enabled_out
+    for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (send) begin
+          slice_data[c*WIDTH +: WIDTH] <= send_data;
+        end
+      end
     end
   end
 
