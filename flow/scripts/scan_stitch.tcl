@@ -348,7 +348,38 @@ dict for {source flops} $domains {
             lappend free $flop
         }
     }
-    foreach patch [patches $free $count] {
+    # A patch of gated flops alone borrows the nearest free flop of another
+    # patch, which then heads its chain.
+    set patch_list [patches $free $count]
+    for {set index 0} {$index < [llength $patch_list]} {incr index} {
+        set patch [lindex $patch_list $index]
+        if {[lsearch -exact [lmap flop $patch { llength [clock_gates $flop] }] 0] >= 0} {
+            continue
+        }
+        set x [centroid by_x $patch]
+        set y [centroid by_y $patch]
+        set best ""
+        for {set other 0} {$other < [llength $patch_list]} {incr other} {
+            set members [lindex $patch_list $other]
+            set candidates [lsearch -all -inline -not -exact [lmap flop $members { expr {[llength [clock_gates $flop]] ? "" : $flop} }] ""]
+            if {$other == $index || [llength $candidates] < 2} {
+                continue
+            }
+            foreach flop $candidates {
+                set distance [expr {abs([by_x $flop] - $x) + abs([by_y $flop] - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set lender $other
+                    set borrowed $flop
+                }
+            }
+        }
+        if {$best ne ""} {
+            lset patch_list $lender [lsearch -all -inline -not -exact [lindex $patch_list $lender] $borrowed]
+            lset patch_list $index [linsert $patch 0 $borrowed]
+        }
+    }
+    foreach patch $patch_list {
         set order {}
         foreach flop [chain_order $patch] {
             lappend order $flop
