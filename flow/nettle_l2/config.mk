@@ -99,10 +99,11 @@ export NETTLE_SCAN_BUFFER            = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 # 150 um along it.
 export DETAIL_PLACEMENT_ARGS         = -max_displacement {150 30}
 export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
-# Each link net joining one slice to the north region gets two repeaters at
-# an x position of its own (flow/scripts/top_link_buses.tcl), so that the
-# buses spread over the slices' width instead of crowding over their pins.
-export NETTLE_LINK_BUSES             = 1
+# With NETTLE_LINK_BUSES = 1, each link net joining one slice to the north
+# region gets two repeaters at an x position of its own
+# (flow/scripts/top_link_buses.tcl). The slice's link pins now spread along
+# its whole north edge, so the buses need no spreading of their own.
+export NETTLE_LINK_BUSES             = 0
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -114,9 +115,10 @@ export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/top_clock.tcl
 # about 180 ps after their tap, so four stages and the tap buffer make up
 # the difference.
 export NETTLE_TAP_DELAY_STAGES ?= 4
-# The slice's mean register clock arrival from its pin, slow corner, after
-# its tree (run S8); top_tap_balance.tcl sets each tap's delay line to it.
-export NETTLE_SLICE_INSERTION_PS ?= 535
+# The slice's mean port-register clock arrival from its pin, slow corner,
+# after its tree (run S12, placement parasitics); top_tap_balance.tcl sets
+# each tap's delay line to it.
+export NETTLE_SLICE_INSERTION_PS ?= 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
