@@ -49,7 +49,7 @@ else
 $(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final, cts or placed)
 endif
 
-.PHONY: synth-slice place-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top outline \
+.PHONY: synth-slice place-slice eco-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top \
         congestion-map-slice congestion-map-top-trial
 
@@ -105,6 +105,18 @@ abstract-slice-cts:
 # Rewrites both levels' outline.mk from the slice's synthesis count.
 outline: synth-slice
 	$(PYTHON) flow/floorplan/plan.py outline --slice-stat $(SLICE_REPORTS)/synth_stat.txt
+
+# -----------------------------------------------------------------------------
+# Post-route ECO
+# -----------------------------------------------------------------------------
+# Repairs the slice's detailed-routed database in place, keeping the input as
+# 5_2_route_pre_eco.odb, and carries the result on to the final database and
+# GDS. It runs on exactly four threads, so that its result is repeatable.
+ORFS_SLICE_ECO = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
+
+eco-slice:
+	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_SLICE_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # -----------------------------------------------------------------------------
 # Top

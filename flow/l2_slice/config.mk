@@ -92,6 +92,12 @@ export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+# Run S10 lost 53 ps of setup from global route to extraction (-1.1 to
+# -54.2 ps) and left 190 pins over the 320 ps slew limit, the worst at
+# 398 ps, so global route's repair works to these margins.
+export SETUP_SLACK_MARGIN     = 30
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,437 @@
+# =============================================================================
+# slice_eco.tcl : post-route timing and electrical repair of the slice
+# =============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# The routed database is kept as the ECO's input, so a second run starts
+# from the same layout and gives the same result.
+set input 5_2_route_pre_eco.odb
+if {![file exists $results/$input]} {
+    file rename $results/5_2_route.odb $results/$input
+}
+
+set ::eco_times {}
+set ::eco_lines {}
+
+proc timed {label body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    lappend ::eco_times [list $label $seconds]
+    puts [format "slice_eco: %s took %.1f s" $label $seconds]
+}
+
+proc note {line} {
+    puts "slice_eco: $line"
+    lappend ::eco_lines $line
+}
+
+proc count_lines {file pattern} {
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp -- $pattern $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# Worst slack, failing endpoints and limit misses at each corner.
+proc report_corners {label} {
+    foreach corner $::env(CORNERS) {
+        set scene  [sta::find_scene $corner]
+        set prefix $::env(REPORTS_DIR)/5_2_eco_${label}_$corner
+        report_checks -scenes $corner -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} \
+            > $prefix.setup.rpt
+        report_checks -scenes $corner -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} \
+            > $prefix.hold.rpt
+        report_checks -scenes $corner -path_delay max -slack_max 0 -group_path_count 100000 -format end \
+            > $prefix.setup_end.rpt
+        report_checks -scenes $corner -path_delay min -slack_max 0 -group_path_count 100000 -format end \
+            > $prefix.hold_end.rpt
+        report_check_types -scenes $corner -max_slew -violators > $prefix.slew.rpt
+        report_check_types -scenes $corner -max_capacitance -violators > $prefix.cap.rpt
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+        set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+        set tns   [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+        note [format "%-6s %-2s setup %8.1f ps (%d endpoints, TNS %.1f ps)  hold %7.1f ps (%d endpoints)  slew misses %d  cap misses %d" \
+            $label $corner $setup [count_lines $prefix.setup_end.rpt VIOLATED] $tns \
+            $hold [count_lines $prefix.hold_end.rpt VIOLATED] \
+            [count_lines $prefix.slew.rpt VIOLATED] [count_lines $prefix.cap.rpt VIOLATED]]
+    }
+}
+
+# One OpenRCX set serves both corners, read into each as its own SPEF, since
+# a single read left the fast corner's hold a few ps off sign-off's.
+proc extract_routed {spef} {
+    if {![info exists ::rcx_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::rcx_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc signal_net {net} {
+    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# -----------------------------------------------------------------------------
+# Design and constraints
+# -----------------------------------------------------------------------------
+timed load {
+    load_design $input 5_1_grt.sdc
+    source $::env(FASTROUTE_TCL)
+    set ::clock_tree_built 1
+    source $::env(NETTLE_SDC)
+    set_propagated_clock [all_clocks]
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+}
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Timing before
+# -----------------------------------------------------------------------------
+timed extract_before {
+    extract_routed $results/5_2_route_pre_eco.spef
+}
+timed report_before {
+    report_corners before
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree held
+# -----------------------------------------------------------------------------
+# The clock nets are marked dont_touch for the repair, and the marks are
+# taken off again before the database is written. Their driving cells stay
+# free, because the resizer stops (RSZ-3006) where it would buffer the enable
+# of a dont_touch clock gate.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        lappend clock_nets $net
+        $net setDoNotTouch 1
+    }
+}
+note "held: [llength $clock_nets] clock nets"
+
+# -----------------------------------------------------------------------------
+# State before repair
+# -----------------------------------------------------------------------------
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The global routes that are read back from the detailed wires miss a pin
+# on some nets, and a buffer tree built from them stops the repair
+# (RSZ-0074). repair_design therefore buffers on Steiner trees, with the
+# nets it changes estimated the same way. repair_timing estimates its nets
+# from new global routes on a routed design; should it meet such a net, it
+# is run again without buffering. Every other net keeps its extracted
+# parasitics.
+global_route -start_incremental
+
+# repair_design judges slew at the driver, which misses the slew that a long
+# routed net adds on its way (net12753 of S10: 358 ps at its far loads against
+# 320). A margin of 15% on slew and capacitance takes those nets in.
+timed repair_design {
+    est::set_parasitics_src placement
+    set ::env(SLEW_MARGIN) 15
+    set ::env(CAP_MARGIN)  15
+    repair_design_helper
+}
+
+# The scan_out gates sit at the last flop of their chain, up to 400 um from
+# their port, and repair_design leaves such a driver over its Liberty
+# capacitance. Each one left is sized up within its family.
+timed resize_drivers {
+    for {set step 0} {$step < 3} {incr step} {
+        report_check_types -max_capacitance -violators > $reports/5_2_eco_cap_drivers.rpt
+        set drivers {}
+        set channel [open $reports/5_2_eco_cap_drivers.rpt]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} {
+                lappend drivers $name
+            }
+        }
+        close $channel
+        if {![llength $drivers]} {
+            break
+        }
+        foreach name [lsort -unique $drivers] {
+            set master [get_property [get_cells $name] ref_name]
+            if {![regexp {^(.*x)([0-9]+)(_ASAP7.*)$} $master -> family size suffix]} {
+                continue
+            }
+            set larger ""
+            foreach cell [get_lib_cells -quiet */${family}*${suffix}] {
+                set cell_name [get_name $cell]
+                if {![regexp "^${family}(\[0-9\]+)${suffix}\$" $cell_name -> other] || $other <= $size} {
+                    continue
+                }
+                if {1 in [lmap pattern $::env(DONT_USE_CELLS) {string match $pattern $cell_name}]} {
+                    continue
+                }
+                if {$larger eq "" || $other < [lindex $larger 0]} {
+                    set larger [list $other $cell_name]
+                }
+            }
+            if {$larger ne ""} {
+                replace_cell $name [lindex $larger 1]
+                note "resized $name from $master to [lindex $larger 1] for its capacitance"
+            }
+        }
+    }
+}
+
+foreach check {setup hold} {
+    timed repair_$check {
+        if {[catch {repair_timing_helper -$check} message]} {
+            if {![string match *RSZ-0074* $message]} {
+                error $message
+            }
+            note "repair_$check: RSZ-0074, run again without buffering"
+            repair_timing_helper -$check -skip_buffering
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# -----------------------------------------------------------------------------
+set added   0
+set resized 0
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set removed 0
+dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+note "cells: $added added, $resized resized, $removed removed"
+
+timed detailed_placement {
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+}
+
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
+
+# -----------------------------------------------------------------------------
+# Wires of changed nets
+# -----------------------------------------------------------------------------
+# A net is rerouted when one of its cells is new, resized or moved, or when
+# its pins changed. The nets of the input's own router violations are
+# rerouted too, clock nets aside.
+set changed [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+        lassign [dict get $cells_before $name] master location orient
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+            continue
+        }
+        if {[$inst getLocation] ne $location} {
+            incr moved
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![signal_net $net]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name 1
+    }
+}
+note "nets: [dict size $changed] changed, $moved cells moved"
+
+set violation_nets [dict create]
+if {[file exists $reports/5_route_drc.rpt]} {
+    set channel [open $reports/5_route_drc.rpt]
+    while {[gets $channel line] >= 0} {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [signal_net $net] && [$net getSigType] ne "CLOCK"} {
+                dict set violation_nets $name 1
+            }
+        }
+    }
+    close $channel
+}
+note "nets: [dict size $violation_nets] in the input's router violations"
+
+set destroyed 0
+set clock_rerouted 0
+foreach name [lsort -unique [concat [dict keys $changed] [dict keys $violation_nets]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_rerouted
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+note "wires: $destroyed destroyed, $clock_rerouted of them on clock nets"
+
+timed global_route {
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+}
+
+set unguided 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
+        puts "slice_eco: no guides on $name"
+    }
+}
+note "nets: $unguided changed nets without guides"
+
+# Timing of the repaired netlist, with the changed nets estimated from their
+# global routes, and the database before detailed routing, which on four
+# threads takes longer than the rest of the stage.
+timed report_repaired {
+    report_corners repaired
+}
+write_db $results/5_2_route_eco_placed.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $reports/5_2_eco_drc.rpt
+
+# DRT-1231 (a pin without access point) can stop an ECO route on nets that
+# were not touched. Their wires are destroyed as well and the route run again.
+set attempt 1
+while 1 {
+    if {![catch {timed detailed_route_$attempt {detailed_route {*}$route_args}} message]} {
+        break
+    }
+    if {![string match *1231* $message] || $attempt >= 3} {
+        error $message
+    }
+    set count 0
+    foreach word [regexp -all -inline {[^\s,;()]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [string match */* $word]} {
+            set iterm [$block findITerm $word]
+            if {$iterm ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    note "DRT-1231 in route $attempt: $count more wires destroyed"
+    if {!$count} {
+        error $message
+    }
+    incr attempt
+}
+
+if {![design_is_routed]} {
+    error "slice_eco: the design has unrouted nets"
+}
+set violations [count_lines $reports/5_2_eco_drc.rpt {^violation type}]
+note "router violations after: $violations"
+
+# -----------------------------------------------------------------------------
+# Timing after
+# -----------------------------------------------------------------------------
+timed extract_after {
+    extract_routed $results/5_2_route_eco.spef
+}
+timed report_after {
+    report_corners after
+}
+
+write_db $results/5_2_route.odb
+
+set channel [open $reports/5_2_eco.rpt w]
+foreach line $::eco_lines {
+    puts $channel $line
+}
+foreach entry $::eco_times {
+    puts $channel [format "time   %-20s %8.1f s" {*}$entry]
+}
+close $channel
