@@ -285,8 +285,18 @@ dict for {key entries} [branches] {
             set iterm [lindex $entry 0]
             dict lappend by_net [[$iterm getNet] getName] $iterm
         }
+        # Stages go ahead of the leaf buffer, which keeps driving its
+        # registers. Behind it, the last BUFx2 drove the leaf's registers
+        # itself, and the leaf's far registers came up to 135 ps later than
+        # its near ones (run T13).
         dict for {net_name loads} $by_net {
-            delay_chain clk_pad$chains [$block findNet $net_name] $loads $stages
+            set leaf [driver_of [$block findNet $net_name]]
+            if {$leaf ne "" && [regexp {^BUF} [[$leaf getMaster] getName]]} {
+                set input [$leaf findITerm A]
+                delay_chain clk_pad$chains [$input getNet] [list $input] $stages
+            } else {
+                delay_chain clk_pad$chains [$block findNet $net_name] $loads $stages
+            }
             incr chains
         }
     }
