@@ -900,14 +900,19 @@ insertion delay.
 7.6 RTL freeze and outline
 --------------------------
 
-The RTL is frozen at commit 2f493f2, the last commit that changed ``rtl/``.
-A later RTL change needs a reason from a report, a review or a failing
-test. At 53% partition utilization the frozen RTL gives the outlines below.
+The RTL was first frozen at commit 2f493f2. Run S10's sign-off run then
+found the port registers behind clock gates outside the clocks check's
+window (design review F5), so the slice's and the top's port registers
+moved to the free clock with an enable (commits 5568a68 and 978455f). The
+RTL is frozen again at commit 978455f, the last commit that changed
+``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test. At 53% partition utilization the frozen RTL gives the
+outlines below.
 
 =========  ==========  ===========  ================
 level      width (um)  height (um)  die area (um2)
 =========  ==========  ===========  ================
-l2_slice   367.200     102.600      37,674.72
+l2_slice   368.064     102.600      37,763.37
 nettle_l2  487.296     975.240      475,230.55
 =========  ==========  ===========  ================
 
