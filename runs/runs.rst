@@ -44,6 +44,10 @@ T10    nettle_l2   6174fbe    clock tree        -118.4    -0.27        met     1
 T11    nettle_l2   3c4a09a    clock tree        -230.9    -4.96        -49.1   n/a       n/a     stopped
 S10    l2_slice    779c189    GDS, sign-off     -54.2     -0.496       -15.0   0         107     58% utilization
 S11    l2_slice    779c189+   global route      -28.7     -0.106       -24.9   0         n/a     58% utilization
+S12    l2_slice    c6f95ba+   global route      +7.0      0.000        met     4         n/a     57% utilization
+T12    nettle_l2   50c58a6+   clock tree        n/a       n/a          n/a     n/a       n/a     stopped
+S13    l2_slice    280f247    detailed route    -9.9      -0.017       -11.3   0         n/a     58% utilization
+T13    nettle_l2   978455f+   global route      -100.9    -0.18        -74.1   n/a       n/a     66% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -81,7 +85,14 @@ up the tree after it was built (``NETTLE_GATE_LIFT``, committed later in
 timing is sign-off's (extracted parasitics, setup at SS, hold at FF, where
 it is worst), its DRC count the detailed router's after the fourth and last
 pass, and its overflow that of the global route. ``runs/signoff.csv`` holds
-S10's main figures as ``signoff run --record`` wrote them.
+S10's main figures as ``signoff run --record`` wrote them. S12's timing is
+after the tree's repair (its global route stopped with an overflow of 4),
+and its commit's working tree adds the later pin, scan and clock-buffer
+commits up to 8fb6dfa. T12 ran the top from 50c58a6 with the scan buffer
+fixes and was stopped in its tree step. S13's timing is at global route
+after repair, with 30 ps of setup margin. T13's timing is after its second
+tree and repair; its working tree is 978455f with ``top_tap_balance.tcl``
+as committed later.
 
 2 Records
 =========
@@ -106,3 +117,8 @@ S10's main figures as ``signoff run --record`` wrote them.
   spread.
 * :doc:`slice_route_chains` covers S10, with the scan chains ordered by
   clock gate, and trial S11, with the clock gates moved up the tree.
+* :doc:`slice_route_ports` covers S12 and S13, with the port registers on
+  the free clock, the link and scan pins along the edges and the denser
+  grid.
+* :doc:`top_route_pins` covers T12 and T13, the top on the slice's spread
+  pins.

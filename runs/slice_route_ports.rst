@@ -61,3 +61,39 @@ macros. Among the nets listed there are scan-out wires: ``place_pins``
 had put all 91 scan pins within the south-west corner's first 26 um, so
 every chain's port wires crossed the bank pairs to reach them. In S13 the
 scan pins stand in chain order along the whole south edge.
+
+3 Run S13
+=========
+
+S13 is S12 with two more changes: a patch of gated flops alone borrows the
+nearest free flop of another patch to head its chain, and the scan pins
+stand along the south edge in chain order. Global route repairs with 30 ps
+of setup, 20% of slew and 10% of capacitance margin (``flow/l2_slice/
+config.mk``), since S10 lost 53 ps of setup from global route to
+extraction. It ran on 8 threads to global route, and its detailed route on
+10 threads with six passes at most.
+
+======================================  ==================  ==================
+item                                    S12                 S13
+======================================  ==================  ==================
+port registers outside the window       7 of 794            see section 4
+global-route wire length                787,784 um          774,823 um
+overflow after the rip-up rounds        4 (30 rounds)       0 (7 rounds)
+slew repairs at global route            n/a                 243 buffers, 23 sizes
+setup at global route, after repair     n/a                 -9.9 ps, TNS -16.6 ps
+hold at global route, after repair      n/a                 -11.3 ps, one endpoint
+hold buffers in all                     n/a                 3,829 (S10: 4,729)
+utilization after global route          n/a                 58%
+global route's run time                 n/a                 65 minutes
+======================================  ==================  ==================
+
+The one hold miss left is the step from a borrowed chain head into the
+message builder's slot 0 (``g_slot[0].data_q[127]/SI``), whose branch is
+clocked about 300 ps after the free registers. Global route's setup repair
+with its 30 ps margin took most of the stage's time and swapped 1,238
+cells to a faster threshold voltage.
+
+The congestion map of S13's global route (``make congestion-map-slice``)
+has no gcell over capacity:
+
+.. image:: images/l2_slice_congestion_s13.png

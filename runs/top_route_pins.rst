@@ -1,0 +1,65 @@
+.. =============================================================================
+.. top_route_pins.rst : top on the slice's spread pins
+.. =============================================================================
+
+###################################################################
+Runs T12 and T13: the top on the slice's spread link and scan pins
+###################################################################
+
+1 Inputs
+========
+
+Both runs read the slice as an abstract written from the pin placement of
+run S12 (T12) or S13 (T13) with ``write_abstract_lef
+-bloat_occupied_layers``, and the slice's timing views of run S10. Only the
+pins matter for the top's placement and routing, and they do not move after
+pin placement. The top's own settings changed as follows:
+
+===================================  ===========================  ===========================
+item                                 T10                          T13
+===================================  ===========================  ===========================
+slice link pins                      52.5 um window               1.4 to 366.4 um
+slice scan pins                      south-west corner, 26 um     1.2 to 365 um, chain order
+top port registers                   gated and free               free, with enables
+link buses' own repeaters            no                           no (``NETTLE_LINK_BUSES``)
+slice insertion for the taps         535 ps (S8)                  400 ps (S12's port registers)
+===================================  ===========================  ===========================
+
+T12 stopped twice in placement on the scan port buffers (ODB-0369 and
+RSZ-3006, both fixed in ``flow/scripts/scan_stitch.tcl``) and was then
+replaced by T13, which also carries the top's RTL change.
+
+2 Clock tree
+============
+
+T13's first tree left hold at -244 ps (TNS -34.6 ns) after repair, nearly
+all on scan and data inputs of the port registers. With those registers
+free, each channel's free branch was padded to its latest gated branch by
+BUFx2 stages that stood behind the leaf buffers and drove the leaf's
+registers themselves. The far registers of such a leaf came up to 135 ps
+after its near ones, for example:
+
+.. code-block:: text
+
+    21.37  431.70 ^ clk_pad109_1/Y (BUFx2_ASAP7_75t_R)
+    78.61  510.32 ^ clk_pad109_2/Y (BUFx2_ASAP7_75t_R)
+   135.07  645.38 ^ gen_slice[1].u_port_regs.u_response.out_data[55]$_DFFE_PP_/CLK
+
+The stages now go ahead of the leaf buffer (``flow/scripts/
+top_tap_balance.tcl``). The second tree, from the same placement:
+
+=====================================  ======================  ======================
+item                                   first tree              second tree
+=====================================  ======================  ======================
+slice registers, target                892.4 ps                892.4 ps
+channel means after balancing          n/a                     884.7 to 960.6 ps
+setup after repair                     -101.1 ps               -100.9 ps, 3 endpoints
+hold after repair                      -244.0 ps, -34.6 ns     -74.1 ps, -7.33 ns
+hold buffers                           n/a                     12,462
+=====================================  ======================  ======================
+
+The setup misses are the APB hold gate's enable, as in T10. Hold repair
+still stopped short (RSZ-0064). The worst endpoints are the data inputs
+of slice 3's request port registers, whose branch is clocked about 100 ps
+after the channel's mean; within a channel the branches still spread over
+up to 100 ps. The tree step took 20 minutes.
