@@ -12,11 +12,17 @@ PYTHON         ?= python3
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # CI's slice placement runs on 4 threads beside the two mutant checks on 6
-# and 4; the full slice and top runs take 8.
+# and 4; the full slice run takes 8 and the top 4, side by side.
 ORFS           = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_SLICE     = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 ORFS_SLICE_CI  = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
-ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
+ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
+
+# Detailed routing runs beside the other level's: the slice's on 10 threads
+# (run S13), the top's on 6 (run T13). The router's result depends on its
+# thread count, so the counts are fixed here.
+ORFS_SLICE_DRT = $(ORFS) NUM_CORES=10 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
+ORFS_TOP_DRT   = $(ORFS) NUM_CORES=6 DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
 
 SLICE_BASE    = asap7/l2_slice/base
 SLICE_RESULTS = build/flow/l2_slice/results/$(SLICE_BASE)
@@ -67,6 +73,8 @@ place-slice:
 # written in a session with that corner alone, since with several loaded the
 # fast view takes the slow clock-to-output.
 abstract-slice:
+	$(ORFS_SLICE) grt
+	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
 	$(ORFS_SLICE) generate_abstract
 	mkdir -p build/views
 	for corner in WC:slow BC:fast TC:typical; do \
@@ -130,6 +138,8 @@ place-top: synth-top
 
 # Clock tree, routing, fill and GDS of the top, on the routed slice's views.
 final-top: synth-top
+	$(ORFS_TOP) grt
+	$(ORFS_TOP_DRT) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
 	$(ORFS_TOP) finish
 
 # -----------------------------------------------------------------------------

@@ -103,6 +103,10 @@ export CAP_MARGIN             = 10
 # Routing
 # -----------------------------------------------------------------------------
 export FASTROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/slice_fastroute.tcl
+# Six passes of the detailed router take about two hours on 10 threads; run
+# S10's fourth pass left 107 markers. What the passes leave stands as a
+# sign-off miss.
+export DETAILED_ROUTE_END_ITERATION = 5
 export OR_SEED = 4711
 
 # -----------------------------------------------------------------------------

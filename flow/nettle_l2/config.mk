@@ -128,9 +128,10 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------------------
 export OR_SEED = 4711
 export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_grt_layers.tcl
-# The stock arguments, held to M7: the global route names M8 as its top layer.
-export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 5 \
-                              -bottom_routing_layer M2 -top_routing_layer M7
+# The stock arguments, held to M7: the global route names M8 as its top
+# layer. Three passes bring the top to its first GDS (run T13).
+export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 \
+                              -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 2
 
 # -----------------------------------------------------------------------------
 # Run
