@@ -24,9 +24,10 @@ the west end, the four bank pairs around the data path and atomic unit, and
 a band of rows above and below the macros that carries the bank crossings
 on M2 and M4. M6 (light blue) crosses the upright macros.
 
-![Global-route congestion of l2_slice (run S10)](runs/images/l2_slice_congestion_s10.png)
+![Global-route congestion of l2_slice (run S13)](runs/images/l2_slice_congestion_s13.png)
 
-The slice's global route (S10) has no gcell over capacity. The colour is
+The slice's global route (S13, with the link pins along the north edge and
+the scan pins along the south edge) has no gcell over capacity. The colour is
 usage over capacity summed over M2 to M6, from blue (empty) to orange
 (full), red marks a gcell with a layer over capacity, and the macros read
 full because blocked tracks count as used. The top's maps, with the
@@ -35,29 +36,37 @@ overflow over the slices, are in `runs/top_route_congestion.rst`.
 ## Status
 
 The design is **not signed off**. RTL, testbench, protocol models,
-constraints and the flow are in place at full size, and the RTL is frozen
-at commit 2f493f2 (`doc/spec.rst`, section 7.6). At 53% partition
-utilization the frozen RTL gives these outlines:
+constraints and the flow are in place at full size. The RTL is frozen at
+commit 978455f (`doc/spec.rst`, section 7.6), after S10's sign-off run
+moved the port registers of both levels off their clock gates (design
+review F5). At 53% partition utilization the frozen RTL gives these
+outlines:
 
 | level | width (um) | height (um) | die area (um2) |
 |---|---|---|---|
-| `l2_slice` | 367.200 | 102.600 | 37,674.72 |
+| `l2_slice` | 368.064 | 102.600 | 37,763.37 |
 | `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
 
-The slice has been taken to GDS and through a whole `signoff` run (run
-S10, `runs/slice_route_chains.rst`): 20 checks pass, among them bench,
-coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained, power
-and drc, and seven fail (structure, routing, lvs, slack, clocks, electrical
-and ir). Its scan chains now take each clock gate's flops in a run, which
-cut the hold buffers from 11,547 to 4,729, and its detailed route, ended
-after four passes, left 107 violations where S8's had stalled at 560. The
-top's clock tree balances every clock gate's branch against the slices'
-registers (run T10), but its global route does not converge: the slices'
-outgoing link buses need about 1,714 M7 tracks above their pins where
-about 715 exist (design review F3, `runs/top_route_congestion.rst`). The
-top has no GDS and no sign-off run. `.ci/run` passed on a clean clone of
-commit f098a3a with an empty environment, in 37.8 minutes on a machine
-that was also running a detailed route of the slice.
+The slice reached GDS and a whole `signoff` run in S10
+(`runs/slice_route_chains.rst`). S12 and S13 (`runs/slice_route_ports.rst`)
+answer its misses: free port registers, a buffer of its own for each SRAM
+clock, a denser M5 grid, buffered scan ports, and link and scan pins spread
+along the slice's edges so that the top's buses fit over the slices. S13's
+global route converged with no overflow. Its detailed route (10 threads,
+six passes at most) had not ended at this commit: 30,464 violations after
+its first pass, which took 44 minutes. S13 therefore has no GDS and no
+sign-off run yet.
+
+The top (runs T12 and T13, `runs/top_route_pins.rst`) now places and builds
+its tree on the slice's spread pins. Its global route still overflows over
+the slices' east half, about half as much every five rounds (10,514
+congested gcells after five rounds, 5,460 after ten, against a full list of
+20,000 in T10). Two global routes of T13's tree that leave the rest of the
+overflow to the detailed router (T13A after 10 rounds with the flow's
+repair, T13B after 5 without) had not ended at this commit. The top has no
+GDS and no sign-off run. `.ci/run` passed on a clean clone of
+commit c661363 with an empty environment, in 45.1 minutes beside both
+levels' runs.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -72,25 +81,26 @@ with ideal clocks unless the row says otherwise.
 | far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 | bench `test=workload`, as above |
 | setup, slice, after placement | within 55 ps at placement | met, worst slack +46.8 ps | S8, 1d1508a |
 | setup, slice, after clock tree and repair (propagated clocks) | 0 | +1.8 ps | S8 |
-| setup, slice, at global route after repair | 0 at sign-off | -1.1 ps (S8: -33.9 ps) | S10, 779c189 |
+| setup, slice, at global route after repair | 0 at sign-off | -9.9 ps, TNS -0.017 ns, repaired to a 30 ps margin (S10: -1.1 ps without) | S13, 280f247 |
 | setup, slice, sign-off (SS, extracted) | 0 | -54.2 ps, 32 endpoints, TNS -0.50 ns | S10, `signoff run` |
 | hold, slice, sign-off (SS and FF, extracted) | 0 | -15.0 ps at FF (14 endpoints), -4.6 ps at SS, on scan inputs | S10, `signoff run` |
-| hold buffers, slice | | 4,729 (S9: 11,547) | S10 |
-| global route overflow, slice | 0 | 0 (S7 without the bands: 9,722) | S8, S10 |
+| hold buffers, slice | | 3,829 at global route (S10: 4,729, S9: 11,547) | S13 |
+| port-register clock spread, slice | within 55.6 ps of the mean | 787 of 794 after the tree, 7 chain heads outside (S10 at sign-off: 513 of 793 outside) | S12 (placement parasitics, SS) |
+| global route overflow, slice | 0 | 0 after 7 rounds (S12 with the scan pins in one corner: 4 after 30) | S13 |
 | detailed route violations, slice | 0 | 107 after four passes (S8: 560 after fifteen) | S10 |
 | slice power at the peak workload (TT) | | 64.98 mW, SRAMs at the specification's estimates | S10, `signoff run` |
-| setup, top, after clock tree and repair | 0 at sign-off | -118.4 ps, TNS -0.27 ns, 7 endpoints (T9: -95.6 ps) | T10, 6174fbe, slice's clock-tree views (estimate) |
-| hold, top, after clock tree and repair | 0 at sign-off | met with 8,041 hold buffers (T9: -119.4 ps) | T10 (estimate) |
-| global route overflow, top | 0 | 2,051,407 after a first pass; 1,194,647 with M7 opened over the slices | T9, T10 (`runs/top_route_congestion.rst`) |
+| setup, top, after clock tree and repair | 0 at sign-off | -100.9 ps, TNS -0.18 ns, 3 endpoints (T10: -118.4 ps) | T13, 978455f, S10's slice views (estimate) |
+| hold, top, after clock tree and repair | 0 at sign-off | -74.1 ps, TNS -7.33 ns, after 12,462 hold buffers (T10: met with 8,041) | T13 (estimate) |
+| global route overflow, top | 0 | 10,514 congested gcells after 5 rounds, 5,460 after 10 (T10: over 20,000 after 15) | T13 (`runs/top_route_pins.rst`) |
 | static IR drop at peak power, slice | 0.4% | 1.48% on VDD, 1.38% on VSS (99.9% of nodes within 0.44% and 0.52%) | S10, `signoff run` |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured; the slice's share alone is 1.85% at 1.25 x | S10 (slice only) |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
-| slice cells | 26,000 planned, 52,000 locked | 43,789 synthesized | `signoff run --only size`, S8 |
+| slice cells | 26,000 planned, 52,000 locked | 44,403 synthesized (S8: 43,789) | S12 |
 | top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
-| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 18 of 20 (62ece1b) | S10's `signoff run`; top `signoff run --only mutants`, 752b81d |
-| coverage, all runs | 90% of lines and branches | top 99.33% and 99.23%, slice 99.68% and 99.79% | `signoff run --only coverage`, 62ece1b; slice again on 752b81d |
+| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | S10's `signoff run`; top `signoff run --only mutants`, 978455f |
+| coverage, all runs | 90% of lines and branches | top 99.33% and 99.25%, slice 99.68% and 99.79% | `signoff run --only coverage`, top on 978455f; slice on 752b81d, bench and coverage passed again on 5568a68 |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
 alone is about 18,500 cells at 28 request entries, and the top's port
@@ -104,70 +114,57 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- The slice is not signed off. S10's whole `signoff` run failed seven
-  checks (`runs/slice_route_chains.rst`, section 5): a constant output
-  (`lnk_req_kind[1]`, since listed under `[[allow]]` with its reason), the
-  router's 107 markers and 14 shorts, setup -54.2 ps and hold -15.0 ps,
-  port-register clock skew of 168 ps against 55.6 ps and clock-pin slew
-  of 154 ps against 60 ps, signal slew on 190 pins, the scan-out gates'
-  load and unbuffered scan ports, and IR drop. No ECO round has been run
-  on the routed database yet.
-- The slice's IR drop is 1.48% on VDD and 1.38% on VSS at 64.98 mW,
-  against its share of 0.4%. The worst spots are a row end in bank pair
-  1's register channel, which has one M5 strap, and the register files'
-  supply pins; 99.9% of nodes are within 0.44% and 0.52%. The slice's grid
-  needs more M5 (12% used by signals). With the top not measured, the
-  drop at 1.25 times peak power is not known; the slice's share alone
-  would be 1.85% there.
-- The clock gates hang on leaves of the registers' tree, so gated
-  registers are clocked 138 ps later than free ones on average and up to
-  213 ps later (slow corner). This fails sign-off's port-register skew and
-  costs hold buffers. Moving the gates up the tree (trial S11) removed the
-  lateness but slowed the whole tree by 69 ps and cost more buffers and
-  setup than it saved, so the moves need buffers of their own.
-- S10's detailed route was ended after four passes so that the slice could
-  reach GDS and sign-off sooner; a route to its end was not run.
-- The top's global route does not converge (design review F3). The router
-  closes its top layer over a macro, so with M7 as the top layer nothing
-  may cross a slice; naming M8 as the top layer with no capacity opens M7
-  and halves the overflow. The rest lies where all eight slices' link
-  buses rise to M7 in one window about 75 um wide. Spreading the buses by
-  their own repeaters (`flow/scripts/top_link_buses.tcl`) fills the whole
-  width instead; whether they fit after the router's rip-up rounds, with
-  M7's stock derating removed, is not known. The top's flow now does all
-  three (`NETTLE_LINK_BUSES`, `top_grt_layers.tcl` and the detailed route
-  held to M7 in `flow/nettle_l2/config.mk`). Run T11, the first with them,
-  stopped in its tree step: setup repair left -230.9 ps, worse than T10,
-  because the long link paths now run through the spread repeaters, and
-  hold repair reached the resizer's buffer limit (RSZ-0060) after 18,005
-  buffers with -49.1 ps left. T11 has no global route. Without the
-  spread, a global route of T10 with M7 opened still listed more than
-  20,000 congested gcells after 15 rounds, in the column above the link
-  pins, where about 1,714 wires meet about 715 M7 tracks.
-- The top's remaining setup misses are on the APB hold gate's enable and,
-  before repair, on the grant data from the north region into slices 0
-  and 1 (T10).
-- T9 and T10 read the slice's clock-tree views; their figures are
-  estimates, and the tap balance must be set again from the routed slice's
-  insertion delay (`NETTLE_SLICE_INSERTION_PS`, 535 ps from S8's tree).
-  The top has no GDS, power, IR, DRC, LVS or sign-off run. `make signoff`
-  has not been run to its end. Flat timing was tried only without
-  parasitics.
-- `.ci/run` took 28.2 minutes on a clean clone of dfe22bd and 37.8 on one
-  of f098a3a, both beside a detailed route of the slice, over the 20-minute
-  aim. With 8 threads the slice's global placement in CI took 624 s,
-  against 488 s on 4 threads in an earlier run. The two mutant checks (6
-  and 4 threads) run at the same time, so 8 more threads oversubscribe the
-  15 cores, and the placement is back on 4. The two early runs now go side
-  by side. CI was not timed on an idle machine.
+- Neither level is signed off. The last whole sign-off run is S10's
+  (`runs/slice_route_chains.rst`, section 5), which failed seven checks.
+  S12 and S13 address its clocks, electrical and ir misses and the
+  router's markers; whether they pass is known only from S13's own run,
+  which follows its detailed route.
+- The slice's global route repairs to 30 ps of setup margin, which took
+  most of its 65 minutes and left -9.9 ps (TNS -17 ps) and one hold miss
+  of -11.3 ps, on the scan step from a borrowed chain head into the message
+  builder's slot 0. That step crosses about 300 ps of clock skew.
+- The post-route ECO stage (`make eco-slice`, `flow/scripts/slice_eco.tcl`)
+  was tried on a copy of S10's routed database only. Its repair left
+  +1.0 ps setup, +10.2 ps hold and no slew or capacitance miss before
+  routing, but its detailed route on 4 threads did not end within the trial,
+  so no routed result of it exists. `make signoff` does not call it.
+- The slice's detailed route is held to six passes
+  (`DETAILED_ROUTE_END_ITERATION`) and the top's to three, so that both
+  reach GDS within a working session; what they leave stands as a miss.
+- The top's global route does not converge in 30 rounds on the slice's new
+  pins. The overflow lies over the slices' east half, where the seven lower
+  slices' response channels (174 pins each, east of the slice's clock pin)
+  rise to M7. T13A and T13B hand that overflow to the detailed router.
+- The top's tree leaves hold at -74.1 ps (TNS -7.33 ns) after 12,462 hold
+  buffers, and setup at -100.9 ps on the APB hold gate's enable (T13). Its
+  channels' branches still spread over up to 100 ps, since the tree
+  builder does not balance the clock gates' trees against the free
+  branches; the top's port-register skew has not been measured.
+- Flat timing across the hierarchy with parasitics, the top's power and IR
+  drop, and therefore the drop at 1.25 times peak power for the cluster,
+  are not known. `make signoff` has not been run to its end, and its run
+  time is not known. S13 took about 1 hour 50 minutes from synthesis to the
+  end of global route on 8 threads (65 minutes of it global route with its
+  repair), and its detailed route more than 2 hours on 10; T13 took about
+  20 minutes for placement and 20 for its tree on 4 threads, and its
+  global route more than 70 minutes.
+- `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
+  dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
   upgrade load in `msg_builder` (it changes request fields only while valid
   is low) and the PLRU reset value (the specification leaves that victim
   free); in the slice configuration, a probe passing an operation in BK for
   one tracker entry, a read that arrives as its tail issues, and the old
-  value register's clock-gate enable. One caught mutant at the top (a read
-  meeting its issuing tail in entry 12 of slice 4) is caught only by the
-  sign-off seed's timing.
+  value register's clock-gate enable. On 978455f the top's draw also lost
+  a read meeting its issuing tail (`tracker.sv:919`, slice 4), which the
+  bench had caught before only by the seed's timing: 29 of 30 and 17 of
+  20. It needs a directed test.
+- The top's port-register change (978455f) was checked by the bench,
+  coverage and mutants, not by a formal comparison with the gated RTL: a
+  Yosys equivalence run proved 34,428 of 55,396 points and its inductive
+  step had not ended after 20 minutes. It adds about 4,800 enable
+  multiplexers, and the `ready` inputs of the outgoing channels now fan
+  out to up to 175 enables each.
 - The reference model in `model/nettle_ref.py` hands out 32 tracker tags from
   one pool, while the RTL has 20 request and 4 write-back entries. The bench
   does not compare tags with the model, so no check depends on it.
@@ -193,6 +190,7 @@ Other entry points:
 | `make flow-images`, `make flow-images-top` | pictures of the placed slice and top |
 | `make abstract-slice`, `make final-top` | each level to GDS and the slice's views (not yet completed, see Open items) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
+| `make eco-slice` | the post-route ECO on the slice's routed database, then fill and GDS (tried on S10's copy, see Open items) |
 | `make checks`, `make checks-bad` | the own checks on the final databases, and each on its bad input |
 | `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
