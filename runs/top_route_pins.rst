@@ -63,3 +63,35 @@ still stopped short (RSZ-0064). The worst endpoints are the data inputs
 of slice 3's request port registers, whose branch is clocked about 100 ps
 after the channel's mean; within a channel the branches still spread over
 up to 100 ps. The tree step took 20 minutes.
+
+3 Global route
+==============
+
+T13's global route on the second tree (4 threads, 30 rounds allowed)
+listed 10,514 congested gcells after 5 rounds and 5,460 after 10, against
+a full list of 20,000 after 15 rounds in T10's probe. Each round took
+about three and a half minutes, so it was stopped after 14 rounds in favour
+of two routes that leave the rest to the detailed router: T13A (10 rounds,
+then the flow's repair) and T13B (5 rounds, no repair). T13A was stopped
+in its repair's incremental rounds to free memory for the slice's detailed
+route. T13B's route took 28 minutes and left this overflow:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M3      5998978    614178    10.24%      0 / 2 / 8640
+   M5      4422318    272517     6.16%      0 / 1 / 1801
+   M6      2972930    137538     4.63%      4 / 0 / 627
+   M7      7344600    1766717   24.05%      1 / 1 / 904
+   Total   29971863   3600886   12.01%      11 / 4 / 12150
+
+The flow's power recovery then reroutes incrementally without
+``-allow_congestion`` and stopped on GRT-0116, so T13B wrote no global-route
+database. Of the listed overflow, 10,158 is vertical, and most of it lies
+between x = 250 and 350 um over the slice column (y = 300 to 900 um), that
+is over slice x = 190 to 290 um, the western third of the response
+channel's pins. The buses do not rise at their own pins but turn towards
+the link agent's registers in the north region first, in the channels
+between the slices, and rise together. The next step is to route them up
+from their pins: the link agent's capture registers placed along x in the
+order of the pins, or guides for the buses.
