@@ -90,8 +90,9 @@ The flow's power recovery then reroutes incrementally without
 database. Of the listed overflow, 10,158 is vertical, and most of it lies
 between x = 250 and 350 um over the slice column (y = 300 to 900 um), that
 is over slice x = 190 to 290 um, the western third of the response
-channel's pins. The buses do not rise at their own pins but turn towards
-the link agent's registers in the north region first, in the channels
-between the slices, and rise together. The next step is to route them up
-from their pins: the link agent's capture registers placed along x in the
-order of the pins, or guides for the buses.
+channel's pins. The likely cause, not yet checked on the routes
+themselves, is that the buses turn towards the link agent's registers in
+the north region within the channels between the slices, and rise
+together instead of at their own pins. If so, the link agent's capture
+registers placed along x in the order of the pins, or guides for the
+buses, would let them rise where they leave the slice.
