@@ -61,10 +61,11 @@ The top (runs T12 and T13, `runs/top_route_pins.rst`) now places and builds
 its tree on the slice's spread pins. Its global route still overflows over
 the slices' east half, about half as much every five rounds (10,514
 congested gcells after five rounds, 5,460 after ten, against a full list of
-20,000 in T10). Two global routes of T13's tree that leave the rest of the
-overflow to the detailed router (T13A after 10 rounds with the flow's
-repair, T13B after 5 without) had not ended at this commit. The top has no
-GDS and no sign-off run. `.ci/run` passed on a clean clone of
+20,000 in T10). A route that leaves the rest to the detailed router
+(T13B, 5 rounds) ended with an overflow of 12,150, mostly vertical over
+the western third of the slices' response pins, and the flow's power
+recovery then stopped on that congestion. The top has no detailed route,
+GDS or sign-off run. `.ci/run` passed on a clean clone of
 commit c661363 with an empty environment, in 45.1 minutes beside both
 levels' runs.
 
@@ -134,7 +135,10 @@ link agent's and the counters' latencies that the specification lists.
 - The top's global route does not converge in 30 rounds on the slice's new
   pins. The overflow lies over the slices' east half, where the seven lower
   slices' response channels (174 pins each, east of the slice's clock pin)
-  rise to M7. T13A and T13B hand that overflow to the detailed router.
+  rise to M7, about 7,000 of the 12,150 left after five rounds lying over
+  slice x = 190 to 290 um (`runs/top_route_pins.rst`, section 3). The
+  flow's power recovery reroutes without `-allow_congestion`, so a route
+  that leaves overflow to the detailed router stops there (GRT-0116).
 - The top's tree leaves hold at -74.1 ps (TNS -7.33 ns) after 12,462 hold
   buffers, and setup at -100.9 ps on the APB hold gate's enable (T13). Its
   channels' branches still spread over up to 100 ps, since the tree
