@@ -135,7 +135,7 @@ link agent's and the counters' latencies that the specification lists.
 - The top's global route does not converge in 30 rounds on the slice's new
   pins. The overflow lies over the slices' east half, where the seven lower
   slices' response channels (174 pins each, east of the slice's clock pin)
-  rise to M7, about 7,000 of the 12,150 left after five rounds lying over
+  rise to M7, about 8,700 of the 10,967 listed after five rounds lying over
   slice x = 190 to 290 um (`runs/top_route_pins.rst`, section 3). The
   flow's power recovery reroutes without `-allow_congestion`, so a route
   that leaves overflow to the detailed router stops there (GRT-0116).
