@@ -96,3 +96,18 @@ the north region within the channels between the slices, and rise
 together instead of at their own pins. If so, the link agent's capture
 registers placed along x in the order of the pins, or guides for the
 buses, would let them rise where they leave the slice.
+
+The first pass of the same route, with no rip-up rounds
+(``make congestion-map-top-trial NETTLE_GRT_TRIAL=m8`` on T13's tree),
+shows where the demand goes before the router spreads it (summed overflow
+220,091, against 1,194,647 for T10 with the same setting):
+
+.. image:: images/nettle_l2_congestion_t13_m8.png
+
+Red gcells have a layer over capacity. Over every slice the red columns
+lie between about slice x = 174 and 316 um, over the lower slices as well
+as the upper ones. Over the lower slices, the link buses cannot be the
+cause, since they leave each slice northwards. The slices' scan wires,
+which run south to the cluster's scan pins on the east half of its south
+edge (x = 243 to 486 um), are the likely load there; this has not been
+checked net by net.
