@@ -9,13 +9,12 @@ coherent link. The top holds the port registers, the link agent that merges
 the slices' messages onto one link port, and the APB registers. The block
 owns its power grid from the bump array down to the rails.
 
-![Placed nettle_l2 (run T9)](runs/images/nettle_l2_place_t9.png)
+![Placed nettle_l2 (run T13)](runs/images/nettle_l2_place_t13.png)
 
-The placed cluster above is run T9: the eight slices in one column, each
+The placed cluster above is run T13: the eight slices in one column, each
 slice's request port registers in the west strip beside it and its response
-port registers in the east strip, the link agent in the north region, the
-APB registers in the south region, and the repeaters of the link buses in
-the channels between the slices.
+port registers in the east strip, the link agent in the north region under
+the link pins, and the APB registers and scan pins in the south region.
 
 ![Routed l2_slice (run S10)](runs/images/l2_slice_route_s10.png)
 
