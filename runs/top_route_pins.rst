@@ -107,7 +107,10 @@ shows where the demand goes before the router spreads it (summed overflow
 Red gcells have a layer over capacity. Over every slice the red columns
 lie between about slice x = 174 and 316 um, over the lower slices as well
 as the upper ones. Over the lower slices, the link buses cannot be the
-cause, since they leave each slice northwards. The slices' scan wires,
-which run south to the cluster's scan pins on the east half of its south
-edge (x = 243 to 486 um), are the likely load there; this has not been
-checked net by net.
+cause, since they leave each slice northwards. On T13's tree database,
+754 signal nets have pins both south and north of slice 0, and 372 of them
+are scan nets, which run south to the cluster's scan pins on the east half
+of its south edge (x = 243 to 486 um); the other 382 carry repair buffers'
+names and were not traced further. In the first pass these take short
+paths and crowd together; after five rip-up rounds (T13B) most of the
+overflow over the lower slices was gone.
