@@ -112,5 +112,5 @@ cause, since they leave each slice northwards. On T13's tree database,
 are scan nets, which run south to the cluster's scan pins on the east half
 of its south edge (x = 243 to 486 um); the other 382 carry repair buffers'
 names and were not traced further. In the first pass these take short
-paths and crowd together; after five rip-up rounds (T13B) most of the
-overflow over the lower slices was gone.
+paths and crowd together; after five rip-up rounds (T13B) the listed
+overflow lay mostly above y = 300 um, over slices 2 to 7.
