@@ -1982,6 +1982,79 @@ module nettle_l2_tb;
     wait_quiet(1000, "tail issue end");
   endtask
 
+  // A read that arrives in the cycle in which the read ahead of it issues
+  // must be ready at once, since nothing will wake it later. The read ahead
+  // waits on an atomic hit, whose retire fixes its issue cycle, and the next
+  // read arrives over the cycles around it. Held misses fill the low entries
+  // so that the late read takes each entry from 2 to 16 in turn. It goes no
+  // higher because the port stops taking requests when few entries are free.
+  task automatic read_at_tail_issue();
+    localparam int ANSWER_LIMIT = 40;
+    localparam int HELD_MAX     = REQ_ENTRIES - 6;
+    logic [ADDR_BITS-1:0] addr[SLICES];
+    logic [ADDR_BITS-1:0] held[SLICES][$];
+    int                   first_id[SLICES];
+    int                   waited;
+    logic                 open;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      addr[slice] = make_addr(slice, 300, 60, 1);
+      stimulus::write(slice, addr[slice], random_sector(), 32'hFFFF_FFFF);
+    end
+    wait_quiet(1000, "tail issue setup");
+
+    for (int occupied = 0; occupied <= HELD_MAX; occupied++) begin
+      if (occupied > 0) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          held[slice].push_back(make_addr(slice, 301, 2 * occupied, occupied % 4));
+          link.hold(sector_of(held[slice][$]));
+          stimulus::read(slice, held[slice][$]);
+        end
+        for (int slice = 0; slice < SLICES; slice++)
+          wait_upgrade(held[slice][$], 300);
+      end
+
+      // the atomic is at LK two cycles after it is taken and retires seven
+      // cycles later, so the read behind it issues nine cycles after it
+      for (int gap = 7; gap < 12; gap++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          first_id[slice] = int'(next_id[slice]);
+          stimulus::random_atomic(slice, addr[slice]);
+          stimulus::read(slice, addr[slice]);
+        end
+        wait_cycles(gap);
+        for (int slice = 0; slice < SLICES; slice++)
+          stimulus::read(slice, addr[slice]);
+
+        waited = 0;
+        do begin
+          open = 1'b0;
+          for (int slice = 0; slice < SLICES; slice++) begin
+            if (request_queue[slice].size() != 0 || port_busy[slice])
+              open = 1'b1;
+            for (int index = 0; index < 3; index++)
+              if (pending[slice].exists((first_id[slice] + index) % 1024))
+                open = 1'b1;
+          end
+          if (open) begin
+            @(negedge clk);
+            waited++;
+          end
+        end while (open && waited < ANSWER_LIMIT);
+
+        for (int slice = 0; slice < SLICES; slice++)
+          if (pending[slice].exists((first_id[slice] + 2) % 1024))
+            fail($sformatf("slice %0d: read taken %0d cycles after an atomic of sector %h, with %0d entries held, not answered in %0d cycles",
+                           slice, gap, sector_of(addr[slice]), occupied, ANSWER_LIMIT));
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++)
+      foreach (held[slice][index])
+        link.release_hold(sector_of(held[slice][index]));
+    wait_idle(1000, "read at the tail's issue");
+  endtask
+
   // Writes and atomics on S sectors send UPGRADE_O with copy 1 from every
   // tracker entry, and a probe to S passes each upgrade and the request
   // waiting behind it.
@@ -2096,6 +2169,7 @@ module nettle_l2_tb;
       behind_held_read(slice);
     read_chain_spacing();
     reads_meet_issuing_tail();
+    read_at_tail_issue();
     upgrades_from_shared();
     reset_twice();
   endtask
