@@ -161,7 +161,11 @@ link agent's and the counters' latencies that the specification lists.
   value register's clock-gate enable. On 978455f the top's draw also lost
   a read meeting its issuing tail (`tracker.sv:919`, slice 4), which the
   bench had caught before only by the seed's timing: 29 of 30 and 17 of
-  20. It needs a directed test.
+  20. The protocol run now has a directed test for it
+  (`read_at_tail_issue`), which the sign-off's mutated netlist of that
+  mutant fails and the unmutated one passes; the mutant check itself was
+  not run again. The test reaches request entries 2 to 16, not 0, 1 or 17
+  to 19.
 - The top's port-register change (978455f) was checked by the bench,
   coverage and mutants, not by a formal comparison with the gated RTL: a
   Yosys equivalence run proved 34,428 of 55,396 points and its inductive
