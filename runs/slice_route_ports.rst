@@ -97,3 +97,30 @@ The congestion map of S13's global route (``make congestion-map-slice``)
 has no gcell over capacity:
 
 .. image:: images/l2_slice_congestion_s13.png
+
+4 S13's detailed route and GDS
+==============================
+
+The detailed route ran six passes on 10 threads in 2 hours 53 minutes
+(peak 26.7 GB) and ended with 14 violations. Each pass left:
+
+=====  ==========  ==========
+pass   S10         S13
+=====  ==========  ==========
+0      24,292      30,464
+1      4,459       7,034
+2      3,423       5,782
+3      107         388
+4      n/a         52
+5      n/a         14
+=====  ==========  ==========
+
+The routed wire is 687,566 um with 695,062 vias (S10: 667,417 um and
+657,437 vias). Fill, the final database and the GDS followed with the
+flow's own steps.
+
+.. image:: images/l2_slice_route_s13.png
+
+The link pins now run along the whole north edge and the scan pins along
+the south edge. S13's own sign-off run started on the GDS and had not ended
+at this commit.
