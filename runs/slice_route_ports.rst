@@ -124,3 +124,34 @@ flow's own steps.
 The link pins now run along the whole north edge and the scan pins along
 the south edge. S13's own sign-off run started on the GDS and had not ended
 at this commit.
+
+5 S13's sign-off run, as far as it had gone
+===========================================
+
+``signoff run -j 8 --record`` on S13's GDS had not ended at this commit.
+Its finished checks:
+
+===========  =======  ============================================================
+check        verdict  figure
+===========  =======  ============================================================
+electrical   fail     slew on 86 pins at SS, worst 1.07 ns at ``_57045_/A``
+slack        fail     setup -431.6 ps at SS (149 endpoints, TNS -4.70 ns), hold
+                      -7.1 ps at SS on ``g_beat[1].data_q[14]``
+lvs          fail     4 shorts, two of them to a supply
+clocks       fail     port-register skew 173 ps at SS (781 of 782 outside),
+                      clock-pin slew 171 ps at TT on 66 pins
+power        pass     65.79 mW at TT on the peak workload
+others       pass     lock, placement, size, grid, design, structure, equiv,
+                      parasitics, corners, crossings, coverage, bench,
+                      exceptions, constrained, sdc
+===========  =======  ============================================================
+
+The worst slew is on ``net13385``, which a placement repair buffer
+(``place13386``, BUFx2) at x = 190 um in bank pair 1's channel drives to
+five NOR gates at x = 233 to 244 um; the setup miss runs through it.
+Global route had put setup at -9.9 ps. The clock-pin slew now falls on the
+link input's beat registers, gated port registers that stand along the
+spread link pins, so their gate's leaf nets span the pin row. The
+port-register skew was read on 782 registers whose mean is 444 ps at SS,
+with the earliest at 271 ps; its cause was not examined before this
+commit.

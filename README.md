@@ -16,12 +16,13 @@ slice's request port registers in the west strip beside it and its response
 port registers in the east strip, the link agent in the north region under
 the link pins, and the APB registers and scan pins in the south region.
 
-![Routed l2_slice (run S10)](runs/images/l2_slice_route_s10.png)
+![Routed l2_slice (run S13)](runs/images/l2_slice_route_s13.png)
 
-The routed slice (run S10) has the request input, tracker and tag macro at
+The routed slice (run S13) has the request input, tracker and tag macro at
 the west end, the four bank pairs around the data path and atomic unit, and
 a band of rows above and below the macros that carries the bank crossings
-on M2 and M4. M6 (light blue) crosses the upright macros.
+on M2 and M4. M6 (light blue) crosses the upright macros. The link pins
+run along the whole north edge and the scan pins along the south edge.
 
 ![Global-route congestion of l2_slice (run S13)](runs/images/l2_slice_congestion_s13.png)
 
@@ -51,10 +52,18 @@ The slice reached GDS and a whole `signoff` run in S10
 answer its misses: free port registers, a buffer of its own for each SRAM
 clock, a denser M5 grid, buffered scan ports, and link and scan pins spread
 along the slice's edges so that the top's buses fit over the slices. S13's
-global route converged with no overflow. Its detailed route (10 threads,
-six passes at most) had not ended at this commit: 30,464 violations after
-its first pass, which took 44 minutes. S13 therefore has no GDS and no
-sign-off run yet.
+global route converged with no overflow, and its detailed route (10
+threads, six passes, 2 hours 53 minutes) ended with 14 violations; S13 has
+a GDS. Its sign-off run had not ended at this commit. Of the checks it had
+finished, lock, placement, size, grid, design, structure, equiv,
+parasitics, corners, crossings, coverage, bench, exceptions, constrained,
+sdc and power (65.79 mW) pass, and four fail: electrical and slack (a
+net that a BUFx2 drives over 55 um reaches 1.07 ns of slew, and setup
+misses by 431.6 ps behind it), lvs (4 shorts) and clocks (port-register
+skew 173 ps, and 171 ps of clock slew at the link input's beat registers,
+which now stand along the spread link pins). The port-register change,
+the SRAM clock buffers and the grid therefore did not yet reach their
+aims in the routed layout (`runs/slice_route_ports.rst`, section 5).
 
 The top (runs T12 and T13, `runs/top_route_pins.rst`) now places and builds
 its tree on the slice's spread pins. Its global route still overflows over
@@ -114,11 +123,11 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The last whole sign-off run is S10's
-  (`runs/slice_route_chains.rst`, section 5), which failed seven checks.
-  S12 and S13 address its clocks, electrical and ir misses and the
-  router's markers; whether they pass is known only from S13's own run,
-  which follows its detailed route.
+- Neither level is signed off. S13's sign-off run had not ended at this
+  commit (mutants, gatesim, rtl, ir, drc, routing, levels, goals, faults
+  and record were still running); four of its finished checks fail and
+  are listed in `signoff/pending` with their figures. IR drop on S13's
+  denser grid is therefore not known; the pending row carries S10's.
 - The slice's global route repairs to 30 ps of setup margin, which took
   most of its 65 minutes and left -9.9 ps (TNS -17 ps) and one hold miss
   of -11.3 ps, on the scan step from a borrowed chain head into the message
