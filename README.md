@@ -91,13 +91,13 @@ with ideal clocks unless the row says otherwise.
 | setup, slice, after placement | within 55 ps at placement | met, worst slack +46.8 ps | S8, 1d1508a |
 | setup, slice, after clock tree and repair (propagated clocks) | 0 | +1.8 ps | S8 |
 | setup, slice, at global route after repair | 0 at sign-off | -9.9 ps, TNS -0.017 ns, repaired to a 30 ps margin (S10: -1.1 ps without) | S13, 280f247 |
-| setup, slice, sign-off (SS, extracted) | 0 | -54.2 ps, 32 endpoints, TNS -0.50 ns | S10, `signoff run` |
-| hold, slice, sign-off (SS and FF, extracted) | 0 | -15.0 ps at FF (14 endpoints), -4.6 ps at SS, on scan inputs | S10, `signoff run` |
+| setup, slice, sign-off (SS, extracted) | 0 | -431.6 ps, 149 endpoints, TNS -4.70 ns, behind one 1.07 ns slew (S10: -54.2 ps) | S13, `signoff run` (partial) |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -7.1 ps at SS, -8.2 ps at TT, on one grant beat register (S10: -15.0 ps at FF) | S13, `signoff run` (partial) |
 | hold buffers, slice | | 3,829 at global route (S10: 4,729, S9: 11,547) | S13 |
 | port-register clock spread, slice | within 55.6 ps of the mean | 787 of 794 after the tree, 7 chain heads outside (S10 at sign-off: 513 of 793 outside) | S12 (placement parasitics, SS) |
 | global route overflow, slice | 0 | 0 after 7 rounds (S12 with the scan pins in one corner: 4 after 30) | S13 |
-| detailed route violations, slice | 0 | 107 after four passes (S8: 560 after fifteen) | S10 |
-| slice power at the peak workload (TT) | | 64.98 mW, SRAMs at the specification's estimates | S10, `signoff run` |
+| detailed route violations, slice | 0 | 14 after six passes (S10: 107 after four) | S13 |
+| slice power at the peak workload (TT) | | 65.79 mW, SRAMs at the specification's estimates (S10: 64.98 mW) | S13, `signoff run` |
 | setup, top, after clock tree and repair | 0 at sign-off | -100.9 ps, TNS -0.18 ns, 3 endpoints (T10: -118.4 ps) | T13, 978455f, S10's slice views (estimate) |
 | hold, top, after clock tree and repair | 0 at sign-off | -74.1 ps, TNS -7.33 ns, after 12,462 hold buffers (T10: met with 8,041) | T13 (estimate) |
 | global route overflow, top | 0 | 10,514 congested gcells after 5 rounds, 5,460 after 10 (T10: over 20,000 after 15) | T13 (`runs/top_route_pins.rst`) |
