@@ -143,7 +143,7 @@ clocks       fail     port-register skew 173 ps at SS (781 of 782 outside),
 power        pass     65.79 mW at TT on the peak workload
 others       pass     lock, placement, size, grid, design, structure, equiv,
                       parasitics, corners, crossings, coverage, bench,
-                      exceptions, constrained, sdc
+                      exceptions, constrained, sdc, macros
 ===========  =======  ============================================================
 
 The worst slew is on ``net13385``, which a placement repair buffer

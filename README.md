@@ -57,7 +57,7 @@ threads, six passes, 2 hours 53 minutes) ended with 14 violations; S13 has
 a GDS. Its sign-off run had not ended at this commit. Of the checks it had
 finished, lock, placement, size, grid, design, structure, equiv,
 parasitics, corners, crossings, coverage, bench, exceptions, constrained,
-sdc and power (65.79 mW) pass, and four fail: electrical and slack (a
+sdc, macros and power (65.79 mW) pass, and four fail: electrical and slack (a
 net that a BUFx2 drives over 55 um reaches 1.07 ns of slew, and setup
 misses by 431.6 ps behind it), lvs (4 shorts) and clocks (port-register
 skew 173 ps, and 171 ps of clock slew at the link input's beat registers,
