@@ -119,8 +119,9 @@ outline: synth-slice
 # -----------------------------------------------------------------------------
 # Repairs the slice's detailed-routed database in place, keeping the input as
 # 5_2_route_pre_eco.odb, and carries the result on to the final database and
-# GDS. It runs on exactly four threads, so that its result is repeatable.
-ORFS_SLICE_ECO = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
+# GDS. It runs on exactly ten threads, as the detailed route does, so that its
+# result is repeatable.
+ORFS_SLICE_ECO = $(ORFS) NUM_CORES=10 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 
 eco-slice:
 	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_2_eco

@@ -117,6 +117,13 @@ if {[info exists ::env(NETTLE_GATE_LIFT)] && $::env(NETTLE_GATE_LIFT)} {
 }
 
 # -----------------------------------------------------------------------------
+# Port registers of the slice
+# -----------------------------------------------------------------------------
+if {[info exists ::env(NETTLE_PORT_DELAY)] && $::env(NETTLE_PORT_DELAY)} {
+    source $::env(NETTLE_ROOT)/flow/scripts/slice_port_delay.tcl
+}
+
+# -----------------------------------------------------------------------------
 # Port budgets and repair
 # -----------------------------------------------------------------------------
 # At the top, each tap's delay line is set to the slices' clock arrival

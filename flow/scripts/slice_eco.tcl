@@ -121,6 +121,64 @@ timed report_before {
 }
 
 # -----------------------------------------------------------------------------
+# Clock leaves with slow far sinks
+# -----------------------------------------------------------------------------
+# Some leaf nets of the gated trees run 50 um or more over thin layers, and
+# their far registers see a clock slew of up to 171 ps at the typical corner
+# against the limit of 60 (run S13's sign-off, 66 pins on 15 nets). Each
+# such net gets a buffer of its own at the centre of its slow sinks, which
+# then hang on the buffer. Those sinks are found at the slow corner, where
+# every pin over the typical limit in run S13 read over 72 ps and every
+# other pin under 82: the threshold of 70 ps takes in some of the latter too.
+# Slews are read in the session's time unit (ps).
+set split_threshold [expr {[env_var_or_empty NETTLE_ECO_CLOCK_SLEW_PS] eq "" ? 70.0 : $::env(NETTLE_ECO_CLOCK_SLEW_PS)}]
+set split_cell [expr {[env_var_or_empty NETTLE_ECO_CLOCK_BUFFER] eq "" ? "BUFx8_ASAP7_75t_R" : $::env(NETTLE_ECO_CLOCK_BUFFER)}]
+set slow_sinks [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $split_threshold} {
+        dict lappend slow_sinks [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+    }
+}
+set split 0
+set split_buffers {}
+set split_master [[ord::get_db] findMaster $split_cell]
+if {$split_master eq "NULL"} {
+    utl::error FLW 971 "slice_eco: no cell $split_cell"
+}
+timed split_clock_leaves {
+    set units [$block getDbUnitsPerMicron]
+    dict for {net iterms} $slow_sinks {
+        set net_name [$net getName]
+        set cx 0.0
+        set cy 0.0
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set x [expr {round($cx / [llength $iterms])}]
+        set y [expr {round($cy / [llength $iterms])}]
+        set buffer [odb::dbInst_create $block $split_master eco_clock_split_$split]
+        lappend split_buffers [$buffer getName]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block eco_clock_split_net_$split]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        note [format "clock split %d: %s, %d sinks over %.0f ps, buffer at %.1f %.1f" \
+            $split $net_name [llength $iterms] $split_threshold [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        incr split
+    }
+}
+note "clock leaves split: $split"
+
+# -----------------------------------------------------------------------------
 # Clock tree held
 # -----------------------------------------------------------------------------
 # The clock nets are marked dont_touch for the repair, and the marks are
@@ -235,7 +293,7 @@ set resized 0
 set locked  {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
+    if {![dict exists $cells_before $name] || $name in $split_buffers} {
         incr added
         continue
     }
@@ -367,6 +425,20 @@ write_db $results/5_2_route_eco_placed.odb
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
+# The incremental global route leaves guides on every net, and the detailed
+# router then routes every net with guides again over its own kept wires:
+# in run S13E's first attempt, pass 0 stood at over a million violations
+# half way through the slice. Only the nets whose wires were destroyed keep
+# their guides.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr cleared
+    }
+}
+note "guides cleared on $cleared nets that keep their wires"
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

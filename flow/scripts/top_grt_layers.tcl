@@ -9,3 +9,18 @@
 set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
 set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M7 0.0
+
+# With -allow_congestion in GLOBAL_ROUTE_ARGS the first route may end with
+# overflow, which the detailed router then clears. The flow's later
+# incremental routes (after repair and power recovery) take no arguments
+# from GLOBAL_ROUTE_ARGS and stop on GRT-0116 at the same overflow (run
+# T13B), so they are given -allow_congestion as well.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands ::nettle_stock_global_route] eq ""} {
+    rename ::global_route ::nettle_stock_global_route
+    proc ::global_route {args} {
+        if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::nettle_stock_global_route {*}$args]
+    }
+}
