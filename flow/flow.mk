@@ -57,7 +57,7 @@ endif
 
 .PHONY: synth-slice place-slice eco-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top \
-        congestion-map-slice congestion-map-top-trial
+        congestion-map-slice congestion-map-top congestion-map-top-trial
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -202,6 +202,15 @@ congestion-map-slice:
 	    openroad -no_splash -exit flow/scripts/gcell_dump.tcl
 	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/l2_slice_gcells.txt \
 	    --out build/flow/images/l2_slice_congestion.png --width 1200
+
+# The top's own global route (5_1_grt.odb), after its rip-up rounds.
+congestion-map-top:
+	mkdir -p build/flow/images
+	NETTLE_GCELL_DB=$(TOP_RESULTS)/5_1_grt.odb NETTLE_GCELL_LAYERS="M2 M3 M4 M5 M6 M7" \
+	    NETTLE_GCELL_OUT=build/flow/images/nettle_l2_gcells.txt \
+	    openroad -no_splash -exit flow/scripts/gcell_dump.tcl
+	$(PYTHON) scripts/heat_map.py congestion --in build/flow/images/nettle_l2_gcells.txt \
+	    --out build/flow/images/nettle_l2_congestion.png --width 600
 
 # NETTLE_GRT_TRIAL: stock (as the flow stands), m8 (M8 named the top layer
 # with no capacity) or buses (m8 and the link buses spread).

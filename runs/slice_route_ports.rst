@@ -128,8 +128,9 @@ at this commit.
 5 S13's sign-off run, as far as it had gone
 ===========================================
 
-``signoff run -j 8 --record`` on S13's GDS had not ended at this commit.
-Its finished checks:
+``signoff run -j 8 --record`` on S13's GDS was stopped by the end of the
+session before it ended; it was not run again on S13, since the ECO of
+section 7 replaces S13's layout. Its finished checks:
 
 ===========  =======  ============================================================
 check        verdict  figure
@@ -153,5 +154,111 @@ Global route had put setup at -9.9 ps. The clock-pin slew now falls on the
 link input's beat registers, gated port registers that stand along the
 spread link pins, so their gate's leaf nets span the pin row. The
 port-register skew was read on 782 registers whose mean is 444 ps at SS,
-with the earliest at 271 ps; its cause was not examined before this
-commit.
+with the earliest at 271 ps; section 6 gives its cause.
+
+Of the checks still running when the run stopped, ir had written the drop
+on VDD (``ir/VDD.log``): 2.97 mV, 0.42% of 0.7 V at the peak workload,
+against the slice's share of 0.4% (S10 on the sparser grid: 1.48%). The
+drop on VSS was not computed. The map below shows the drop at M1 in 1 um
+bins on the same scale as S10's (blue none, orange 12 mV and more), drawn
+by ``scripts/heat_map.py ir`` from that run's ``ir/VDD.voltage.csv``; the
+M5 grid at 2.7 um holds 99.9% of the 142,258 M1 nodes within 0.97 mV
+(median 0.14 mV); the worst node reads 2.97 mV.
+
+.. image:: images/l2_slice_ir_vdd_s13.png
+
+drc had written 23 of its 82 windows, whose
+markers all lie in rules that the command does not judge (V4.M5.AUX.2,
+V5.M6.AUX.2, V2.M3.AUX.2, M4.S.5, LIG.S.4-5 and others that stock blocks
+break too); no verdict was written.
+
+6 The cause of the port-register skew
+=====================================
+
+The check counts every register on a port path against the mean clock
+arrival of all the slice's registers, midway between early and late. An
+own probe (OpenSTA on S13's sign-off database and SS parasitics, the
+committed SDC) read the late arrival at each of the 794 port registers
+that the check lists:
+
+==============================  ===============================
+group                           late clock arrival at SS (ps)
+==============================  ===============================
+port registers, mean            366.7
+port registers, range           288.2 to 436.0
+request input registers         386 to 399
+response output registers       343 to 359
+message builder's link output   314 to 405
+==============================  ===============================
+
+The mean over all 9,587 registers is 443.8 ps (the check's figure, midway).
+The port registers are free since the RTL freeze's change, while two
+thirds of the slice's clock pins (6,569 of 9,589, by the names of their
+leaf nets) are gated. The tree is built without insertion
+delay (``CTS_ARGS``, chosen in S9 to keep hold repair small), so a gated
+register comes a clock gate and two buffer levels, about 100 ps, after a
+free one: the path to ``a2_operand[40]`` reaches its free leaf at 253 ps
+(early), while its neighbour behind ``u_cg_old`` reaches its register at
+424 ps. The free port registers therefore sit about 80 ps before the
+mean, and nearly all of them outside the 55.6 ps window.
+
+
+7 Run S13E: post-route ECO on S13, stopped in its detailed route
+================================================================
+
+S13E ran ``flow/scripts/slice_eco.tcl`` on S13's routed database (commit
+f937c7f's script, 10 threads), in a copy of the working tree. Before any
+change, with OpenRCX parasitics read into each corner, it read what S13's
+sign-off read:
+
+==========  =========================  ===============  ============
+corner      setup                      hold             slew misses
+==========  =========================  ===============  ============
+WC (SS)     -431.6 ps, 149 endpoints   -7.1 ps, 1       86
+BC (FF)     +72.5 ps                   -20.4 ps, 72     53
+==========  =========================  ===============  ============
+
+It then split 18 clock leaves whose far clock pins read over 70 ps at SS
+(the link input's beat registers, the response queue's slots, two SRAM
+clock nets and some single pins), buffered 86 nets for slew, repaired
+setup (8 minutes, 153 buffers, 321 resized cells) and hold (103 buffers),
+and legalized 646 new and 181 resized cells with every other cell held.
+On global-route parasitics for the 2,289 changed nets it then read setup
+-10.8 ps against its 30 ps margin (10 endpoints), hold +10.0 ps, and 8
+slew misses at SS on upper clock nets of the message builder's slot 0,
+whose wires the ECO had destroyed.
+
+Its detailed route did not work. The incremental global route leaves
+guides on every net, so the router routed all 54,000 nets again over
+their own kept wires; with the guides cleared on every net that kept its
+wires (2,451 nets left to route, 16,752 vertical wires in track
+assignment against 254,917 before), pass 0 still read 1,060,766
+violations at 30% of the slice, and both attempts were stopped. The
+violations' types were not read, so the cause is not known. S13 stays the
+slice of record; its misses stand in ``signoff/pending``.
+
+8 Trial S14T and run S14: the port registers on delay lines
+===========================================================
+
+``flow/scripts/slice_port_delay.tcl`` (from ``post_cts.tcl`` with
+``NETTLE_PORT_DELAY=1``) takes each leaf net that clocks port registers,
+gives those registers a BUFx8 leaf of their own fed from the leaf's parent
+through BUFx2 stages, and adds stages in passes until the group's mean
+arrival meets the mean of all registers. On S13's own tree (placement
+parasitics, SS):
+
+=================================  ===================  ===================
+item                               before               after
+=================================  ===================  ===================
+port registers (749), mean         403.3 ps             521.4 ps
+port registers, range              373.5 to 429.2 ps    508.9 to 535.5 ps
+all registers, mean                520.7 ps             531.4 ps
+outside 55.5 ps of the mean        all                  0
+lines, stages                                           77 leaves, 355 stages
+=================================  ===================  ===================
+
+Trial S14T built S13's tree again from S13's placement with the lines
+(4 threads). Setup repair after the tree ended at +12.8 ps (328 endpoints
+before repair, against 208 in S13), and hold repair met its 10 ps margin
+with 3,068 buffers. Run S14 takes S14T's tree on through global route and
+detailed route (10 threads); it had not ended at this commit.
