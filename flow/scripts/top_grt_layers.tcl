@@ -15,6 +15,21 @@ set_global_routing_layer_adjustment M7 0.0
 # incremental routes (after repair and power recovery) take no arguments
 # from GLOBAL_ROUTE_ARGS and stop on GRT-0116 at the same overflow (run
 # T13B), so they are given -allow_congestion as well.
+#
+# When the rounds end with overflow, the router takes the non-default rule
+# off one clock net and starts a full set of rounds again (T14: GRT-0273 on
+# clk_tap5_net after 15 rounds of about 4 minutes). With congestion allowed,
+# the clock nets lose their rules before the route instead.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    utl::info FLW 954 "top_grt_layers: non-default rules taken off $cleared nets"
+}
 if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands ::nettle_stock_global_route] eq ""} {
     rename ::global_route ::nettle_stock_global_route
     proc ::global_route {args} {
