@@ -129,8 +129,7 @@ at this commit.
 ===========================================
 
 ``signoff run -j 8 --record`` on S13's GDS was stopped by the end of the
-session before it ended; it was not run again on S13, since the ECO of
-section 7 replaces S13's layout. Its finished checks:
+session before it ended. Its finished checks:
 
 ===========  =======  ============================================================
 check        verdict  figure
@@ -171,6 +170,44 @@ drc had written 23 of its 82 windows, whose
 markers all lie in rules that the command does not judge (V4.M5.AUX.2,
 V5.M6.AUX.2, V2.M3.AUX.2, M4.S.5, LIG.S.4-5 and others that stock blocks
 break too); no verdict was written.
+
+5.1 S13's whole sign-off run (S13B)
+-----------------------------------
+
+The run was repeated in full on the same GDS (``signoff run
+signoff/l2_slice.toml -j 6 --record -v``, 45 minutes 50 seconds), which
+wrote ``runs/signoff.csv``: **SIGNOFF FAIL**, 20 checks passed, 7 failed,
+6 not applicable (frozen, antenna, rebuilt, levels, goals, faults, record).
+
+===========  =======  ============================================================
+check        verdict  figure
+===========  =======  ============================================================
+electrical   fail     slew on 86 pins at SS (63 at TT, 53 at FF), worst 1.07 ns at
+                      ``_57045_/A`` against 0.32 ns; capacitance passes
+slack        fail     setup -431.6 ps at SS (149 endpoints, TNS -4.70 ns) and
+                      -118.5 ps at TT, ``bus_sel_q[0]`` to ``rsp_data[118]``;
+                      hold -7.1 ps at SS, -8.2 ps at TT, -20.4 ps at FF (42
+                      endpoints, scan steps in the message builder's slot 0),
+                      output hold -2.1 ps at FF on 15 link outputs
+clocks       fail     port-register skew 173 ps at SS, 115 at TT, 82 at FF
+                      against 55.6 ps; clock-pin slew 171 ps at TT on 66 pins
+ir           fail     0.42% on VDD (2.97 mV at the operand register file's
+                      pins) and 0.53% on VSS (3.74 mV at ``_62373_``, x =
+                      262.1 um, y = 83.7 um) against 0.4%
+routing      fail     14 rule markers, among them 4 shorts (VDD to
+                      ``_12315_``, VSS to ``_16426_``, ``_15771_`` to
+                      ``net14620``, ``net13884`` to ``net18690``); no open
+lvs          fail     the same 4 shorts; no open, every port labelled
+drc          fail     M4.AUX.3 (2) and M4.S.1 (2) at x = 239 um, y = 55.6 um,
+                      where two of the shorts lie; 51,038 markers in 15 rules
+                      that stock blocks break too are not judged
+mutants      pass     29 of 30 and 18 of 20 caught
+gatesim      pass     24 of 24
+others       pass     lock, placement, size, grid, structure, design, equiv,
+                      crossings, parasitics, corners, macros, coverage,
+                      bench, power (65.79 mW), exceptions, constrained, sdc,
+                      rtl
+===========  =======  ============================================================
 
 6 The cause of the port-register skew
 =====================================

@@ -114,3 +114,59 @@ of its south edge (x = 243 to 486 um); the other 382 carry repair buffers'
 names and were not traced further. In the first pass these take short
 paths and crowd together; after five rip-up rounds (T13B) the listed
 overflow lay mostly above y = 300 um, over slices 2 to 7.
+
+4 Run T14: the top on S13's slice, scan ports beneath the slices
+================================================================
+
+T14 (commit f937c7f's flow, 4 threads, in a copy of the working tree)
+starts from T13's synthesis, floorplan and first placement, and reads the
+routed slice of run S13: its abstract (the same pins as T13's), its GDS
+and its timing views, written one corner a session. Changes against T13:
+
+===================================  ===========================  ===========================
+item                                 T13                          T14
+===================================  ===========================  ===========================
+slice views                          S10's                        S13's (routed)
+slice insertion for the taps         400 ps                       350 ps (S13's port
+                                                                  registers, section 6 of
+                                                                  ``slice_route_ports.rst``)
+slice scan ports of the cluster      anywhere on the east half    beneath each slice's scan
+                                     of the south edge            pins, offset by slice
+global route                         30 rounds, stopped at 14     15 rounds, then congestion
+                                                                  allowed (incremental routes
+                                                                  too)
+===================================  ===========================  ===========================
+
+Placement put all 720 slice scan ports beneath their slices' scan pins
+(``flow/scripts/top_pins.tcl``) and ended at 66% utilization. The tree and
+its repair (16 minutes) left setup at -158.1 ps on the APB hold gate's
+enable (T13: -100.9 ps) and hold at -59.5 ps (TNS -5.07 ns) after 12,590
+hold buffers, with 4,184 endpoints in hold repair; the worst is again a
+request port register of slice 3 (``slice_data[57]``). S13's views did not
+reduce the hold buffers (T13: 12,462 on S10's), so they come from the top's
+own tree: the channels' branches still spread from 803.5 to 926.5 ps
+around the slices' 842.2 ps, and the north region's from 874.5 to
+1,010.4 ps.
+
+On an own probe of T14's tree database, the nets that cross each slice
+vertically (pins south and north of it) lie, by their x span, at most
+about 90 to a 10 um column, over x = 240 to 380 um; about half of those
+over slice 0 are scan nets, and over slices 4 to 7 nearly all carry
+repair buffers' names, that is the link buses' segments. The aligned scan
+ports did not change the count of congested gcells after five rounds:
+
+=========  ===========================  ===========================
+rounds     T13                          T14
+=========  ===========================  ===========================
+5          10,514                       10,891
+10         5,460                        5,058
+=========  ===========================  ===========================
+
+After five rounds 9,983 of T14's 10,891 entries are vertical over the
+slices, between x = 240 and 360 um (slice x = 180 to 300 um), above the
+response channel's pins (``lnk_rsp_*``, the east group of the slice's
+north edge, slice x = 185.5 to 366 um). There the router counts
+4 tracks of M7 in each 0.57 um gcell, and 0 under the top's M7 straps,
+against about 8.9 at M7's 64 nm pitch; the reason for that count was not
+found. The seven lower slices' response channels, about 175 nets each,
+need about 68 tracks in each 10 um there.
