@@ -297,5 +297,19 @@ lines, stages                                           77 leaves, 355 stages
 Trial S14T built S13's tree again from S13's placement with the lines
 (4 threads). Setup repair after the tree ended at +12.8 ps (328 endpoints
 before repair, against 208 in S13), and hold repair met its 10 ps margin
-with 3,068 buffers. Run S14 takes S14T's tree on through global route and
-detailed route (10 threads); it had not ended at this commit.
+with 3,068 buffers. Run S14 took S14T's tree on through global route (4
+threads, 63 minutes):
+
+==========================================  ===================  ===================
+item at global route                        S13                  S14
+==========================================  ===================  ===================
+overflow                                    0                    0
+hold buffers in all                         3,829                3,963 (3,068 at the
+                                                                 tree, 895 here)
+setup after repair, the flow's report        -405.6 ps,           -44.3 ps,
+(global-route parasitics)                   TNS -2.91 ns         TNS -0.87 ns
+utilization                                 58%                  58%
+==========================================  ===================  ===================
+
+S14's detailed route (10 threads, six passes) was started beside the top's
+and had not ended at this commit.

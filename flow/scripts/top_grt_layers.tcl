@@ -33,6 +33,15 @@ if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
 if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands ::nettle_stock_global_route] eq ""} {
     rename ::global_route ::nettle_stock_global_route
     proc ::global_route {args} {
+        set incremental [expr {[lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0}]
+        # With no repair at global route and no power recovery, nothing
+        # changes between the flow's incremental calls. An incremental route
+        # that ends with overflow leaves no routes for the parasitics that
+        # follow (EST-0005, run T14), so those calls are left out.
+        if {$incremental && [env_var_equals SKIP_INCREMENTAL_REPAIR 1] && (![info exists ::env(RECOVER_POWER)] || $::env(RECOVER_POWER) == 0)} {
+            utl::info FLW 955 "top_grt_layers: global_route $args left out, nothing changed since the route"
+            return
+        }
         if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
             lappend args -allow_congestion
         }

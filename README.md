@@ -48,22 +48,28 @@ outlines:
 | `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
 
 The slice reached GDS and a whole `signoff` run in S10
-(`runs/slice_route_chains.rst`). S12 and S13 (`runs/slice_route_ports.rst`)
-answer its misses: free port registers, a buffer of its own for each SRAM
-clock, a denser M5 grid, buffered scan ports, and link and scan pins spread
-along the slice's edges so that the top's buses fit over the slices. S13's
-global route converged with no overflow, and its detailed route (10
-threads, six passes, 2 hours 53 minutes) ended with 14 violations; S13 has
-a GDS. Its sign-off run had not ended at this commit. Of the checks it had
-finished, lock, placement, size, grid, design, structure, equiv,
-parasitics, corners, crossings, coverage, bench, exceptions, constrained,
-sdc, macros and power (65.79 mW) pass, and four fail: electrical and slack (a
-net that a BUFx2 drives over 55 um reaches 1.07 ns of slew, and setup
-misses by 431.6 ps behind it), lvs (4 shorts) and clocks (port-register
-skew 173 ps, and 171 ps of clock slew at the link input's beat registers,
-which now stand along the spread link pins). The port-register change,
-the SRAM clock buffers and the grid therefore did not yet reach their
-aims in the routed layout (`runs/slice_route_ports.rst`, section 5).
+(`runs/slice_route_chains.rst`) and again in S13 (`runs/slice_route_ports.rst`),
+which answers S10's misses with free port registers, a buffer of its own for
+each SRAM clock, a denser M5 grid, buffered scan ports, and link and scan pins
+spread along the slice's edges. S13's global route converged with no
+overflow, its detailed route (10 threads, six passes, 2 hours 53 minutes)
+ended with 14 violations, and its whole sign-off run (S13B, 45 minutes 50
+seconds, `runs/signoff.csv`) gives **SIGNOFF FAIL**: 20 checks pass, among
+them bench, coverage, equiv, gatesim, mutants and power (65.79 mW), and 7
+fail: electrical and slack (a net that a BUFx2 drives over 55 um reaches
+1.07 ns of slew, and setup misses by 431.6 ps behind it; hold -20.4 ps at
+FF), clocks (port-register skew 173 ps, clock slew 171 ps on 66 pins), ir
+(0.42% on VDD, 0.53% on VSS against 0.4%), and routing, lvs and drc (four
+shorts left by the router). The port-register skew comes from the tree: the
+port registers are free, two thirds of the registers are gated, and the
+tree adds no insertion delay, so the port registers come about 80 ps before
+the mean (section 6). `flow/scripts/slice_port_delay.tcl` puts them on delay
+lines after the tree; on S13's tree it brought all 749 within the window, and
+run S14 with it met hold at global route with no overflow and setup at
+-44.3 ps (S13: -405.6 ps on the same report). S14's detailed route had not
+ended at this commit. A post-route ECO of S13 (S13E) repaired setup, hold,
+slew and the clock slews before routing, but its detailed route stood at
+over a million violations in its first pass and was stopped (section 7).
 
 The top (runs T12 and T13, `runs/top_route_pins.rst`) now places and builds
 its tree on the slice's spread pins. Its global route still overflows over
