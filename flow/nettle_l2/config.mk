@@ -115,10 +115,12 @@ export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/top_clock.tcl
 # about 180 ps after their tap, so four stages and the tap buffer make up
 # the difference.
 export NETTLE_TAP_DELAY_STAGES ?= 4
-# The slice's mean port-register clock arrival from its pin, slow corner,
-# after its tree (run S12, placement parasitics); top_tap_balance.tcl sets
-# each tap's delay line to it.
-export NETTLE_SLICE_INSERTION_PS ?= 400
+# The slice's mean port-register clock arrival from its pin, slow corner:
+# about 350 ps on routed S13 (own probe on its sign-off parasitics, 366.7 ps
+# late, midway a little less); top_tap_balance.tcl sets each tap's delay
+# line to it. A slice with its port registers on delay lines (S14) needs
+# this set again from its own figure.
+export NETTLE_SLICE_INSERTION_PS ?= 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
@@ -128,6 +130,16 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------------------
 export OR_SEED = 4711
 export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_grt_layers.tcl
+# The global route does not converge over the slices in 30 rounds (T13), and
+# its overflow is left to the detailed router after 5 rounds (T14). After a
+# route that ends with overflow, the flow's incremental routes and its
+# antenna repair leave no routes for the parasitics that follow (EST-0005),
+# so the top takes no repair at global route and no antenna repair: the kit
+# has no antenna rules, and the platform no diode cell (GRT-0246). The tree
+# step's repair stands; timing is judged on the routed layout.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 # The stock arguments, held to M7: the global route names M8 as its top
 # layer. Three passes bring the top to its first GDS (run T13).
 export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 \
