@@ -140,10 +140,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_grt_layers.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
-# The stock arguments, held to M7: the global route names M8 as its top
-# layer. Three passes bring the top to its first GDS (run T13).
-export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 \
-                              -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 2
+# The stock arguments; top_drt_layers.tcl holds the route to M7, since the
+# global route names M8 as its top layer. Three passes bound the route, so
+# that the top reaches GDS within a working session.
+export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 2
+export PRE_DETAIL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_drt_layers.tcl
 
 # -----------------------------------------------------------------------------
 # Run
