@@ -170,3 +170,43 @@ north edge, slice x = 185.5 to 366 um). There the router counts
 against about 8.9 at M7's 64 nm pitch; the reason for that count was not
 found. The seven lower slices' response channels, about 175 nets each,
 need about 68 tracks in each 10 um there.
+
+After its 15 rounds, T14's first global route took the non-default rule
+off one clock net (GRT-0273, ``clk_tap5_net``) and began 15 more rounds of
+about four minutes each; 198 nets carry such a rule. It was stopped, and
+the route was run again with the rules taken off every net before it
+(``flow/scripts/top_grt_layers.tcl``), five rounds, and congestion
+allowed. Two more attempts stopped after the route itself: the flow's
+incremental routes and then its antenna repair, run after a route that
+ended with overflow, left no routes for the parasitics that follow
+(EST-0005). The top now takes no repair and no antenna repair at global
+route (``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``; the kit has no
+antenna rules), and the hook leaves out incremental calls when nothing has
+changed. The third route (pin access and route, 24 minutes on 4 threads)
+wrote T14's global-route database:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4677006        457829            9.79%             3 /  0 / 154
+   M3             5998978        607422           10.13%             0 /  2 / 6660
+   M4             4556088        285539            6.27%             3 /  0 / 241
+   M5             4422318        283186            6.40%             0 /  1 / 540
+   M6             2972930        115059            3.87%             4 /  0 / 972
+   M7             7344600       1763032           24.00%             1 /  1 / 183
+   Total         29971920       3512067           11.72%            11 /  4 / 8750
+
+Its rounds took about two minutes each without the rules (T13B with
+them: 12,150 after five rounds). ``make congestion-map-top`` draws the
+result (8,233 gcells with a layer over capacity):
+
+.. image:: images/nettle_l2_congestion_t14.png
+
+The lower four slices are now clear, where T13's first pass had its red
+band over every slice; what is left lies over slices 5 to 7 and in single
+columns over slices 3 and 4, where the response channels of the lower
+slices gather. The detailed router is left to clear it. T14's first
+detailed route stopped at once: the router refuses
+``-top_routing_layer`` (DRT-0509), and ``flow/scripts/top_drt_layers.tcl``
+now holds it to M7 with ``set_routing_layers``. The second was started on
+6 threads, three passes.
