@@ -71,17 +71,17 @@ ended at this commit. A post-route ECO of S13 (S13E) repaired setup, hold,
 slew and the clock slews before routing, but its detailed route stood at
 over a million violations in its first pass and was stopped (section 7).
 
-The top (runs T12 and T13, `runs/top_route_pins.rst`) now places and builds
-its tree on the slice's spread pins. Its global route still overflows over
-the slices' east half, about half as much every five rounds (10,514
-congested gcells after five rounds, 5,460 after ten, against a full list of
-20,000 in T10). A route that leaves the rest to the detailed router
-(T13B, 5 rounds) ended with an overflow of 12,150, mostly vertical over
-the western third of the slices' response pins, and the flow's power
-recovery then stopped on that congestion. The top has no detailed route,
-GDS or sign-off run. `.ci/run` passed on a clean clone of
-commit c661363 with an empty environment, in 45.1 minutes beside both
-levels' runs.
+The top (runs T13 and T14, `runs/top_route_pins.rst`) places and builds its
+tree on the slice's spread pins. T14 reads the routed slice of S13 (abstract,
+views and GDS) and sets the 720 slice scan ports of the cluster beneath their
+slices' scan pins. Its tree leaves hold at -59.5 ps after 12,590 hold buffers
+and setup at -158.1 ps on the APB hold gate's enable. Its global route
+(five rounds, congestion allowed, no repair) leaves an overflow of 8,750,
+over slices 5 to 7 only, where the lower slices' response channels gather;
+the lower four slices are clear. Its detailed route (6 threads, three
+passes) had not ended at this commit, so the top still has no GDS or
+sign-off run. `.ci/run` passed on a clean clone of commit c661363 with an
+empty environment, in 45.1 minutes beside both levels' runs.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -97,24 +97,24 @@ with ideal clocks unless the row says otherwise.
 | setup, slice, after placement | within 55 ps at placement | met, worst slack +46.8 ps | S8, 1d1508a |
 | setup, slice, after clock tree and repair (propagated clocks) | 0 | +1.8 ps | S8 |
 | setup, slice, at global route after repair | 0 at sign-off | -9.9 ps, TNS -0.017 ns, repaired to a 30 ps margin (S10: -1.1 ps without) | S13, 280f247 |
-| setup, slice, sign-off (SS, extracted) | 0 | -431.6 ps, 149 endpoints, TNS -4.70 ns, behind one 1.07 ns slew (S10: -54.2 ps) | S13, `signoff run` (partial) |
-| hold, slice, sign-off (SS and FF, extracted) | 0 | -7.1 ps at SS, -8.2 ps at TT, on one grant beat register (S10: -15.0 ps at FF) | S13, `signoff run` (partial) |
+| setup, slice, sign-off (SS, extracted) | 0 | -431.6 ps, 149 endpoints, TNS -4.70 ns, behind one 1.07 ns slew (S10: -54.2 ps) | S13, `signoff run` S13B |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -20.4 ps at FF on 42 endpoints, -7.1 ps at SS (S10: -15.0 ps at FF) | S13, `signoff run` S13B |
 | hold buffers, slice | | 3,829 at global route (S10: 4,729, S9: 11,547) | S13 |
-| port-register clock spread, slice | within 55.6 ps of the mean | 787 of 794 after the tree, 7 chain heads outside (S10 at sign-off: 513 of 793 outside) | S12 (placement parasitics, SS) |
+| port-register clock spread, slice | within 55.6 ps of the mean | 781 of 782 outside at sign-off (S13B); with the delay lines 0 of 749 outside after the tree | S13B; S14T (placement parasitics, SS) |
 | global route overflow, slice | 0 | 0 after 7 rounds (S12 with the scan pins in one corner: 4 after 30) | S13 |
 | detailed route violations, slice | 0 | 14 after six passes (S10: 107 after four) | S13 |
-| slice power at the peak workload (TT) | | 65.79 mW, SRAMs at the specification's estimates (S10: 64.98 mW) | S13, `signoff run` |
-| setup, top, after clock tree and repair | 0 at sign-off | -100.9 ps, TNS -0.18 ns, 3 endpoints (T10: -118.4 ps) | T13, 978455f, S10's slice views (estimate) |
-| hold, top, after clock tree and repair | 0 at sign-off | -74.1 ps, TNS -7.33 ns, after 12,462 hold buffers (T10: met with 8,041) | T13 (estimate) |
-| global route overflow, top | 0 | 10,514 congested gcells after 5 rounds, 5,460 after 10 (T10: over 20,000 after 15) | T13 (`runs/top_route_pins.rst`) |
-| static IR drop at peak power, slice | 0.4% | 1.48% on VDD, 1.38% on VSS (99.9% of nodes within 0.44% and 0.52%) | S10, `signoff run` |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured; the slice's share alone is 1.85% at 1.25 x | S10 (slice only) |
+| slice power at the peak workload (TT) | | 65.79 mW, SRAMs at the specification's estimates (S10: 64.98 mW) | S13, `signoff run` S13B |
+| setup, top, after clock tree and repair | 0 at sign-off | -158.1 ps on the APB hold gate's enable, 6 endpoints (T13: -100.9 ps) | T14, S13's slice views (placement parasitics) |
+| hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
+| global route overflow, top | 0 | 8,750 after 5 rounds, over slices 5 to 7 (T13B: 12,150 after 5) | T14 (`runs/top_route_pins.rst`, section 4) |
+| static IR drop at peak power, slice | 0.4% | 0.42% on VDD, 0.53% on VSS (S10: 1.48% and 1.38%) | S13, `signoff run` S13B |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured; the slice's share alone is 0.67% at 1.25 x (VSS, scaled from 0.53% at peak, drop taken as linear in current) | S13B (slice only) |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
 | slice cells | 26,000 planned, 52,000 locked | 44,403 synthesized (S8: 43,789) | S12 |
 | top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
-| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | S10's `signoff run`; top `signoff run --only mutants`, 978455f |
+| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | S13B's `signoff run`; top `signoff run --only mutants`, 978455f |
 | coverage, all runs | 90% of lines and branches | top 99.33% and 99.25%, slice 99.68% and 99.79% | `signoff run --only coverage`, top on 978455f; slice on 752b81d, bench and coverage passed again on 5568a68 |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
@@ -129,43 +129,48 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. S13's sign-off run had not ended at this
-  commit (mutants, gatesim, rtl, ir, drc, routing, levels, goals, faults
-  and record were still running); four of its finished checks fail and
-  are listed in `signoff/pending` with their figures. IR drop on S13's
-  denser grid is therefore not known; the pending row carries S10's.
-- The slice's global route repairs to 30 ps of setup margin, which took
-  most of its 65 minutes and left -9.9 ps (TNS -17 ps) and one hold miss
-  of -11.3 ps, on the scan step from a borrowed chain head into the message
-  builder's slot 0. That step crosses about 300 ps of clock skew.
+- Neither level is signed off. The slice's seven failing checks (run S13,
+  sign-off run S13B) are listed in `signoff/pending` with their figures.
+  The slice's IR drop (0.42% on VDD at the operand register file's pins,
+  0.53% on VSS) is over its 0.4% share; the register files' supply pins
+  need more of the macro grid.
+- The slice's port registers, free since the RTL freeze, come about 80 ps
+  before the mean clock arrival that the gated registers set, since the tree
+  is built without insertion delay. `flow/scripts/slice_port_delay.tcl`
+  (`NETTLE_PORT_DELAY`, off in the committed configuration until a full run
+  has taken it) puts them on delay lines; run S14 carries it and was in its
+  detailed route at this commit. With S14 as the slice, the top's tap
+  insertion (`NETTLE_SLICE_INSERTION_PS`, 350 ps for S13) must be set again.
 - The post-route ECO stage (`make eco-slice`, `flow/scripts/slice_eco.tcl`)
-  was tried on a copy of S10's routed database only. Its repair left
-  +1.0 ps setup, +10.2 ps hold and no slew or capacitance miss before
-  routing, but its detailed route on 4 threads did not end within the trial,
-  so no routed result of it exists. `make signoff` does not call it.
+  repairs S13's setup, hold, slew and clock slews before routing (S13E:
+  setup -10.8 ps against its 30 ps margin, hold met), but its detailed route
+  reads over a million violations in its first pass, with or without the
+  guides of the nets it keeps, and was stopped; the cause is not known. No
+  routed result of it exists, and `make signoff` does not call it.
 - The slice's detailed route is held to six passes
   (`DETAILED_ROUTE_END_ITERATION`) and the top's to three, so that both
   reach GDS within a working session; what they leave stands as a miss.
-- The top's global route does not converge in 30 rounds on the slice's new
-  pins. The overflow lies over the slices' east half, where the seven lower
-  slices' response channels (174 pins each, east of the slice's clock pin)
-  rise to M7, about 8,700 of the 10,967 listed after five rounds lying over
-  slice x = 190 to 290 um (`runs/top_route_pins.rst`, section 3). The
-  flow's power recovery reroutes without `-allow_congestion`, so a route
-  that leaves overflow to the detailed router stops there (GRT-0116).
-- The top's tree leaves hold at -74.1 ps (TNS -7.33 ns) after 12,462 hold
-  buffers, and setup at -100.9 ps on the APB hold gate's enable (T13). Its
-  channels' branches still spread over up to 100 ps, since the tree
-  builder does not balance the clock gates' trees against the free
-  branches; the top's port-register skew has not been measured.
-- Flat timing across the hierarchy with parasitics, the top's power and IR
-  drop, and therefore the drop at 1.25 times peak power for the cluster,
-  are not known. `make signoff` has not been run to its end, and its run
-  time is not known. S13 took about 1 hour 50 minutes from synthesis to the
-  end of global route on 8 threads (65 minutes of it global route with its
-  repair), and its detailed route more than 2 hours on 10; T13 took about
-  20 minutes for placement and 20 for its tree on 4 threads, and its
-  global route more than 70 minutes.
+- The top's global route leaves an overflow of 8,750 after five rounds, over
+  slices 5 to 7, where the seven lower slices' response channels (about
+  175 pins each, slice x = 185.5 to 366 um) rise to M7. The router counts 4
+  M7 tracks in a 0.57 um gcell there against 8.9 at the pitch, for a reason
+  not found. It takes no repair at global route and no antenna repair,
+  since after a congested route those steps leave no routes for the
+  parasitics (EST-0005). Whether the detailed router clears the overflow
+  was not known at this commit.
+- The top's tree leaves hold at -59.5 ps (TNS -5.07 ns) after 12,590 hold
+  buffers, and setup at -158.1 ps on the APB hold gate's enable (T14). Its
+  channels' branches spread over about 100 ps around the slices' arrival,
+  since the tree builder does not balance the clock gates' trees against
+  the free branches; the top's port-register skew has not been measured.
+- The top has no detailed route, GDS, power, IR drop or sign-off run at
+  this commit; flat timing across the hierarchy with parasitics, and the
+  drop at 1.25 times peak power for the cluster, are therefore not known.
+  `make signoff` has not been run to its end, and its run time is not
+  known. S13 took about 1 hour 50 minutes from synthesis to the end of
+  global route on 8 threads and 2 hours 53 minutes of detailed route on
+  10; S14 took 63 minutes for its global route on 4; T14 took about 10
+  minutes for placement, 16 for its tree and 24 for its global route on 4.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
