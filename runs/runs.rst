@@ -48,6 +48,10 @@ S12    l2_slice    c6f95ba+   global route      +7.0      0.000        met     4
 T12    nettle_l2   50c58a6+   clock tree        n/a       n/a          n/a     n/a       n/a     stopped
 S13    l2_slice    280f247    detailed route    -9.9      -0.017       -11.3   0         n/a     58% utilization
 T13    nettle_l2   978455f+   global route      -100.9    -0.18        -74.1   n/a       n/a     66% utilization
+S13B   l2_slice    280f247    sign-off          -431.6    -4.70        -20.4   0         14      58% utilization
+S13E   l2_slice    f937c7f    ECO, stopped      -10.8     -0.023       met     n/a       n/a     S13 + 646 cells
+S14    l2_slice    f937c7f+   global route      -44.3     -0.871       met     0         n/a     58% utilization
+T14    nettle_l2   f937c7f+   global route      -158.1    -9.69        -59.5   8,750     n/a     66% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -92,7 +96,16 @@ commits up to 8fb6dfa. T12 ran the top from 50c58a6 with the scan buffer
 fixes and was stopped in its tree step. S13's timing is at global route
 after repair, with 30 ps of setup margin. T13's timing is after its second
 tree and repair; its working tree is 978455f with ``top_tap_balance.tcl``
-as committed later.
+as committed later. S13B is S13's whole sign-off run, whose figures
+``runs/signoff.csv`` now holds (hold at FF, DRC the routing check's
+markers). S13E's timing is its repair's, before its detailed route, on
+global-route parasitics for the changed nets. S14 is S13's placement with
+the port registers on delay lines (``NETTLE_PORT_DELAY=1``); its timing is
+the flow's report at global route, and its working tree adds nothing else.
+T14's timing is after its tree and repair (setup on the APB hold gate's
+enable), its overflow that of its global route after five rounds; its
+working tree carries the global-route and detailed-route settings committed
+up to bf132b6.
 
 2 Records
 =========
@@ -120,5 +133,8 @@ as committed later.
 * :doc:`slice_route_ports` covers S12 and S13, with the port registers on
   the free clock, the link and scan pins along the edges and the denser
   grid.
-* :doc:`top_route_pins` covers T12 and T13, the top on the slice's spread
-  pins.
+* :doc:`slice_route_ports` also covers S13's whole sign-off run (S13B),
+  the cause of its port-register skew, the ECO S13E and run S14 with the
+  port registers on delay lines.
+* :doc:`top_route_pins` covers T12 to T14, the top on the slice's spread
+  pins, and T14 on the routed slice S13.
