@@ -18,11 +18,11 @@ ORFS_SLICE     = $(ORFS) NUM_CORES=$(FLOW_CORES_BIG) DESIGN_CONFIG=$(CURDIR)/flo
 ORFS_SLICE_CI  = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
 
-# Detailed routing runs beside the other level's: the slice's on 10 threads
-# (run S13), the top's on 6 (run T13). The router's result depends on its
-# thread count, so the counts are fixed here.
+# Detailed routing: the slice's on 10 threads (run S13), the top's on 14
+# (run T14), each alone, since the two together need about 48 GB. The
+# router's result depends on its thread count, so the counts are fixed here.
 ORFS_SLICE_DRT = $(ORFS) NUM_CORES=10 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
-ORFS_TOP_DRT   = $(ORFS) NUM_CORES=6 DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
+ORFS_TOP_DRT   = $(ORFS) NUM_CORES=14 DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
 
 SLICE_BASE    = asap7/l2_slice/base
 SLICE_RESULTS = build/flow/l2_slice/results/$(SLICE_BASE)

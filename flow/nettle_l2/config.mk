@@ -141,9 +141,11 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_ite
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 # The stock arguments; top_drt_layers.tcl holds the route to M7, since the
-# global route names M8 as its top layer. Three passes bound the route, so
-# that the top reaches GDS within a working session.
-export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 2
+# global route names M8 as its top layer. On 6 threads T14's first pass
+# reached 10% of the die in 13 minutes, so the top's route is one pass on 14
+# threads (flow.mk), which brings it to a first GDS within a working session;
+# what the pass leaves stands as a miss.
+export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 0
 export PRE_DETAIL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_drt_layers.tcl
 
 # -----------------------------------------------------------------------------
