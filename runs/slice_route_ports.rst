@@ -311,5 +311,7 @@ setup after repair, the flow's report        -405.6 ps,           -44.3 ps,
 utilization                                 58%                  58%
 ==========================================  ===================  ===================
 
-S14's detailed route (10 threads, six passes) was started beside the top's
-and had not ended at this commit.
+S14's detailed route (10 threads, six passes) was started beside the top's.
+Its first pass left 30,306 violations (S13: 30,464). In its second pass the
+two routes held 25.0 and 22.6 GB of the machine's 47, with 1 GB free, and
+S14's was stopped so that the top's could go on; S14 has no routed result.

@@ -208,5 +208,7 @@ columns over slices 3 and 4, where the response channels of the lower
 slices gather. The detailed router is left to clear it. T14's first
 detailed route stopped at once: the router refuses
 ``-top_routing_layer`` (DRT-0509), and ``flow/scripts/top_drt_layers.tcl``
-now holds it to M7 with ``set_routing_layers``. The second was started on
-6 threads, three passes.
+now holds it to M7 with ``set_routing_layers``. The second, on 6 threads
+with three passes beside S14's route, held 22.6 GB and reached 10% of its
+first pass in 13 minutes (2,305 violations so far); it was stopped and the
+route started again alone, one pass on 14 threads.

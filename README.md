@@ -66,8 +66,8 @@ tree adds no insertion delay, so the port registers come about 80 ps before
 the mean (section 6). `flow/scripts/slice_port_delay.tcl` puts them on delay
 lines after the tree; on S13's tree it brought all 749 within the window, and
 run S14 with it met hold at global route with no overflow and setup at
--44.3 ps (S13: -405.6 ps on the same report). S14's detailed route had not
-ended at this commit. A post-route ECO of S13 (S13E) repaired setup, hold,
+-44.3 ps (S13: -405.6 ps on the same report). S14's detailed route was
+stopped in its second pass, for memory, in favour of the top's. A post-route ECO of S13 (S13E) repaired setup, hold,
 slew and the clock slews before routing, but its detailed route stood at
 over a million violations in its first pass and was stopped (section 7).
 
@@ -78,8 +78,8 @@ slices' scan pins. Its tree leaves hold at -59.5 ps after 12,590 hold buffers
 and setup at -158.1 ps on the APB hold gate's enable. Its global route
 (five rounds, congestion allowed, no repair) leaves an overflow of 8,750,
 over slices 5 to 7 only, where the lower slices' response channels gather;
-the lower four slices are clear. Its detailed route (6 threads, three
-passes) had not ended at this commit, so the top still has no GDS or
+the lower four slices are clear. Its detailed route (one pass on 14
+threads) had not ended at this commit, so the top still has no GDS or
 sign-off run. `.ci/run` passed on a clean clone of commit c661363 with an
 empty environment, in 45.1 minutes beside both levels' runs.
 
@@ -138,8 +138,9 @@ link agent's and the counters' latencies that the specification lists.
   before the mean clock arrival that the gated registers set, since the tree
   is built without insertion delay. `flow/scripts/slice_port_delay.tcl`
   (`NETTLE_PORT_DELAY`, off in the committed configuration until a full run
-  has taken it) puts them on delay lines; run S14 carries it and was in its
-  detailed route at this commit. With S14 as the slice, the top's tap
+  has taken it) puts them on delay lines; run S14 carries it and reached
+  global route, and its detailed route was stopped in its second pass to
+  leave the memory to the top's. With S14 as the slice, the top's tap
   insertion (`NETTLE_SLICE_INSERTION_PS`, 350 ps for S13) must be set again.
 - The post-route ECO stage (`make eco-slice`, `flow/scripts/slice_eco.tcl`)
   repairs S13's setup, hold, slew and clock slews before routing (S13E:
@@ -148,8 +149,10 @@ link agent's and the counters' latencies that the specification lists.
   guides of the nets it keeps, and was stopped; the cause is not known. No
   routed result of it exists, and `make signoff` does not call it.
 - The slice's detailed route is held to six passes
-  (`DETAILED_ROUTE_END_ITERATION`) and the top's to three, so that both
+  (`DETAILED_ROUTE_END_ITERATION`) and the top's to one, so that both
   reach GDS within a working session; what they leave stands as a miss.
+  The two routes together need about 48 GB, the machine's whole memory, so
+  they run one after the other.
 - The top's global route leaves an overflow of 8,750 after five rounds, over
   slices 5 to 7, where the seven lower slices' response channels (about
   175 pins each, slice x = 185.5 to 366 um) rise to M7. The router counts 4
