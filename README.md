@@ -114,7 +114,7 @@ with ideal clocks unless the row says otherwise.
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
 | slice cells | 26,000 planned, 52,000 locked | 44,403 synthesized (S8: 43,789) | S12 |
 | top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
-| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | S13B's `signoff run`; top `signoff run --only mutants`, 978455f |
+| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | S13B's `signoff run`; top `signoff run --only lock,design,rtl,bench,coverage,mutants,gatesim` (T14PRE, f937c7f) |
 | coverage, all runs | 90% of lines and branches | top 99.33% and 99.25%, slice 99.68% and 99.79% | `signoff run --only coverage`, top on 978455f; slice on 752b81d, bench and coverage passed again on 5568a68 |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
@@ -181,14 +181,12 @@ link agent's and the counters' latencies that the specification lists.
   is low) and the PLRU reset value (the specification leaves that victim
   free); in the slice configuration, a probe passing an operation in BK for
   one tracker entry, a read that arrives as its tail issues, and the old
-  value register's clock-gate enable. On 978455f the top's draw also lost
-  a read meeting its issuing tail (`tracker.sv:919`, slice 4), which the
-  bench had caught before only by the seed's timing: 29 of 30 and 17 of
-  20. The protocol run now has a directed test for it
-  (`read_at_tail_issue`), which the sign-off's mutated netlist of that
-  mutant fails and the unmutated one passes; the mutant check itself was
-  not run again. The test reaches request entries 2 to 16, not 0, 1 or 17
-  to 19.
+  value register's clock-gate enable. The top's draw on 978455f had also
+  lost a read meeting its issuing tail (`tracker.sv:919`); with the directed
+  test `read_at_tail_issue` in the protocol run, the top's mutant check
+  (`signoff run --only ... mutants` on T14's tree, run T14PRE) catches 29 of
+  30 and 18 of 20 again. The test reaches request entries 2 to 16, not 0, 1
+  or 17 to 19.
 - The top's port-register change (978455f) was checked by the bench,
   coverage and mutants, not by a formal comparison with the gated RTL: a
   Yosys equivalence run proved 34,428 of 55,396 points and its inductive
