@@ -212,3 +212,12 @@ now holds it to M7 with ``set_routing_layers``. The second, on 6 threads
 with three passes beside S14's route, held 22.6 GB and reached 10% of its
 first pass in 13 minutes (2,305 violations so far); it was stopped and the
 route started again alone, one pass on 14 threads.
+
+While the route ran, ``signoff run signoff/nettle_l2.toml --only
+lock,design,rtl,bench,coverage,mutants,gatesim`` (run T14PRE, 12 minutes
+31 seconds) checked what needs no routed top: lock, design, bench (16 of
+16), coverage (99.33% of lines, 99.25% of branches) and mutants (29 of 30
+and 18 of 20; the read meeting its issuing tail, which 978455f's draw had
+lost, is caught by the protocol run's directed test) pass; gatesim passes
+on the synthesized netlist, and it and rtl stop on the missing final
+database, as they must before the top's route ends.
