@@ -63,13 +63,15 @@ FF), clocks (port-register skew 173 ps, clock slew 171 ps on 66 pins), ir
 shorts left by the router). The port-register skew comes from the tree: the
 port registers are free, two thirds of the registers are gated, and the
 tree adds no insertion delay, so the port registers come about 80 ps before
-the mean (section 6). `flow/scripts/slice_port_delay.tcl` puts them on delay
-lines after the tree; on S13's tree it brought all 749 within the window, and
-run S14 with it met hold at global route with no overflow and setup at
--44.3 ps (S13: -405.6 ps on the same report). S14's detailed route was
-stopped in its second pass, for memory, in favour of the top's. A post-route ECO of S13 (S13E) repaired setup, hold,
-slew and the clock slews before routing, but its detailed route stood at
-over a million violations in its first pass and was stopped (section 7).
+the mean (`runs/slice_route_ports.rst`, section 6).
+`flow/scripts/slice_port_delay.tcl` puts them on delay lines after the tree;
+on S13's tree it brought all 749 within the window, and run S14 with it met
+hold at global route with no overflow and setup at -44.3 ps (S13: -405.6 ps
+on the same report). S14's detailed route was stopped in its second pass,
+for memory, in favour of the top's. A post-route ECO of S13 (S13E) repaired
+setup, hold, slew and the clock slews before routing, but its detailed route
+stood at over a million violations in its first pass and was stopped
+(section 7).
 
 The top (runs T13 and T14, `runs/top_route_pins.rst`) places and builds its
 tree on the slice's spread pins. T14 reads the routed slice of S13 (abstract,
@@ -90,7 +92,7 @@ with ideal clocks unless the row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, S10's `signoff run` (`runs/signoff.csv`) |
+| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, S13B's `signoff run` (`runs/signoff.csv`) |
 | sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
 | sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
 | far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 | bench `test=workload`, as above |
