@@ -211,7 +211,10 @@ detailed route stopped at once: the router refuses
 now holds it to M7 with ``set_routing_layers``. The second, on 6 threads
 with three passes beside S14's route, held 22.6 GB and reached 10% of its
 first pass in 13 minutes (2,305 violations so far); it was stopped and the
-route started again alone, one pass on 14 threads.
+route started again alone, one pass on 14 threads. That pass stood at 50%
+of the die with 18,368 violations after 40 minutes, when this was
+written; fill, the final database, the GDS and the sign-off run follow it
+in the same scripts.
 
 While the route ran, ``signoff run signoff/nettle_l2.toml --only
 lock,design,rtl,bench,coverage,mutants,gatesim`` (run T14PRE, 12 minutes

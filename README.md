@@ -81,8 +81,8 @@ and setup at -158.1 ps on the APB hold gate's enable. Its global route
 (five rounds, congestion allowed, no repair) leaves an overflow of 8,750,
 over slices 5 to 7 only, where the lower slices' response channels gather;
 the lower four slices are clear. Its detailed route (one pass on 14
-threads) had not ended at this commit, so the top still has no GDS or
-sign-off run. `.ci/run` passed on a clean clone of commit c661363 with an
+threads) stood at half the die with 18,368 violations when this was
+written, so the top still has no GDS or sign-off run. `.ci/run` passed on a clean clone of commit c661363 with an
 empty environment, in 45.1 minutes beside both levels' runs.
 
 The table below gives each target against its measured result, with the run
