@@ -218,6 +218,7 @@ Other entry points:
 | `make abstract-slice-placed place-top SLICE_ABSTRACT=placed` | the slice's abstract and views from its placement, then the top through placement |
 | `make final-top SLICE_ABSTRACT=cts` | the top on the views of the slice's clock-tree database (run T9's setting) |
 | `make flow-images`, `make flow-images-top` | pictures of the placed slice and top |
+| `make congestion-map-slice`, `make congestion-map-top` | congestion maps of each level's own global route |
 | `make abstract-slice`, `make final-top` | each level to GDS and the slice's views (not yet completed, see Open items) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
 | `make eco-slice` | the post-route ECO on the slice's routed database, then fill and GDS (tried on S10's copy, see Open items) |
