@@ -315,3 +315,37 @@ S14's detailed route (10 threads, six passes) was started beside the top's.
 Its first pass left 30,306 violations (S13: 30,464). In its second pass the
 two routes held 25.0 and 22.6 GB of the machine's 47, with 1 GB free, and
 S14's was stopped so that the top's could go on; S14 has no routed result.
+
+9 Where S13's IR drop exceeds the share
+=======================================
+
+S13B's ``ir`` check wrote the drop at every cell pin (``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv`` in the run's folder), fed from the slice's M6
+supply pins. An own probe of those tables and of S13's final database (one
+OpenROAD session, reading the supply nets' special wires) finds two places
+over the 2.8 mV share (0.4% of 0.7 V):
+
+=====================================  ==========  =================================================
+place                                  drop        cause
+=====================================  ==========  =================================================
+VSS rail of row 306 (y = 83.70 um),    3.74 mV     the row runs above the compare register file to
+x = 247 to 262.6 um, 20 pins over                  the halo of bank 2 (x = 262.656 um); the core M5
+2.8 mV                                             straps over the register file's column start at
+                                                   y = 83.683 um, where the register file's grid
+                                                   halo ends, so the rail (83.691 to 83.709 um)
+                                                   gets no via stack; the nearest lies at x = 247.1
+                                                   um, 15 um of 18 nm M1 and M2 away, and the row
+                                                   end holds clock buffers of the response queue
+the register files' VDD                2.97 mV     the files' own supply node; 8 M5 straps (0.12
+(``u_rf_operand``, ``u_rf_compare``)               um, 1.08 um apart) meet 18 M4 pin stripes (144
+                                                   via arrays) and three M6 straps (24 via arrays);
+                                                   the rest of the slice stays under 2.8 mV
+=====================================  ==========  =================================================
+
+The same edge stands at every macro: over the bank columns the core M5
+straps end at y = 6.503 and start at 95.557 um, within a row's first rail,
+but there the rails are fed from both channels. The next slice run therefore
+ends the macro grids' halo so that the core M5 straps overlap the first row
+rail above and below each macro, and gives the register files more of the
+grid (wider M5 straps over them, or M6 straps between the slice's supply
+pins). Neither change is in S14, which keeps S13's floorplan and grid.
