@@ -88,10 +88,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_i
                                 -buf_list {$(CTS_BUF_LIST)}
 # post_cts.tcl gives each SRAM's clock pins a buffer of their own.
 export NETTLE_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
-# post_cts.tcl can clock the port registers at the mean of all registers
-# through delay lines (flow/scripts/slice_port_delay.tcl). It is off until a
-# full run has taken it; run S13 and its ECO were built without it.
-export NETTLE_PORT_DELAY            ?= 0
+# post_cts.tcl clocks the port registers at the mean of all registers
+# through delay lines (flow/scripts/slice_port_delay.tcl), from run S14 on;
+# S13 and its ECO were built without them (NETTLE_PORT_DELAY=0).
+export NETTLE_PORT_DELAY            ?= 1
 export NETTLE_PORT_DELAY_STAGE       = BUFx2_ASAP7_75t_R
 export NETTLE_PORT_DELAY_LEAF        = BUFx8_ASAP7_75t_R
 export NETTLE_PORT_DELAY_MIN_PS      = 20
