@@ -55,6 +55,32 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 reason = "core reset pin, asynchronous to clk, synchronized before use"
 
+# APB read handshake (Nettle-L2 specification, section 6.1)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.count_enable", "u_apb_regs.read_request", "u_apb_regs.read_ack", "u_link_agent.core_ready"]
+reason = "levels of the APB read handshake and the counters' enable and the link's ready, each into a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_index"]
+to     = ["u_apb_regs.core_hold"]
+reason = "the register index stays still while read_request is high; core_hold is clocked through a clock gate whose enable (capture) follows read_request's synchronizer in clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.core_hold"]
+to     = ["u_apb_regs.apb_prdata"]
+reason = "core_hold stays still while read_ack is high; apb_prdata takes it only when core_done, which follows read_ack's synchronizer in apb_clk, is high"
+
+# -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB registers are 32-bit words, and the byte offset within a word is ignored (Nettle-L2 Interface Specification, section 7.1)"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
