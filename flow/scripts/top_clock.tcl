@@ -137,6 +137,25 @@ foreach iterm [$clock_net getITerms] {
 puts "top_clock: $moved sinks moved onto 9 nodes and taps, $stages delay stages a tap"
 
 # -----------------------------------------------------------------------------
+# Trunk held in place
+# -----------------------------------------------------------------------------
+# The tree builder clones the driver of a listed net whose sinks lie in
+# clusters farther apart than the longest wire, unless the driver is fixed,
+# and builds no tree under the clones. A tap in the centre channel reaches
+# both port strips, so in T14 each tap's east strip registers (155) and
+# channel 4's west strip registers (416) hung on one BUFx12 clone each, with
+# up to 1.15 ns of slew. The trunk is therefore legalized and made FIRM here.
+detailed_placement
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|node|slice|delay|tap)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "top_clock: $fixed trunk buffers legalized and fixed"
+
+# -----------------------------------------------------------------------------
 # Tree builder arguments
 # -----------------------------------------------------------------------------
 # Nets behind clock gates get a tree only if they are listed. The APB clock
