@@ -193,6 +193,16 @@ flow-images-top:
 	    NETTLE_IMAGE_OUT=build/flow/images/nettle_l2_place \
 	    openroad -no_splash -exit flow/scripts/layout_image.tcl
 
+# The routed levels, from their final databases
+flow-images-route:
+	mkdir -p build/flow/images
+	QT_QPA_PLATFORM=offscreen NETTLE_IMAGE_DB=$(SLICE_RESULTS)/6_final.odb \
+	    NETTLE_IMAGE_OUT=build/flow/images/l2_slice_route \
+	    openroad -no_splash -threads 1 -exit flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen NETTLE_IMAGE_DB=$(TOP_RESULTS)/6_final.odb NETTLE_IMAGE_WIDTH=1200 \
+	    NETTLE_IMAGE_OUT=build/flow/images/nettle_l2_route \
+	    openroad -no_splash -threads 1 -exit flow/scripts/layout_image.tcl
+
 # Congestion at global route: the slice's own result, and the top's first
 # global-route pass on its clock-tree database with overflow allowed.
 congestion-map-slice:

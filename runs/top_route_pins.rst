@@ -224,3 +224,34 @@ and 18 of 20; the read meeting its issuing tail, which 978455f's draw had
 lost, is caught by the protocol run's directed test) pass; gatesim passes
 on the synthesized netlist, and it and rtl stop on the missing final
 database, as they must before the top's route ends.
+
+5 T14's detailed route and GDS
+==============================
+
+T14's detailed route ran alone on 14 threads, one pass, held to M7 (commit
+93b8350's flow). The pass took 1 hour 29 minutes with a peak of 31.4 GB and
+ended with 42,969 violations, most of them over slices 5 to 7 and the north
+region, where global route had left its overflow:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1065      0   1170      0    976      0   1167      0
+   EOL                  0   1000      0    183      0     60      0      6      0      4      0    439
+   Metal Spacing      100    547      0   1011      0    159      0    345      0    172      0    903
+   Recheck             25   3603      0   2918      0   1150      0    287      0    184      0      2
+   Short                0   2406    147   1850    100   2195    114   1954     65   2977    193    911
+   eolKeepOut           0   6298      0    770      0    572      0   1239      0    822      0   2880
+
+The routed wire is 2,012,108 um (1,007,061 um of it on M7) with 872,757
+vias. Fill (38 seconds), the final database with its extraction (23
+minutes) and the GDS merge with S13's slice GDS (1 minute) followed with the
+flow's own steps, so the top has a GDS. ``make flow-images-route`` draws the
+routed top:
+
+.. image:: images/nettle_l2_route_t14.png
+
+The port strips west and east of the slices, the link agent's region under
+the north pins and the scan ports along the south edge carry the top's own
+logic. The passes that would clear the violations were not run; how far
+further passes bring them down is not known.
