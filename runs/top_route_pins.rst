@@ -255,3 +255,47 @@ The port strips west and east of the slices, the link agent's region under
 the north pins and the scan ports along the south edge carry the top's own
 logic. The passes that would clear the violations were not run; how far
 further passes bring them down is not known.
+
+7 Clones of the taps, and trial T15T
+====================================
+
+T14's sign-off run found clock slews of up to 1.15 ns on the request port
+registers of slices 3 and 4. An own probe of T14's databases traced them to
+the tree builder: ahead of building, it clones the driver of a listed clock
+net whose sinks form clusters farther apart than the longest wire the
+resizer allows, unless that driver is fixed, and the clones' nets are not
+on the ``-clk_nets`` list, so they get no tree. Each tap stands at the
+centre line and serves both port strips, so every tap was cloned:
+
+=======================================  ==========  ================================
+net after the tree                       clock pins  what hangs on one BUFx12
+=======================================  ==========  ================================
+``clonenet_1_clk_tap1_net`` to ``7``     155 each    the east strip's response
+                                                     registers of one slice
+``clonenet_1_clk_tap4_net``              152         the same for slice 3
+``clonenet_2_clk_tap4_net``              416         the west strip's request
+                                                     registers of slices 3 and 4
+=======================================  ==========  ================================
+
+``flow/scripts/top_clock.tcl`` now legalizes the trunk and makes its 70
+buffers FIRM before the tree builder runs. Trial T15T (commit 6bb1e9b's
+clock script on T14's placement, 3 threads, clock tree and its repair only)
+built one tree under each tap over both strips, with no clones:
+
+=====================================  ==========================  ==========================
+item after the tree and its repair     T14                         T15T
+=====================================  ==========================  ==========================
+hold                                   -59.5 ps after 12,590       met (+10.0 ps margin)
+                                       buffers                     after 8,498 buffers
+setup                                  -158.1 ps, APB hold gate    -106.0 ps, the same
+                                       enable                      endpoint
+channel arrival after the delay        847.8 to 868.8 ps           831.3 to 930.5 ps
+lines (target 840.8 ps)
+=====================================  ==========================  ==========================
+
+A tree across both strips is longer: the delay lines, already taken to
+none on most channels, leave the channels up to 90 ps after the slices'
+registers, which the port budgets across the slice boundary must absorb.
+A tap of its own in each strip would keep the trees short; that change was
+not made. T15T's global route was stopped to leave the machine to the
+slice's detailed route, so T15T has no routed figures.
