@@ -289,13 +289,14 @@ hold                                   -59.5 ps after 12,590       met (+10.0 ps
                                        buffers                     after 8,498 buffers
 setup                                  -158.1 ps, APB hold gate    -106.0 ps, the same
                                        enable                      endpoint
-channel arrival after the delay        847.8 to 868.8 ps           831.3 to 930.5 ps
-lines (target 840.8 ps)
+channel arrival after the delay        847.8 to 958.7 ps           831.3 to 930.5 ps
+lines, channels 0 to 8 (target about
+841 ps)
 =====================================  ==========================  ==========================
 
 A tree across both strips is longer: the delay lines, already taken to
-none on most channels, leave the channels up to 90 ps after the slices'
-registers, which the port budgets across the slice boundary must absorb.
+none on most channels, leave channels 1 to 8 up to 90 ps after the
+slices' registers, which the port budgets across the slice boundary must absorb.
 A tap of its own in each strip would keep the trees short; that change was
 not made. T15T's global route was stopped to leave the machine to the
 slice's detailed route, so T15T has no routed figures.
