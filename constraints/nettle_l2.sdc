@@ -247,3 +247,18 @@ set_max_delay -ignore_clock_latency 1111 -from [get_clocks apb_clk] -to $index_c
 set_false_path -hold                     -from [get_clocks apb_clk] -to $index_capture
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk]     -to $value_capture
 set_false_path -hold                     -from [get_clocks clk]     -to $value_capture
+
+# In func the top's own scan_in ports feed only the scan-in pins of their
+# chains' first flops, which take the scan-in pin only while scan_en is high;
+# the Liberty of SDFH and SDFL still carries an unconditioned setup check on
+# SI, so the timer times a path that cannot capture. With scan_en held low
+# the netlist is equivalent to the RTL, which has no scan-in path at all
+# (sign-off check equiv, with the [[inserted]] hold of scan_en at 0). The
+# first flops of the link agent's chains lie 900 um north of the south scan
+# pins, and the flow times these paths by the 5.9 ns shift bound above, so
+# func would time them against a 610 ps budget that no capture uses. Setup
+# from these ports is therefore cut in func; their hold check stays, and
+# shift times both against its 4 ns budget.
+if {$scan_held && $mode eq "func"} {
+    set_false_path -setup -from [concat $scan_inputs [get_ports {scan_in[0]}]]
+}

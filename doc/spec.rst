@@ -1030,7 +1030,11 @@ outline.
 Every bump column has a VDD and a VSS strap on M9, and every bump row the same
 on M8, each joined by vias only to bumps of its own rail. M8 allows straps of
 at most 2.0 um, so each rail has at least two 1.6 um straps a column and a
-row. The top adds M7 vertical straps at about 10 um pitch over the whole
+row, 1.0 um apart: M8 and M9 want 1.0 um beside a wire over 1 um wide that
+runs beside it for more than 1.8 um, and the grid generator leaves out a
+strap that would break that. Under a bump the two VDD straps lie in the
+pad's west half and the two VSS straps in its east half, so that every pad
+covers both of its own rail's straps. The top adds M7 vertical straps at about 10 um pitch over the whole
 outline, and M5, M6 and rails in its own regions. A slice has M1 and M2 rails,
 M5 straps at 2.7 um and M6 straps at 10.8 um, and M5 straps over its macros
 to reach their M4 supply pins, at 2.7 um over the SRAMs and 1.08 um over the

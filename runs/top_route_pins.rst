@@ -256,6 +256,89 @@ the north pins and the scan ports along the south edge carry the top's own
 logic. The passes that would clear the violations were not run; how far
 further passes bring them down is not known.
 
+6 T14's sign-off runs
+=====================
+
+``signoff run signoff/nettle_l2.toml`` in full on T14 (run T14) was stopped
+in its drc check: the kit's deck cut the die into 961 windows and took
+about a minute for each, 8 to 16 hours in all, longer than a working
+session. The checks that had ended by then, and the reruns of the rest with
+``--only`` (run T14B: structure, crossings, frozen, parasitics, slack,
+electrical, corners, routing, antenna, power, ir, lvs, clocks, sdc,
+constrained, exceptions, rebuilt, levels, goals, faults and record; run
+T14C: power, ir and levels with the slice's sign-off folder of S13B beside
+the top's), gave:
+
+==============================  ========  ================================================
+check                           verdict   figure, run
+==============================  ========  ================================================
+lock, size, design, grid,       PASS      T14
+placement, macros, rtl,
+parasitics, corners
+bench                           PASS      16 of 16, T14
+coverage                        PASS      99.33% of lines, 99.25% of branches, T14
+equiv                           PASS      T14
+gatesim                         PASS      24 of 24, T14
+mutants                         PASS      29 of 30 and 18 of 20, T14
+structure, crossings            FAIL      T14: the APB read handshake's synchronizers and
+                                          the two unread byte-offset address bits were not
+                                          listed; PASS in T14B after 2e1b3e2
+sdc, constrained, exceptions    PASS      T14B
+electrical                      FAIL      slew on 559 pins at SS, worst 1.152 ns on the
+                                          clock pins of slice 3's request port registers;
+                                          capacitance on 160 pins, worst 103.6 fF on
+                                          output3818/Y; the slices' ``lnk_req_addr``
+                                          pins see 21 fF against their 10 fF; T14, T14B
+slack                           FAIL      setup -388 ps at SS on 741 endpoints, worst
+                                          ``scan_in[57]`` to the first scan flop of a
+                                          link-agent chain; -263 ps at TT, -161 ps at FF;
+                                          hold -37 ps at SS, -79 ps at TT, -100 ps at FF
+                                          on 1,476 endpoints; pulse width -632 ps on
+                                          registers under the taps' clones; T14, T14B
+clocks                          FAIL      port-register skew 384 ps at SS, 308 ps at TT,
+                                          263 ps at FF (4,180 of 4,900 port registers
+                                          outside the window); clock-pin slew 1,112.9 ps
+                                          at TT on 1,480 pins; T14B
+power                           PASS      20.52 mW for the top's own cells (T14B, without
+                                          the slices' folder); 546.8 mW for the cluster
+                                          with the eight slices at S13B's 65.79 mW (T14C)
+ir                              ERROR     the feed points of ``power_sources.toml`` lie on
+                                          no wire of their rail (first: M9 at x = 14.648,
+                                          y = 6.62 um on VDD); T14B, T14C
+levels                          FAIL      the slice's sign-off report (S13B) is FAIL; T14C
+drc                             not run   stopped for run time, as above
+routing, antenna, lvs, frozen,  unknown   T14B was still in these checks when the machine
+rebuilt, goals, faults, record            that ran it was replaced; their reports were
+                                          lost, and ``runs/signoff.csv`` has no row of T14
+==============================  ========  ================================================
+
+The verdicts and figures above are from the runs' own summaries as read
+while they ran; the report folders did not survive the machine. The
+clock-pin slews, the pulse-width misses and most of the port-register skew
+come from the taps' clones (section 7). The setup misses at all three
+corners start at the top's own scan ports: the first flops of the link
+agent's chains lie about 900 um north of the south scan pins, the flow
+bounds those paths by the 5.9 ns shift bound, and func timed them against
+its 610 ps scan budget. A scan flop takes its scan-in pin only while
+``scan_en`` is high, which func holds low, but the Liberty of SDFH and SDFL
+has an unconditioned setup check on SI. Setup from the top's scan ports is
+now cut in func (``constraints/nettle_l2.sdc``), with the equivalence
+check's proof of the netlist with ``scan_en`` at 0 as the reason; hold
+from them stays, and shift times them at 4 ns.
+
+The ir error is a grid fault. ``flow/floorplan/plan.py`` gave
+``add_pdn_stripe`` each bump strap's west edge as its offset, but the grid
+generator centres a strap on its offset, so every strap lay 0.8 um west of
+its plan. And it left out the second strap of every rail in every bump
+column and row: the two 1.6 um straps stood 0.8 um apart, and M8 and M9
+want 1.0 um beside a wire over 1 um wide with more than 1.8 um of common
+run. T14's die therefore has one M9 strap a rail a column (VDD at x =
+10.648 to 12.248 um, VSS at 18.648 to 20.248 um in column 0) and one M8
+strap a rail a row, and the feed points, written at the planned centres,
+miss them. The plan now gives centre offsets and 1.0 um between a rail's
+straps; no top build has yet run with it, so the cluster's IR drop is not
+known.
+
 7 Clones of the taps, and trial T15T
 ====================================
 

@@ -63,8 +63,8 @@ STRIP         = 38.016       # least strip: the eight slices' probe and grant bu
 REGIONS       = 60.000       # least height of the north and south regions together
 BUMP_PITCH    = 50.000
 BUMP_PAD      = 16.000
-STRAP_WIDTH   = 1.600        # M8 and M9 bump straps, two a rail under each pad
-STRAP_SPACE   = 0.800
+STRAP_WIDTH   = 1.600        # M8 and M9 bump straps, two a rail under each pad (M8's widest is 2.0)
+STRAP_SPACE   = 1.000        # M8 and M9 want 1.0 um beside a wire 1 um wide over 1.8 um of run
 
 
 def snap(value, grid, up=True):
@@ -303,8 +303,9 @@ def top_plan(args):
     lines.append("set ::plan_straps {")
     for net in ("VDD", "VSS"):
         for offset in strap_offsets(net):
-            vertical = (offset_x + offset - STRAP_WIDTH / 2 - x0) % BUMP_PITCH
-            horizontal = (offset_y + offset - STRAP_WIDTH / 2 - y0) % BUMP_PITCH
+            # pdngen places a strap's centre at the offset from the core's corner
+            vertical = (offset_x + offset - x0) % BUMP_PITCH
+            horizontal = (offset_y + offset - y0) % BUMP_PITCH
             lines.append(f"    {{{net} M9 {vertical:.3f}}}")
             lines.append(f"    {{{net} M8 {horizontal:.3f}}}")
     lines.append("}")

@@ -115,12 +115,12 @@ export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/top_clock.tcl
 # about 180 ps after their tap, so four stages and the tap buffer make up
 # the difference.
 export NETTLE_TAP_DELAY_STAGES ?= 4
-# The slice's mean port-register clock arrival from its pin, slow corner:
-# about 350 ps on routed S13 (own probe on its sign-off parasitics, 366.7 ps
-# late, midway a little less); top_tap_balance.tcl sets each tap's delay
-# line to it. A slice with its port registers on delay lines (S14) needs
-# this set again from its own figure.
-export NETTLE_SLICE_INSERTION_PS ?= 350
+# The slice's mean port-register clock arrival from its pin, slow corner;
+# top_tap_balance.tcl sets each tap's delay line to it. Routed S13 gave
+# about 350 ps. With the port registers on delay lines (NETTLE_PORT_DELAY,
+# run S16) they come at 516.4 ps after the tree (502.1 to 535.7 ps,
+# placement parasitics), and all registers at 530.4 ps.
+export NETTLE_SLICE_INSERTION_PS ?= 520
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -7,8 +7,11 @@
 # slice below it through one buffer and, through a short delay line, the tap
 # that the tree builder grows the channel's local tree from. The delay line makes up
 # for the slice's own insertion delay, so that the slices' registers and the
-# top's registers are clocked together. Only the taps and the clock gates'
-# outputs are given to the tree builder; the trunk is left as built here.
+# top's registers are clocked together. Each channel has three taps behind
+# its line: one in the west port strip, one in the east port strip and one
+# at the centre line for the rest, so that no tap's sinks lie on both sides
+# of the slices. Only the taps and the clock gates' outputs are given to the
+# tree builder; the trunk is left as built here.
 
 source $::env(OBJECTS_DIR)/top_plan.tcl
 
@@ -49,6 +52,12 @@ set slice_master [$db findMaster l2_slice]
 set slice_width  [expr {[$slice_master getWidth] / double($units)}]
 set slice_height [expr {[$slice_master getHeight] / double($units)}]
 set spine_x      [expr {$slice_x + $slice_width / 2.0 + 3.0}]
+set die_width    [expr {[[$block getDieArea] xMax] / double($units)}]
+set west_edge    [expr {$slice_x - $::plan_halo}]
+set east_edge    [expr {$slice_x + $slice_width + $::plan_halo}]
+# the strip taps stand in the middle of each port strip
+set west_tap_x   [expr {$west_edge / 2.0}]
+set east_tap_x   [expr {($east_edge + $die_width) / 2.0}]
 
 # channel c lies below slice c; channel 8 lies above slice 7
 set channel_y {}
@@ -81,6 +90,8 @@ set centre_arm [trunk_buffer clk_trunk_centre $trunk $centre_net $spine_x $centr
 # -----------------------------------------------------------------------------
 set node_nets {}
 set tap_nets  {}
+set west_nets {}
+set east_nets {}
 for {set channel 0} {$channel <= 8} {incr channel} {
     set y [lindex $channel_y $channel]
     if {$channel < 4} {
@@ -96,15 +107,22 @@ for {set channel 0} {$channel <= 8} {incr channel} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set net [trunk_buffer clk_delay${channel}_$stage $delay $net [expr {$spine_x + 2.0 * $stage}] $y]
     }
-    lappend tap_nets [trunk_buffer clk_tap$channel $trunk $net [expr {$spine_x - 3.0}] $y]
+    # the line's end drives the three taps through one BUFx12, so that the
+    # last BUFx2 stage sees a single load
+    set fan [trunk_buffer clk_fan$channel $trunk $net [expr {$spine_x + 2.0 * ($stages + 1)}] $y]
+    lappend tap_nets  [trunk_buffer clk_tap$channel  $trunk $fan [expr {$spine_x - 3.0}] $y]
+    lappend west_nets [trunk_buffer clk_tapw$channel $trunk $fan $west_tap_x $y]
+    lappend east_nets [trunk_buffer clk_tape$channel $trunk $fan $east_tap_x $y]
 }
 
 # -----------------------------------------------------------------------------
 # Sinks
 # -----------------------------------------------------------------------------
 # A slice's clock pin is at the middle of its north edge, on the slice
-# buffer of the channel above it. Every other sink joins the tap of the nearest channel;
-# the regions north and south go to the outer channels.
+# buffer of the channel above it. Every other sink joins a tap of the nearest
+# channel, the west strip tap west of the slices, the east strip tap east of
+# them and the centre tap over them; the regions north and south go to the
+# outer channels.
 set moved 0
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -123,18 +141,27 @@ foreach iterm [$clock_net getITerms] {
         incr moved
         continue
     }
-    set y [expr {[lindex [$inst getLocation] 1] / double($units)}]
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($units)}]
+    set y [expr {$y / double($units)}]
     set nearest 0
     for {set channel 1} {$channel <= 8} {incr channel} {
         if {abs($y - [lindex $channel_y $channel]) < abs($y - [lindex $channel_y $nearest])} {
             set nearest $channel
         }
     }
+    if {$x < $west_edge} {
+        set taps $west_nets
+    } elseif {$x > $east_edge} {
+        set taps $east_nets
+    } else {
+        set taps $tap_nets
+    }
     $iterm disconnect
-    $iterm connect [lindex $tap_nets $nearest]
+    $iterm connect [lindex $taps $nearest]
     incr moved
 }
-puts "top_clock: $moved sinks moved onto 9 nodes and taps, $stages delay stages a tap"
+puts "top_clock: $moved sinks moved onto 9 nodes and 27 taps, $stages delay stages a channel"
 
 # -----------------------------------------------------------------------------
 # Trunk held in place
@@ -144,11 +171,12 @@ puts "top_clock: $moved sinks moved onto 9 nodes and taps, $stages delay stages 
 # and builds no tree under the clones. A tap in the centre channel reaches
 # both port strips, so in T14 each tap's east strip registers (155) and
 # channel 4's west strip registers (416) hung on one BUFx12 clone each, with
-# up to 1.15 ns of slew. The trunk is therefore legalized and made FIRM here.
+# up to 1.15 ns of slew. The trunk is therefore legalized and made FIRM here,
+# and each strip has taps of its own.
 detailed_placement
 set fixed 0
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_(trunk|node|slice|delay|tap)} [$inst getName]]} {
+    if {[regexp {^clk_(trunk|node|slice|delay|fan|tap)} [$inst getName]]} {
         $inst setPlacementStatus FIRM
         incr fixed
     }
@@ -160,7 +188,7 @@ puts "top_clock: $fixed trunk buffers legalized and fixed"
 # -----------------------------------------------------------------------------
 # Nets behind clock gates get a tree only if they are listed. The APB clock
 # gets the stock tree from its pin.
-set tree_nets [lmap net $tap_nets { $net getName }]
+set tree_nets [lmap net [concat $tap_nets $west_nets $east_nets] { $net getName }]
 lappend tree_nets [[[$block findBTerm apb_clk] getNet] getName]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -40,7 +40,7 @@ proc tap_channel {iterm} {
         if {$inst eq ""} {
             return -1
         }
-        if {[regexp {clk_tap([0-9]+)$} [$inst getName] -> channel]} {
+        if {[regexp {clk_tap[we]?([0-9]+)$} [$inst getName] -> channel]} {
             return $channel
         }
         set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
@@ -61,7 +61,7 @@ proc tap_branch {iterm} {
         if {$inst eq ""} {
             return [list -1 $gate]
         }
-        if {[regexp {clk_tap([0-9]+)$} [$inst getName] -> channel]} {
+        if {[regexp {clk_tap[we]?([0-9]+)$} [$inst getName] -> channel]} {
             return [list $channel $gate]
         }
         if {[string match ICG* [[$inst getMaster] getName]]} {
