@@ -257,8 +257,12 @@ set_false_path -hold                     -from [get_clocks clk]     -to $value_c
 # first flops of the link agent's chains lie 900 um north of the south scan
 # pins, and the flow times these paths by the 5.9 ns shift bound above, so
 # func would time them against a 610 ps budget that no capture uses. Setup
-# from these ports is therefore cut in func; their hold check stays, and
-# shift times both against its 4 ns budget.
-if {$scan_held && $mode eq "func"} {
-    set_false_path -setup -from [concat $scan_inputs [get_ports {scan_in[0]}]]
+# from these ports to the scan-in pins of the top's flops is therefore cut
+# in func; their hold check stays, and shift times both against its 4 ns
+# budget. The paths into the slices' scan_in pins are cut above, and a cut
+# of every path from these ports made the crossing check take them for
+# asynchronous inputs (run T16).
+set top_scan_in_pins [get_pins -quiet */SI]
+if {$scan_held && $mode eq "func" && [llength $top_scan_in_pins]} {
+    set_false_path -setup -from [concat $scan_inputs [get_ports {scan_in[0]}]] -to $top_scan_in_pins
 }

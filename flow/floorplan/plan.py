@@ -300,14 +300,17 @@ def top_plan(args):
         lines.append(f"dict set ::plan_pins {name} {tcl_list([edge, low, high])}")
     lines.append(f"set ::plan_bump_pitch {BUMP_PITCH:.3f}")
     lines.append(f"set ::plan_strap_width {STRAP_WIDTH:.3f}")
+    lines.append(f"set ::plan_strap_space {STRAP_SPACE:.3f}")
+    # One entry a rail and layer: the first strap's centre, from the core's
+    # corner, as pdngen takes it; the grid script asks for both straps in one
+    # call, since pdngen keeps only the first of two calls on one layer and net.
     lines.append("set ::plan_straps {")
     for net in ("VDD", "VSS"):
-        for offset in strap_offsets(net):
-            # pdngen places a strap's centre at the offset from the core's corner
-            vertical = (offset_x + offset - x0) % BUMP_PITCH
-            horizontal = (offset_y + offset - y0) % BUMP_PITCH
-            lines.append(f"    {{{net} M9 {vertical:.3f}}}")
-            lines.append(f"    {{{net} M8 {horizontal:.3f}}}")
+        first = strap_offsets(net)[0]
+        vertical = (offset_x + first - x0) % BUMP_PITCH
+        horizontal = (offset_y + first - y0) % BUMP_PITCH
+        lines.append(f"    {{{net} M9 {vertical:.3f}}}")
+        lines.append(f"    {{{net} M8 {horizontal:.3f}}}")
     lines.append("}")
     Path(args.out).write_text("\n".join(lines) + "\n")
 

@@ -26,11 +26,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.40  -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 2.000
 
-# bump straps, per rail
+# Bump straps, two a rail in one call: given as two calls on one layer and
+# net, pdngen kept only the first (run T16), so each bump column and row had
+# one strap a rail and half the feed points lay on no wire.
 foreach strap $::plan_straps {
     lassign $strap net layer offset
-    add_pdn_stripe -grid core -layer $layer -nets $net -width $::plan_strap_width \
-        -pitch $::plan_bump_pitch -offset $offset
+    add_pdn_stripe -grid core -layer $layer -nets [list $net $net] -width $::plan_strap_width \
+        -spacing $::plan_strap_space -pitch $::plan_bump_pitch -offset $offset
 }
 
 # The kit's deck wants 45 nm between V6 cuts and more above M8, wider than
