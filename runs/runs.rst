@@ -52,6 +52,9 @@ S13B   l2_slice    280f247    sign-off          -431.6    -4.70        -20.4   0
 S13E   l2_slice    f937c7f    ECO, stopped      -10.8     -0.023       met     n/a       n/a     S13 + 646 cells
 S14    l2_slice    f937c7f+   global route      -44.3     -0.871       met     0         n/a     58% utilization
 T14    nettle_l2   f937c7f+   global route      -158.1    -9.69        -59.5   8,750     n/a     66% utilization
+S16    l2_slice    3c753be    GDS, sign-off     -31.8     -0.232       -38.0   0         6       58% utilization
+T15    nettle_l2   d90a967    global route      -61.9     -9.22        met     8,514     n/a     66% utilization
+T16    nettle_l2   d90a967    GDS, sign-off     -85.3     -3.18        -36.4   7,654     39,769  66% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -107,6 +110,17 @@ enable), its overflow that of its global route after five rounds; its
 working tree carries the global-route and detailed-route settings committed
 up to bf132b6.
 
+S16 is the slice from a clean build of commit 3c753be (S15's flow: the
+denser register-file grid, 1.62 um macro-grid halos and the port registers
+on delay lines); its timing is sign-off's (setup at SS, hold at SS, where
+it is worst), its DRC count the detailed router's after its sixth pass
+(57 minutes on 10 threads). T15 is the top on S16's clock-tree views with a
+tap in each port strip, through global route; its timing is after its tree
+and repair. T16 is the top on S16's routed views, through detailed route
+(one pass, 31 minutes on 14 threads), fill and GDS; its timing is
+sign-off's (setup at SS, hold at FF). ``runs/top_route_pins.rst``, section
+8, has S16, T15 and T16.
+
 2 Records
 =========
 
@@ -137,4 +151,5 @@ up to bf132b6.
   the cause of its port-register skew, the ECO S13E and run S14 with the
   port registers on delay lines.
 * :doc:`top_route_pins` covers T12 to T14, the top on the slice's spread
-  pins, and T14 on the routed slice S13.
+  pins, T14 on the routed slice S13 and its sign-off runs, and S16, T15 and
+  T16.

@@ -383,3 +383,74 @@ slices' registers, which the port budgets across the slice boundary must absorb.
 A tap of its own in each strip would keep the trees short; that change was
 not made. T15T's global route was stopped to leave the machine to the
 slice's detailed route, so T15T has no routed figures.
+
+8 Runs S16, T15 and T16
+=======================
+
+S16 is the slice built from a clean checkout of commit 3c753be. Its global
+route has no overflow and its flow report reads setup at +8.7 ps after 825
+hold buffers; its detailed route (10 threads, six passes, 57 minutes, 25.4
+GB) ends with 6 violations (S13: 14). Its whole sign-off run
+(``signoff run signoff/l2_slice.toml -j 8 --record``, about 15 minutes)
+gives SIGNOFF FAIL with 20 checks passing; drc and ir now pass in substance
+and failed only on their stale pending rows, which are removed:
+
+==========  ==================================  =====================================
+check       S13B                                S16
+==========  ==================================  =====================================
+ir          0.42% VDD, 0.53% VSS (FAIL)         0.376% VDD (2.63 mV), 0.329% VSS
+                                                (2.31 mV), limit 0.4%
+drc         4 markers beyond the stock rules    none beyond the stock rules (82 of
+                                                407 windows)
+slack       setup -431.6 ps, hold -20.4 ps FF   setup -31.8 ps at SS (23 endpoints),
+                                                hold -38.0 ps at SS, -31.6 ps at FF
+                                                (192 endpoints)
+clocks      port skew 173 ps, 781 of 782 over   port skew 145 ps at SS, 33 of 784
+                                                over; clock slew 193.8 ps on 58 pins
+electrical  86 pins, worst 1.07 ns              3 pins, worst 0.378 ns
+routing     14 markers, 4 shorts                6 markers, 1 short
+lvs         4 shorts                            1 short
+power       65.79 mW                            66.45 mW
+==========  ==================================  =====================================
+
+The IR map (M1 nodes in 1 um bins, blue none, orange 12 mV and more) is
+drawn by ``scripts/heat_map.py ir`` from S16's ``ir/VDD.voltage.csv``:
+
+.. image:: images/l2_slice_ir_vdd_s16.png
+
+T15 is the top on S16's clock-tree views with commit d90a967's clock script,
+which gives each channel a tap in the west strip, one in the east strip and
+one at the centre line. After the tree, each channel's branches lie within
+about 1,000 to 1,016 ps against the slices' 1,012 ps, but for channel 8
+(the north region, 993 to 1,087 ps); hold is met after 11,583 buffers and
+setup reads -61.9 ps on the link agent (T14: -158.1 ps, hold -59.5 ps).
+Its global route leaves an overflow of 8,514, 7,020 of it on M3 over
+slices 6 and 7 between x = 280 and 340 um.
+
+T16 is the same top on S16's routed views, to GDS: global route overflow
+7,654, one detailed-route pass on 14 threads in 31 minutes with 39,769
+violations, 2,003,855 um of wire. Its sign-off run
+(``signoff run signoff/nettle_l2.toml -j 14 --record``) was still running
+when this was written; the checks that had ended gave:
+
+==========  =============================================================
+check       T16
+==========  =============================================================
+slack       setup -85.3 ps at SS on 207 endpoints (a slice's
+            ``lnk_rsp_data`` to the link agent's capture register;
+            T14: -388 ps); hold -11.6 ps at SS, -36.4 ps at FF on 54
+            endpoints
+electrical  slew on 80 pins at SS, worst 0.448 ns on an output buffer;
+            capacitance on 181 pins, worst 111.4 fF; the slices'
+            ``lnk_rsp_data`` pins see up to 22.6 fF against 10 fF
+ir          error: the second strap of each rail was still missing
+crossings   FAIL: 360 scan_in ports to the slices' scan_in pins taken for
+            asynchronous, by the func setup cut of commit d90a967
+power       PASS, each slice at S16's 66.45 mW
+==========  =============================================================
+
+pdngen keeps only the first of two ``add_pdn_stripe`` calls on one layer
+and net; one call with ``-nets {VDD VDD} -spacing 1.0`` gives both straps
+(tried on T16's floorplan). Commit 40cf66c makes that change and holds the
+func scan cut to the top's own scan-in pins; run T17 carries both, and
+was started when this was written.
