@@ -47,43 +47,26 @@ outlines:
 | `l2_slice` | 368.064 | 102.600 | 37,763.37 |
 | `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
 
-The slice reached GDS and a whole `signoff` run in S10
-(`runs/slice_route_chains.rst`) and again in S13 (`runs/slice_route_ports.rst`),
-which answers S10's misses with free port registers, a buffer of its own for
-each SRAM clock, a denser M5 grid, buffered scan ports, and link and scan pins
-spread along the slice's edges. S13's global route converged with no
-overflow, its detailed route (10 threads, six passes, 2 hours 53 minutes)
-ended with 14 violations, and its whole sign-off run (S13B, 45 minutes 50
-seconds, `runs/signoff.csv`) gives **SIGNOFF FAIL**: 20 checks pass, among
-them bench, coverage, equiv, gatesim, mutants and power (65.79 mW), and 7
-fail: electrical and slack (a net that a BUFx2 drives over 55 um reaches
-1.07 ns of slew, and setup misses by 431.6 ps behind it; hold -20.4 ps at
-FF), clocks (port-register skew 173 ps, clock slew 171 ps on 66 pins), ir
-(0.42% on VDD, 0.53% on VSS against 0.4%), and routing, lvs and drc (four
-shorts left by the router). The port-register skew comes from the tree: the
-port registers are free, two thirds of the registers are gated, and the
-tree adds no insertion delay, so the port registers come about 80 ps before
-the mean (`runs/slice_route_ports.rst`, section 6).
-`flow/scripts/slice_port_delay.tcl` puts them on delay lines after the tree;
-on S13's tree it brought all 749 within the window, and run S14 with it met
-hold at global route with no overflow and setup at -44.3 ps (S13: -405.6 ps
-on the same report). S14's detailed route was stopped in its second pass,
-for memory, in favour of the top's. A post-route ECO of S13 (S13E) repaired
-setup, hold, slew and the clock slews before routing, but its detailed route
-stood at over a million violations in its first pass and was stopped
-(section 7).
+The slice reached GDS and a whole `signoff` run in S10, S13 and S16
+(`runs/top_route_pins.rst`, section 8). S16, built from a clean checkout of
+commit 3c753be, has the denser register-file grid and its port registers on
+delay lines; its detailed route ends with 6 violations after six passes,
+and its sign-off run gives **SIGNOFF FAIL** with 20 checks passing, among
+them ir (0.376% on VDD, 0.329% on VSS against 0.4%) and drc. Five checks
+stay open in `signoff/pending`: slack (setup -31.8 ps at SS, hold -38.0 ps
+at SS), clocks (port-register skew 145 ps, 33 of 784 over; clock-pin slew
+193.8 ps on 58 beat registers), electrical (3 pins), routing and lvs (one
+short left by the router).
 
-The top (runs T13 and T14, `runs/top_route_pins.rst`) places and builds its
-tree on the slice's spread pins. T14 reads the routed slice of S13 (abstract,
-views and GDS) and sets the 720 slice scan ports of the cluster beneath their
-slices' scan pins. Its tree leaves hold at -59.5 ps after 12,590 hold buffers
-and setup at -158.1 ps on the APB hold gate's enable. Its global route
-(five rounds, congestion allowed, no repair) leaves an overflow of 8,750,
-over slices 5 to 7 only, where the lower slices' response channels gather;
-the lower four slices are clear. Its detailed route (one pass on 14
-threads) stood at half the die with 18,368 violations when this was
-written, so the top still has no GDS or sign-off run. `.ci/run` passed on a clean clone of commit c661363 with an
-empty environment, in 45.1 minutes beside both levels' runs.
+The top reached GDS in T14 (on S13) and T16 (on S16). T16's tree has a tap
+in each port strip, which removed T14's tap clones and their 1.15 ns clock
+slews; its sign-off setup is -85.3 ps at SS (T14: -388 ps). Its global route
+leaves an overflow of 7,654 over slices 6 and 7, and its one detailed-route
+pass 39,769 violations. The cluster's IR drop is not yet measured: the
+grid generator dropped the second bump strap of each rail in T14 and T16,
+so the feed points lay on no wire; commit 40cf66c mends the grid script,
+and run T17 carries it. The top's drc (961 windows) was not run to its end
+on T14. `runs/top_route_pins.rst`, sections 6 to 8, gives each verdict.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -99,18 +82,18 @@ with ideal clocks unless the row says otherwise.
 | setup, slice, after placement | within 55 ps at placement | met, worst slack +46.8 ps | S8, 1d1508a |
 | setup, slice, after clock tree and repair (propagated clocks) | 0 | +1.8 ps | S8 |
 | setup, slice, at global route after repair | 0 at sign-off | -9.9 ps, TNS -0.017 ns, repaired to a 30 ps margin (S10: -1.1 ps without) | S13, 280f247 |
-| setup, slice, sign-off (SS, extracted) | 0 | -431.6 ps, 149 endpoints, TNS -4.70 ns, behind one 1.07 ns slew (S10: -54.2 ps) | S13, `signoff run` S13B |
-| hold, slice, sign-off (SS and FF, extracted) | 0 | -20.4 ps at FF on 42 endpoints, -7.1 ps at SS (S10: -15.0 ps at FF) | S13, `signoff run` S13B |
+| setup, slice, sign-off (SS, extracted) | 0 | -31.8 ps, 23 endpoints, TNS -0.23 ns (S13B: -431.6 ps) | S16, `signoff run` |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -38.0 ps at SS on 9 endpoints, -31.6 ps at FF on 192 (S13B: -20.4 ps at FF) | S16, `signoff run` |
 | hold buffers, slice | | 3,829 at global route (S10: 4,729, S9: 11,547) | S13 |
 | port-register clock spread, slice | within 55.6 ps of the mean | 781 of 782 outside at sign-off (S13B); with the delay lines 0 of 749 outside after the tree | S13B; S14T (placement parasitics, SS) |
 | global route overflow, slice | 0 | 0 after 7 rounds (S12 with the scan pins in one corner: 4 after 30) | S13 |
-| detailed route violations, slice | 0 | 14 after six passes (S10: 107 after four) | S13 |
-| slice power at the peak workload (TT) | | 65.79 mW, SRAMs at the specification's estimates (S10: 64.98 mW) | S13, `signoff run` S13B |
+| detailed route violations, slice | 0 | 6 after six passes (S13: 14) | S16 |
+| slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates (S13B: 65.79 mW) | S16, `signoff run` |
 | setup, top, after clock tree and repair | 0 at sign-off | -158.1 ps on the APB hold gate's enable, 6 endpoints (T13: -100.9 ps) | T14, S13's slice views (placement parasitics) |
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
 | global route overflow, top | 0 | 8,750 after 5 rounds, over slices 5 to 7 (T13B: 12,150 after 5) | T14 (`runs/top_route_pins.rst`, section 4) |
-| static IR drop at peak power, slice | 0.4% | 0.42% on VDD, 0.53% on VSS (S10: 1.48% and 1.38%) | S13, `signoff run` S13B |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured; the slice's share alone is 0.67% at 1.25 x (VSS, scaled from 0.53% at peak, drop taken as linear in current) | S13B (slice only) |
+| static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured (grid fault, see Status); the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | S16 (slice only) |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
