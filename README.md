@@ -114,19 +114,13 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The slice's seven failing checks (run S13,
-  sign-off run S13B) are listed in `signoff/pending` with their figures.
-  The slice's IR drop (0.42% on VDD at the operand register file's pins,
-  0.53% on VSS) is over its 0.4% share; the register files' supply pins
-  need more of the macro grid.
-- The slice's port registers, free since the RTL freeze, come about 80 ps
-  before the mean clock arrival that the gated registers set, since the tree
-  is built without insertion delay. `flow/scripts/slice_port_delay.tcl`
-  (`NETTLE_PORT_DELAY`, off in the committed configuration until a full run
-  has taken it) puts them on delay lines; run S14 carries it and reached
-  global route, and its detailed route was stopped in its second pass to
-  leave the memory to the top's. With S14 as the slice, the top's tap
-  insertion (`NETTLE_SLICE_INSERTION_PS`, 350 ps for S13) must be set again.
+- Neither level is signed off. The slice's five open checks (run S16) and
+  the top's (T14, T16) are listed in `signoff/pending` with their figures.
+- The slice's port registers are on delay lines after the tree
+  (`NETTLE_PORT_DELAY`, run S16); 33 of 784 are still outside the skew
+  window at sign-off, and the link input's beat registers see 193.8 ps of
+  clock slew. The top's taps are set to S16's port-register arrival (520
+  ps, `NETTLE_SLICE_INSERTION_PS`).
 - The post-route ECO stage (`make eco-slice`, `flow/scripts/slice_eco.tcl`)
   repairs S13's setup, hold, slew and clock slews before routing (S13E:
   setup -10.8 ps against its 30 ps margin, hold met), but its detailed route
@@ -138,27 +132,24 @@ link agent's and the counters' latencies that the specification lists.
   reach GDS within a working session; what they leave stands as a miss.
   The two routes together need about 48 GB, the machine's whole memory, so
   they run one after the other.
-- The top's global route leaves an overflow of 8,750 after five rounds, over
-  slices 5 to 7, where the seven lower slices' response channels (about
-  175 pins each, slice x = 185.5 to 366 um) rise to M7. The router counts 4
-  M7 tracks in a 0.57 um gcell there against 8.9 at the pitch, for a reason
-  not found. It takes no repair at global route and no antenna repair,
-  since after a congested route those steps leave no routes for the
-  parasitics (EST-0005). Whether the detailed router clears the overflow
-  was not known at this commit.
-- The top's tree leaves hold at -59.5 ps (TNS -5.07 ns) after 12,590 hold
-  buffers, and setup at -158.1 ps on the APB hold gate's enable (T14). Its
-  channels' branches spread over about 100 ps around the slices' arrival,
-  since the tree builder does not balance the clock gates' trees against
-  the free branches; the top's port-register skew has not been measured.
-- The top has no detailed route, GDS, power, IR drop or sign-off run at
-  this commit; flat timing across the hierarchy with parasitics, and the
-  drop at 1.25 times peak power for the cluster, are therefore not known.
-  `make signoff` has not been run to its end, and its run time is not
-  known. S13 took about 1 hour 50 minutes from synthesis to the end of
-  global route on 8 threads and 2 hours 53 minutes of detailed route on
-  10; S14 took 63 minutes for its global route on 4; T14 took about 10
-  minutes for placement, 16 for its tree and 24 for its global route on 4.
+- The top's global route leaves an overflow of 7,654 (T16), most of it on
+  M3 over slices 6 and 7 at x = 280 to 340 um, where the slices' abstracts
+  block M1 to M6; the cause was not found. Its one detailed-route pass
+  leaves 39,769 violations. The top takes no repair and no antenna repair
+  at global route, since after a congested route those steps leave no
+  routes for the parasitics (EST-0005).
+- The top's tree (T16) leaves sign-off setup at -85.3 ps, from the slices'
+  `lnk_rsp_data` pins into the link agent, and hold at -36.4 ps at FF; the
+  north region's channel comes up to 75 ps after the others.
+- The cluster's IR drop at 1.25 times peak power is not known: the grid
+  generator left out the second bump strap of each rail in T14 and T16, so
+  sign-off's feed points lay on no wire. The grid script is mended
+  (40cf66c) and run T17 carries it. The top's drc was not run to its end
+  (961 windows of the deck). `make signoff` has not been run to its end in
+  one go; its stages took, on this machine: slice to global route 37
+  minutes, its detailed route 57 (10 threads), fill and GDS 5, its sign-off
+  run 15; the top to global route about 30, its detailed route 31 (14
+  threads), fill and the final database 12.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
