@@ -454,3 +454,14 @@ and net; one call with ``-nets {VDD VDD} -spacing 1.0`` gives both straps
 (tried on T16's floorplan). Commit 40cf66c makes that change and holds the
 func scan cut to the top's own scan-in pins; run T17 carries both, and
 was started when this was written.
+
+``make flow-images-route`` draws S16's routed slice and T16's routed top:
+
+.. image:: images/l2_slice_route_s16.png
+
+.. image:: images/nettle_l2_route_t16.png
+
+T16's sign-off run was killed by the kernel in its drc check, when the
+command's own process held 45 GB of the machine's 48; clocks, routing,
+lvs, drc, antenna, goals, faults and record had not ended, so T16 has no
+rows in ``runs/signoff.csv``.
