@@ -465,3 +465,15 @@ T16's sign-off run was killed by the kernel in its drc check, when the
 command's own process held 45 GB of the machine's 48; clocks, routing,
 lvs, drc, antenna, goals, faults and record had not ended, so T16 has no
 rows in ``runs/signoff.csv``.
+
+Run T17 is T16 with commit 40cf66c's grid: both straps of each rail in
+one call. Its route is T16's (overflow 7,654, 39,769 violations after one
+pass), since the change touches M8 and M9 only. ``signoff run
+signoff/nettle_l2.toml -j 8 --only power,ir,crossings`` on it: crossings
+passes with the func scan cut ended at the top's scan-in pins; power
+passes at 554.02 mW for the cluster, each slice at S16's 66.45 mW; ir
+still stops, now on the top bump row: its feed points reach y = 968.6 um,
+but pdngen ends each M9 strap at the last M8 strap (y = 959.8 um on VDD).
+The feed points of the rows below lie on their straps. Extending the bump
+straps to the core's edge, or holding the feed points within them, is the
+next change; the cluster's IR drop is therefore still not measured.
