@@ -144,7 +144,9 @@ link agent's and the counters' latencies that the specification lists.
 - The cluster's IR drop at 1.25 times peak power is not known: the grid
   generator left out the second bump strap of each rail in T14 and T16, so
   sign-off's feed points lay on no wire. The grid script is mended
-  (40cf66c) and run T17 carries it. The top's drc was not run to its end
+  (40cf66c); in run T17 both straps are built, and ir now stops on the top
+  bump row, whose feed points lie beyond the M9 straps' ends (y = 959.8
+  um). T17's cluster power is 554.02 mW at the peak workload. The top's drc was not run to its end
   (961 windows of the deck). `make signoff` has not been run to its end in
   one go; its stages took, on this machine: slice to global route 37
   minutes, its detailed route 57 (10 threads), fill and GDS 5, its sign-off
