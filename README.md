@@ -64,8 +64,8 @@ slews; its sign-off setup is -85.3 ps at SS (T14: -388 ps). Its global route
 leaves an overflow of 7,654 over slices 6 and 7, and its one detailed-route
 pass 39,769 violations. The cluster's IR drop is not yet measured: the
 grid generator dropped the second bump strap of each rail in T14 and T16,
-so the feed points lay on no wire; commit 40cf66c mends the grid script,
-and run T17 carries it. The top's drc (961 windows) was not run to its end
+so the feed points lay on no wire; commit 40cf66c mends that (run T17),
+and T17's ir stops on the top bump row beyond the straps' ends. The top's drc (961 windows) was not run to its end
 on T14. `runs/top_route_pins.rst`, sections 6 to 8, gives each verdict.
 
 The table below gives each target against its measured result, with the run
