@@ -55,6 +55,7 @@ T14    nettle_l2   f937c7f+   global route      -158.1    -9.69        -59.5   8
 S16    l2_slice    3c753be    GDS, sign-off     -31.8     -0.232       -38.0   0         6       58% utilization
 T15    nettle_l2   d90a967    global route      -61.9     -9.22        met     8,514     n/a     66% utilization
 T16    nettle_l2   d90a967    GDS, sign-off     -85.3     -3.18        -36.4   7,654     39,769  66% utilization
+T17    nettle_l2   40cf66c    GDS, power, ir    n/a       n/a          n/a     7,654     39,769  66% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -119,7 +120,7 @@ tap in each port strip, through global route; its timing is after its tree
 and repair. T16 is the top on S16's routed views, through detailed route
 (one pass, 31 minutes on 14 threads), fill and GDS; its timing is
 sign-off's (setup at SS, hold at FF). ``runs/top_route_pins.rst``, section
-8, has S16, T15 and T16.
+8, has S16, T15 and T16; T17 is T16 with both bump straps a rail, run through power, ir and crossings only.
 
 2 Records
 =========
