@@ -28,11 +28,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -of
 
 # Bump straps, two a rail in one call: given as two calls on one layer and
 # net, pdngen kept only the first (run T16), so each bump column and row had
-# one strap a rail and half the feed points lay on no wire.
+# one strap a rail and half the feed points lay on no wire. Left to itself,
+# pdngen ends each M9 strap at its rail's last M8 strap, inside the outer
+# bump rows' pads, and the feed points there lay beyond the wire (run T17):
+# the straps therefore run to the die's edge, as a bump's strap does.
 foreach strap $::plan_straps {
     lassign $strap net layer offset
     add_pdn_stripe -grid core -layer $layer -nets [list $net $net] -width $::plan_strap_width \
-        -spacing $::plan_strap_space -pitch $::plan_bump_pitch -offset $offset
+        -spacing $::plan_strap_space -pitch $::plan_bump_pitch -offset $offset -extend_to_boundary
 }
 
 # The kit's deck wants 45 nm between V6 cuts and more above M8, wider than
