@@ -130,22 +130,25 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------------------
 export OR_SEED = 4711
 export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_grt_layers.tcl
-# The global route does not converge over the slices in 30 rounds (T13), and
-# its overflow is left to the detailed router after 5 rounds (T14). After a
+# Over the slices the router had halved M7 as a transition layer, and did
+# not converge in 30 rounds (T13); top_grt_layers.tcl now keeps M7 whole,
+# and the trial on T18's tree then ended at an overflow of 1,110 after 5
+# rounds and 5 after 30 (18 minutes). What is left goes to the detailed
+# router. After a
 # route that ends with overflow, the flow's incremental routes and its
 # antenna repair leave no routes for the parasitics that follow (EST-0005),
 # so the top takes no repair at global route and no antenna repair: the kit
 # has no antenna rules, and the platform no diode cell (GRT-0246). The tree
 # step's repair stands; timing is judged on the routed layout.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 # The stock arguments; top_drt_layers.tcl holds the route to M7, since the
-# global route names M8 as its top layer. On 6 threads T14's first pass
-# reached 10% of the die in 13 minutes, so the top's route is one pass on 14
-# threads (flow.mk), which brings it to a first GDS within a working session;
-# what the pass leaves stands as a miss.
-export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 0
+# global route names M8 as its top layer. The first pass takes about half an
+# hour on 14 threads (flow.mk; T16: 31 minutes, with the old overflow), and
+# the route ends after five passes, so that the top reaches GDS within a
+# working session; what the passes leave stands as a miss.
+export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 4
 export PRE_DETAIL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_drt_layers.tcl
 
 # -----------------------------------------------------------------------------

@@ -426,18 +426,29 @@ write_db $results/5_2_route_eco_placed.odb
 # Detailed route
 # -----------------------------------------------------------------------------
 # The incremental global route leaves guides on every net, and the detailed
-# router then routes every net with guides again over its own kept wires:
+# router then routes every net with guides again, over its own kept wires:
 # in run S13E's first attempt, pass 0 stood at over a million violations
-# half way through the slice. Only the nets whose wires were destroyed keep
-# their guides.
+# half way through the slice, and with the kept nets' guides cleared it
+# stood the same. The router is therefore given the whole slice again:
+# every signal and clock wire is destroyed, every net keeps its guides, and
+# the route runs the flow's own passes (DETAILED_ROUTE_END_ITERATION).
 set cleared 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net clearGuides
+        odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-note "guides cleared on $cleared nets that keep their wires"
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
+    }
+}
+note "wires destroyed on $cleared more nets for the full route; $unguided nets with pins have no guides"
+if {$unguided} {
+    error "slice_eco: $unguided nets have no guides for the detailed route"
+}
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
