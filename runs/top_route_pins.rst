@@ -477,3 +477,40 @@ but pdngen ends each M9 strap at the last M8 strap (y = 959.8 um on VDD).
 The feed points of the rows below lie on their straps. Extending the bump
 straps to the core's edge, or holding the feed points within them, is the
 next change; the cluster's IR drop is therefore still not measured.
+
+9 The top's congestion over the slices: M7 halved as a transition layer
+========================================================================
+
+Every top run from T13 to T17 left most of its global-route overflow on M3
+over the northern slices (T16: 7,020 of 7,654 between x = 280 and 340 um),
+although the slices' abstract blocks M1 to M6 whole. Run T18 is the top on
+S17's clock-tree views (commit c485635, 4 threads), and its tree was taken
+through a global-route trial with no congestion rounds
+(``flow/scripts/grt_trial.tcl``, mode m8) to read the gcell grid:
+
+- Over slice 7 (y = 870 um), M7 read full from x = 68 to 390 um (usage 8
+  to 9 of 9 tracks a gcell), and the nets that did not fit lay on the
+  slices' blocked M3, the red columns of the earlier maps.
+- Only 1,451 nets cross that line over the slice, about 90 a 20 um bin on
+  M7 against about 310 tracks; and over slice 0, which almost no net
+  crosses, M7 read 1,876 of 2,182 tracks used between x = 240 and 380 um.
+  The top's M7 straps take 14.1 um of those 140 um (10%).
+- The global router (OpenROAD's GlobalRouter, adjustTransitionLayers)
+  halves the capacity of a "transition layer" in every gcell over a macro
+  obstruction on the layer below, to leave room for fat vias. A layer is
+  one when the first via above it has an M-layer box of more than 0.8 of
+  the layer's track pitch: VIA78's M7 box is 0.054 um against a pitch of
+  0.064 um. So M7 lost half its tracks over every slice, whose M6 is one
+  obstruction, although the top lands no via on the slices' M6.
+- The router reads those first vias from the OR_DEFAULT property when any
+  via has it. Two trials on T18's tree with the flow's layer settings and
+  five congestion rounds (3 threads each) compare: without the property,
+  M7 over slice 0 read 1,672 of 2,182 tracks used and the route ended at
+  an overflow of 7,629 (6,300 on M3); with OR_DEFAULT on VIA12 to VIA67
+  and VIA89 (none on VIA78), 557 of 2,182, and an overflow of 1,110, none
+  on M3, M5 or M7. With the property and 30 rounds (18 minutes) the
+  overflow was 5.
+
+Commit 91c9038 makes this the flow: ``top_grt_layers.tcl`` sets the
+property around each global route and removes it afterwards, and the top
+takes 30 congestion rounds and five detailed-route passes.
