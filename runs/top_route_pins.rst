@@ -514,3 +514,12 @@ through a global-route trial with no congestion rounds
 Commit 91c9038 makes this the flow: ``top_grt_layers.tcl`` sets the
 property around each global route and removes it afterwards, and the top
 takes 30 congestion rounds and five detailed-route passes.
+
+T18's own global route (the flow's, 4 threads, 30 rounds, 55 minutes with
+the slice's detailed route beside it) ends at an overflow of 4 (2 on M4, 2
+on M6), against T16's 7,654. Its map, drawn as ``make congestion-map-top``
+draws it (``flow/scripts/gcell_dump.tcl`` and ``scripts/heat_map.py
+congestion``) from T18's ``5_1_grt.odb``, has no red column over the
+slices left:
+
+.. image:: images/nettle_l2_congestion_t18.png
