@@ -1,10 +1,12 @@
 # =============================================================================
 # slice_eco.tcl : post-route timing and electrical repair of the slice
 # =============================================================================
-source $::env(SCRIPTS_DIR)/load.tcl
-
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
+# The first step of the ECO stage: repair on the routed database, new and
+# resized cells legalized, global routes for the changed nets, and the
+# database written as 5_2_route_eco_placed.odb. slice_eco_route.tcl then
+# routes it, in a session of its own, so that the route can wait for the
+# memory that it needs.
+source $::env(NETTLE_ROOT)/flow/scripts/slice_eco_common.tcl
 
 # The routed database is kept as the ECO's input, so a second run starts
 # from the same layout and gives the same result.
@@ -13,100 +15,12 @@ if {![file exists $results/$input]} {
     file rename $results/5_2_route.odb $results/$input
 }
 
-set ::eco_times {}
-set ::eco_lines {}
-
-proc timed {label body} {
-    set start [clock milliseconds]
-    uplevel 1 $body
-    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-    lappend ::eco_times [list $label $seconds]
-    puts [format "slice_eco: %s took %.1f s" $label $seconds]
-}
-
-proc note {line} {
-    puts "slice_eco: $line"
-    lappend ::eco_lines $line
-}
-
-proc count_lines {file pattern} {
-    set count 0
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-        if {[regexp -- $pattern $line]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-
-# Worst slack, failing endpoints and limit misses at each corner.
-proc report_corners {label} {
-    foreach corner $::env(CORNERS) {
-        set scene  [sta::find_scene $corner]
-        set prefix $::env(REPORTS_DIR)/5_2_eco_${label}_$corner
-        report_checks -scenes $corner -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} \
-            > $prefix.setup.rpt
-        report_checks -scenes $corner -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} \
-            > $prefix.hold.rpt
-        report_checks -scenes $corner -path_delay max -slack_max 0 -group_path_count 100000 -format end \
-            > $prefix.setup_end.rpt
-        report_checks -scenes $corner -path_delay min -slack_max 0 -group_path_count 100000 -format end \
-            > $prefix.hold_end.rpt
-        report_check_types -scenes $corner -max_slew -violators > $prefix.slew.rpt
-        report_check_types -scenes $corner -max_capacitance -violators > $prefix.cap.rpt
-        set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-        set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-        set tns   [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
-        note [format "%-6s %-2s setup %8.1f ps (%d endpoints, TNS %.1f ps)  hold %7.1f ps (%d endpoints)  slew misses %d  cap misses %d" \
-            $label $corner $setup [count_lines $prefix.setup_end.rpt VIOLATED] $tns \
-            $hold [count_lines $prefix.hold_end.rpt VIOLATED] \
-            [count_lines $prefix.slew.rpt VIOLATED] [count_lines $prefix.cap.rpt VIOLATED]]
-    }
-}
-
-# One OpenRCX set serves both corners, read into each as its own SPEF, since
-# a single read left the fast corner's hold a few ps off sign-off's.
-proc extract_routed {spef} {
-    if {![info exists ::rcx_corner_defined]} {
-        define_process_corner -ext_model_index 0 X
-        set ::rcx_corner_defined 1
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-proc signal_net {net} {
-    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-}
-
 # -----------------------------------------------------------------------------
 # Design and constraints
 # -----------------------------------------------------------------------------
 timed load {
     load_design $input 5_1_grt.sdc
-    source $::env(FASTROUTE_TCL)
-    set ::clock_tree_built 1
-    source $::env(NETTLE_SDC)
-    set_propagated_clock [all_clocks]
-    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-        set_dont_use $::env(DONT_USE_CELLS)
-    }
+    eco_constraints
 }
 set block [ord::get_db_block]
 
@@ -422,99 +336,4 @@ timed report_repaired {
 }
 write_db $results/5_2_route_eco_placed.odb
 
-# -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-# The incremental global route leaves guides on every net, and the detailed
-# router then routes every net with guides again, over its own kept wires:
-# in run S13E's first attempt, pass 0 stood at over a million violations
-# half way through the slice, and with the kept nets' guides cleared it
-# stood the same. The router is therefore given the whole slice again:
-# every signal and clock wire is destroyed, every net keeps its guides, and
-# the route runs the flow's own passes (DETAILED_ROUTE_END_ITERATION).
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-set unguided 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-        incr unguided
-    }
-}
-note "wires destroyed on $cleared more nets for the full route; $unguided nets with pins have no guides"
-if {$unguided} {
-    error "slice_eco: $unguided nets have no guides for the detailed route"
-}
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $reports/5_2_eco_drc.rpt
-
-# DRT-1231 (a pin without access point) can stop an ECO route on nets that
-# were not touched. Their wires are destroyed as well and the route run again.
-set attempt 1
-while 1 {
-    if {![catch {timed detailed_route_$attempt {detailed_route {*}$route_args}} message]} {
-        break
-    }
-    if {![string match *1231* $message] || $attempt >= 3} {
-        error $message
-    }
-    set count 0
-    foreach word [regexp -all -inline {[^\s,;()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [string match */* $word]} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    note "DRT-1231 in route $attempt: $count more wires destroyed"
-    if {!$count} {
-        error $message
-    }
-    incr attempt
-}
-
-if {![design_is_routed]} {
-    error "slice_eco: the design has unrouted nets"
-}
-set violations [count_lines $reports/5_2_eco_drc.rpt {^violation type}]
-note "router violations after: $violations"
-
-# -----------------------------------------------------------------------------
-# Timing after
-# -----------------------------------------------------------------------------
-timed extract_after {
-    extract_routed $results/5_2_route_eco.spef
-}
-timed report_after {
-    report_corners after
-}
-
-write_db $results/5_2_route.odb
-
-set channel [open $reports/5_2_eco.rpt w]
-foreach line $::eco_lines {
-    puts $channel $line
-}
-foreach entry $::eco_times {
-    puts $channel [format "time   %-20s %8.1f s" {*}$entry]
-}
-close $channel
+write_eco_report $reports/5_2_eco.rpt
