@@ -27,6 +27,44 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
+# The incremental global route leaves local nets, whose pins share a gcell,
+# without guides (S17E: five of the split clock leaves, a buffer beside its
+# only register). Each such net gets guides over its pins' box, 2 um wider
+# on each side, on M1 to M5, which the detailed router then reads as for
+# any other net.
+set tech [ord::get_db_tech]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set local_guided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
+        continue
+    }
+    set x0 {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {$x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        } else {
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+    }
+    if {$x0 eq "" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set rect [odb::Rect]
+    $rect init [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    foreach name {M1 M2 M3 M4 M5} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    note "guides made for local net [$net getName]"
+    incr local_guided
+}
+note "local nets given guides: $local_guided"
+
 set unguided 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
