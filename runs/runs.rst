@@ -56,6 +56,9 @@ S16    l2_slice    3c753be    GDS, sign-off     -31.8     -0.232       -38.0   0
 T15    nettle_l2   d90a967    global route      -61.9     -9.22        met     8,514     n/a     66% utilization
 T16    nettle_l2   d90a967    GDS, sign-off     -85.3     -3.18        -36.4   7,654     39,769  66% utilization
 T17    nettle_l2   40cf66c    GDS, power, ir    n/a       n/a          n/a     7,654     39,769  66% utilization
+S17    l2_slice    5930789    GDS               -31.8     -0.232       -38.0   0         6       58% utilization
+S17E   l2_slice    e1b8e9f    ECO repair        +30.1     0.000        +10.0   n/a       n/a     S17 + 726 cells
+T18    nettle_l2   91c9038    @T18STAGE@        @T18WNS@  @T18TNS@     @T18H@  4         @T18DRC@  66% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -121,6 +124,20 @@ and repair. T16 is the top on S16's routed views, through detailed route
 (one pass, 31 minutes on 14 threads), fill and GDS; its timing is
 sign-off's (setup at SS, hold at FF). ``runs/top_route_pins.rst``, section
 8, has S16, T15 and T16; T17 is T16 with both bump straps a rail, run through power, ir and crossings only.
+
+S17 is the slice from a clean build of commit 5930789, on a new machine; its
+slice files are S16's, and it gave S16's figures again (825 hold buffers at
+global route, 6 detailed-route violations after six passes, and in its ECO
+session the same setup and hold as S16's sign-off), so S16's sign-off
+stands for it. S17E is the post-route ECO's repair step
+(``flow/scripts/slice_eco.tcl``) on a copy of S17's routed database; its
+timing is the repaired netlist's, on extracted parasitics for the nets it
+kept and global-route parasitics for the 1,760 it changed; its route step
+was not run. T18 is the top on S17's clock-tree views (floorplan to tree at commit c485635, with the bump straps to the die edge) and the global-route
+change of commit 91c9038 (M7 kept whole over the slices); its tree is T15's,
+its overflow that of its own global route after 30 rounds, and its DRC
+count the detailed router's after its fifth pass; its timing is @T18TIMING@.
+``runs/top_route_pins.rst``, sections 9 and 10, has S17, S17E and T18.
 
 2 Records
 =========
