@@ -58,15 +58,15 @@ at SS), clocks (port-register skew 145 ps, 33 of 784 over; clock-pin slew
 193.8 ps on 58 beat registers), electrical (3 pins), routing and lvs (one
 short left by the router).
 
-The top reached GDS in T14 (on S13) and T16 (on S16). T16's tree has a tap
-in each port strip, which removed T14's tap clones and their 1.15 ns clock
-slews; its sign-off setup is -85.3 ps at SS (T14: -388 ps). Its global route
-leaves an overflow of 7,654 over slices 6 and 7, and its one detailed-route
-pass 39,769 violations. The cluster's IR drop is not yet measured: the
-grid generator dropped the second bump strap of each rail in T14 and T16,
-so the feed points lay on no wire; commit 40cf66c mends that (run T17),
-and T17's ir stops on the top bump row beyond the straps' ends. The top's drc (961 windows) was not run to its end
-on T14. `runs/top_route_pins.rst`, sections 6 to 8, gives each verdict.
+The top reached GDS in T14 (on S13), T16 (on S16) and T18 (on S17, the
+slice rebuilt from a clean checkout, which gave S16's figures again). The
+overflow over the northern slices that every top route had left (T16:
+7,654) was the global router's doing: it halves the capacity of M7, which
+it takes for a "transition layer", over every macro obstruction on M6, so
+the link buses filled M7 over slice 7 and the rest lay on the slices'
+blocked M3. With that halving switched off for M7 (commit 91c9038), T18's
+global route ends at an overflow of 4 (`runs/top_route_pins.rst`, section
+9). @T18STATUS@
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -91,7 +91,7 @@ with ideal clocks unless the row says otherwise.
 | slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates (S13B: 65.79 mW) | S16, `signoff run` |
 | setup, top, after clock tree and repair | 0 at sign-off | -158.1 ps on the APB hold gate's enable, 6 endpoints (T13: -100.9 ps) | T14, S13's slice views (placement parasitics) |
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
-| global route overflow, top | 0 | 8,750 after 5 rounds, over slices 5 to 7 (T13B: 12,150 after 5) | T14 (`runs/top_route_pins.rst`, section 4) |
+| global route overflow, top | 0 | 4 after 30 rounds, with M7 kept whole over the slices (T16: 7,654 after 5, over slices 5 to 7) | T18, 91c9038 (`runs/top_route_pins.rst`, section 9) |
 | static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
 | static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured (grid fault, see Status); the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | S16 (slice only) |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
@@ -121,37 +121,44 @@ link agent's and the counters' latencies that the specification lists.
   window at sign-off, and the link input's beat registers see 193.8 ps of
   clock slew. The top's taps are set to S16's port-register arrival (520
   ps, `NETTLE_SLICE_INSERTION_PS`).
-- The post-route ECO stage (`make eco-slice`, `flow/scripts/slice_eco.tcl`)
-  repairs S13's setup, hold, slew and clock slews before routing (S13E:
-  setup -10.8 ps against its 30 ps margin, hold met), but its detailed route
-  reads over a million violations in its first pass, with or without the
-  guides of the nets it keeps, and was stopped; the cause is not known. No
-  routed result of it exists, and `make signoff` does not call it.
+- The post-route ECO stage (`make eco-slice`) has two steps: the repair
+  (`flow/scripts/slice_eco.tcl`) writes `5_2_route_eco_placed.odb`, and the
+  route (`flow/scripts/slice_eco_route.tcl`) gives the router the whole
+  slice again on the kept guides, since an incremental detailed route over
+  kept wires read over a million violations (S13E). On S17's routed slice
+  the repair step (run S17E, 10 threads, about 11 minutes) read sign-off's
+  own figures before it (setup -31.8 ps, hold -38.0 ps at SS and -31.6 ps
+  at FF) and after it setup +30.1 ps, hold +10.6 ps at SS and +10.0 ps at
+  FF, no slew miss, with 726 cells added and 104 resized, on global-route
+  parasitics for the 1,760 nets it changed. Its route step was not run:
+  it needs about 26 GB beside the top's detailed route (about 27 GB) on
+  this 48 GB machine, and the session ended first. `make signoff` does not
+  call the stage.
 - The slice's detailed route is held to six passes
   (`DETAILED_ROUTE_END_ITERATION`) and the top's to one, so that both
   reach GDS within a working session; what they leave stands as a miss.
-  The two routes together need about 48 GB, the machine's whole memory, so
-  they run one after the other.
-- The top's global route leaves an overflow of 7,654 (T16), most of it on
-  M3 over slices 6 and 7 at x = 280 to 340 um, where the slices' abstracts
-  block M1 to M6; the cause was not found. Its one detailed-route pass
-  leaves 39,769 violations. The top takes no repair and no antenna repair
-  at global route, since after a congested route those steps leave no
-  routes for the parasitics (EST-0005).
-- The top's tree (T16) leaves sign-off setup at -85.3 ps, from the slices'
-  `lnk_rsp_data` pins into the link agent, and hold at -36.4 ps at FF; the
-  north region's channel comes up to 75 ps after the others.
-- The cluster's IR drop at 1.25 times peak power is not known: the grid
-  generator left out the second bump strap of each rail in T14 and T16, so
-  sign-off's feed points lay on no wire. The grid script is mended
-  (40cf66c); in run T17 both straps are built, and ir now stops on the top
-  bump row, whose feed points lie beyond the M9 straps' ends (y = 959.8
-  um). T17's cluster power is 554.02 mW at the peak workload. The top's drc was not run to its end
-  (961 windows of the deck). `make signoff` has not been run to its end in
+  T18's first pass took 65 minutes on 14 threads and left 22,055
+  violations, and its second pass covered 10% of the die in 7 minutes. The
+  two routes together need more than the machine's 48 GB, so they run one
+  after the other.
+- The top takes no repair and no antenna repair at global route, a setting
+  from the congested routes before T18 (EST-0005); with T18's overflow of
+  4 it could now take them.
+- The top's tree (T15, T18) leaves setup at -61.9 ps after the tree's
+  repair, on the link agent's `slice_ready` registers; T16's sign-off setup
+  was -85.3 ps, from the slices' `lnk_rsp_data` pins into the link agent.
+  The north region's channel comes up to 75 ps after the others.
+- The top's bump straps run to the die's edge (commit c485635): pdngen had
+  ended each M9 strap at its rail's last M8 strap, inside the outer bump
+  rows, so T17's ir stopped on feed points beyond the wire. T17's cluster
+  power is 554.02 mW at the peak workload. @T18IR@ The top's drc was not
+  run to its end (961 windows of the deck, about a minute each, and 45 GB
+  at 14 workers in T16). `make signoff` has not been run to its end in
   one go; its stages took, on this machine: slice to global route 37
-  minutes, its detailed route 57 (10 threads), fill and GDS 5, its sign-off
-  run 15; the top to global route about 30, its detailed route 31 (14
-  threads), fill and the final database 12.
+  minutes, its detailed route 57 (10 threads; 126 in S17 with other runs
+  beside it), fill and GDS 5, its sign-off run 15; the top to global route
+  about 90 with 30 rounds (T18, 4 threads), its detailed route 31 to 65
+  (14 threads), fill and the final database 12.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
@@ -197,7 +204,7 @@ Other entry points:
 | `make congestion-map-slice`, `make congestion-map-top` | congestion maps of each level's own global route |
 | `make abstract-slice`, `make final-top` | each level to GDS and the slice's views (not yet completed, see Open items) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
-| `make eco-slice` | the post-route ECO on the slice's routed database, then fill and GDS (tried on S10's copy, see Open items) |
+| `make eco-slice` | the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS (repair step run as S17E, see Open items) |
 | `make checks`, `make checks-bad` | the own checks on the final databases, and each on its bad input |
 | `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
