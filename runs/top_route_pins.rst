@@ -523,3 +523,40 @@ congestion``) from T18's ``5_1_grt.odb``, has no red column over the
 slices left:
 
 .. image:: images/nettle_l2_congestion_t18.png
+
+10 Runs S17, S17E and T18
+=========================
+
+The machine was replaced before this session, so the slice was built again
+from a clean checkout (S17, commit 5930789, ``make abstract-slice``). Its
+slice files are S16's, and it gave S16's figures again: 825 hold buffers at
+global route, 6 detailed-route violations after six passes (126 minutes on
+10 threads, with other runs beside it), and in the ECO session below the
+same setup and hold as S16's sign-off. S16's sign-off run therefore stands
+for S17; it was not run again.
+
+S17E is the ECO stage's repair step (``flow/scripts/slice_eco.tcl``, 10
+threads) on a copy of S17's routed database. With OpenRCX parasitics read
+into each corner it first read sign-off's own figures, then split 20 clock
+leaves whose far pins read over 70 ps at SS, repaired slew, setup (412 s)
+and hold (40 s), and legalized 726 new and 104 resized cells with every
+other cell held (36 moved):
+
+======  =========================================  =====================================
+corner  before (S16's sign-off figures)            after repair (changed nets on global
+                                                   routes)
+======  =========================================  =====================================
+SS      setup -31.8 ps (23 endpoints, TNS          setup +30.1 ps, hold +10.6 ps, no
+        -231.9 ps), hold -38.0 ps (10), 3 slew     slew or capacitance miss
+        misses
+FF      hold -31.6 ps (212 endpoints), 2 slew      hold +10.0 ps, no slew or
+        misses                                     capacitance miss
+======  =========================================  =====================================
+
+The incremental global route left five of the split clock leaves (a buffer
+beside its one register) without guides; the route step
+(``flow/scripts/slice_eco_route.tcl``) now gives such local nets guides over
+their pins, and was tried up to the route on S17E's database (all 53,309
+signal nets' wires destroyed, none left without guides). The route itself
+was not run: it needs about 26 GB, and the top's detailed route held 27 GB
+of the machine's 48 until the session's end.
