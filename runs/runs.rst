@@ -58,7 +58,7 @@ T16    nettle_l2   d90a967    GDS, sign-off     -85.3     -3.18        -36.4   7
 T17    nettle_l2   40cf66c    GDS, power, ir    n/a       n/a          n/a     7,654     39,769  66% utilization
 S17    l2_slice    5930789    GDS               -31.8     -0.232       -38.0   0         6       58% utilization
 S17E   l2_slice    e1b8e9f    ECO repair        +30.1     0.000        +10.0   n/a       n/a     S17 + 726 cells
-T18    nettle_l2   91c9038    global route      -61.9     -9.22        met     4         n/a     66% utilization
+T18    nettle_l2   91c9038    GDS, sign-off     -265.0    -10.3        -23.9   4         22,055  66% utilization
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -136,8 +136,8 @@ kept and global-route parasitics for the 1,760 it changed; its route step
 was not run. T18 is the top on S17's clock-tree views (floorplan to tree at commit c485635, with the bump straps to the die edge) and the global-route
 change of commit 91c9038 (M7 kept whole over the slices); its tree is T15's,
 its overflow that of its own global route after 30 rounds, and its DRC
-count n/a until its detailed route ends; its timing is after its tree and
-repair (T15's).
+count the detailed router's after its one pass; its timing is sign-off's
+(setup at SS, hold at FF), its TNS the setup misses' sum.
 ``runs/top_route_pins.rst``, sections 9 and 10, has S17, S17E and T18.
 
 2 Records

@@ -560,3 +560,61 @@ their pins, and was tried up to the route on S17E's database (all 53,309
 signal nets' wires destroyed, none left without guides). The route itself
 was not run: it needs about 26 GB, and the top's detailed route held 27 GB
 of the machine's 48 until the session's end.
+
+T18 is the top on S17's clock-tree views: floorplan to tree at commit
+c485635 (bump straps to the die's edge), global route with commit 91c9038
+(overflow 4 after 30 rounds, 4 threads, 55 minutes), one detailed-route
+pass on 14 threads (about 65 minutes, 22,055 violations; a first attempt at
+five passes was stopped when the second pass had covered 10% of the die in
+7 minutes), fill and GDS. Its tree is T15's (setup -61.9 ps after the
+tree's repair, hold met after 11,583 buffers). Its sign-off ran as four
+``signoff run --only`` runs side by side on T18's database (each with its
+own ``--out``; drc was left out, see below), so it is no sign-off run and
+records nothing in ``runs/signoff.csv``:
+
+==========  =============================================================
+check       T18
+==========  =============================================================
+lock, design, bench, coverage, mutants
+            PASS (coverage 99.33% of lines, 99.25% of branches; mutants
+            29 of 30 and 18 of 20)
+size, equiv, rtl, structure, crossings, corners, parasitics
+            PASS
+gatesim     PASS (24 of 24)
+placement, grid, macros, power
+            PASS
+slack       setup -265.0 ps at SS on 456 endpoints (slice 0's
+            ``lnk_req_addr`` to the link agent's capture registers); hold
+            -8.4 ps at SS, -6.1 ps at TT, -23.9 ps at FF on 235 endpoints,
+            port-register scan inputs; shift hold -16.5 ps at SS
+electrical  slew on 139 pins at SS (worst 0.846 ns); capacitance on 175
+            pins, the slices' link outputs up to 51.7 fF against 10 fF
+lvs         1,216 shorts, VDD to VSS among them, from the router's
+            unfixed violations
+levels      open: no passing run of the slice's own on this GDS
+goals,      error in the run that held them: the bench figures were
+record      measured in another of the four runs (``--only`` split); the
+            bench run itself measured hit latency 8, intervals 2, 2 and
+            1.258 cycles
+ir          had not ended when this was written; PSM's log for VDD reads
+            every shape connected, worst node 29.88% (0.209 V), average
+            drop 0.93 mV
+routing,    had not ended when this was written
+clocks, sdc,
+constrained,
+exceptions
+drc         not run: the deck's 961 windows take about a minute each, and
+            in T16 the command held 45 GB at 14 workers
+==========  =============================================================
+
+Against T16 the route is much cleaner (overflow 4 against 7,654, 22,055
+violations against 39,769), but setup is worse (-265 ps against -85 ps):
+the slices' link outputs now drive up to 51.7 fF of long M7 wire with no
+buffer near the pin, since the top takes no repair at global route. That
+repair, which the low overflow now allows, is the next change, with the
+drop's worst node on VDD to be found.
+
+``make flow-images-route``'s script (``flow/scripts/layout_image.tcl``)
+draws T18's routed top:
+
+.. image:: images/nettle_l2_route_t18.png
