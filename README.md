@@ -114,8 +114,9 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The slice's five open checks (run S16) and
-  the top's (T14, T16) are listed in `signoff/pending` with their figures.
+- Neither level is signed off. The slice's five open checks (run S16,
+  which S17 reproduced) and the top's (T14, T16, T18) are listed in
+  `signoff/pending` with their figures.
 - The slice's port registers are on delay lines after the tree
   (`NETTLE_PORT_DELAY`, run S16); 33 of 784 are still outside the skew
   window at sign-off, and the link input's beat registers see 193.8 ps of
