@@ -596,9 +596,11 @@ goals,      error in the run that held them: the bench figures were
 record      measured in another of the four runs (``--only`` split); the
             bench run itself measured hit latency 8, intervals 2, 2 and
             1.258 cycles
-ir          had not ended when this was written; PSM's log for VDD reads
-            every shape connected, worst node 29.88% (0.209 V), average
-            drop 0.93 mV
+ir          open: 29.884% on VDD (209 mV at wire4319, x = 202.0, y =
+            372.9 um) and 14.463% on VSS (101 mV at wire4358, x = 217.5,
+            y = 260.3 um) against 2%, average VDD drop 0.93 mV; both worst
+            nodes are buffers in the 10 um channels between slices, whose
+            rails reach the straps only from the strips
 routing,    had not ended when this was written
 clocks, sdc,
 constrained,
@@ -611,8 +613,8 @@ Against T16 the route is much cleaner (overflow 4 against 7,654, 22,055
 violations against 39,769), but setup is worse (-265 ps against -85 ps):
 the slices' link outputs now drive up to 51.7 fF of long M7 wire with no
 buffer near the pin, since the top takes no repair at global route. That
-repair, which the low overflow now allows, is the next change, with the
-drop's worst node on VDD to be found.
+repair, which the low overflow now allows, is the next change, with straps
+or vias that join the channels' rails to the grid above.
 
 ``make flow-images-route``'s script (``flow/scripts/layout_image.tcl``)
 draws T18's routed top:

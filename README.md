@@ -66,7 +66,7 @@ it takes for a "transition layer", over every macro obstruction on M6, so
 the link buses filled M7 over slice 7 and the rest lay on the slices'
 blocked M3. With that halving switched off for M7 (commit 91c9038), T18's
 global route ends at an overflow of 4 (`runs/top_route_pins.rst`, section
-9). T18 reached GDS after one detailed-route pass (22,055 violations). Its sign-off checks, run as `--only` runs, pass lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, corners, parasitics, placement, grid, macros and power; slack (setup -265.0 ps at SS, from the slices' unbuffered link outputs; hold -23.9 ps at FF), electrical (139 slew and 175 capacitance pins) and lvs (1,216 router shorts) stay open; ir, routing and the clock and constraint checks had not ended when the session closed, and drc was not run (`runs/top_route_pins.rst`, section 10).
+9). T18 reached GDS after one detailed-route pass (22,055 violations). Its sign-off checks, run as `--only` runs, pass lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, corners, parasitics, placement, grid, macros and power; slack (setup -265.0 ps at SS, from the slices' unbuffered link outputs; hold -23.9 ps at FF), electrical (139 slew and 175 capacitance pins) and lvs (1,216 router shorts) stay open; ir is open at 29.88% on VDD and 14.46% on VSS against 2%, its worst nodes buffers in the channels between slices; routing and the clock and constraint checks had not ended when the session closed, and drc was not run (`runs/top_route_pins.rst`, section 10).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -152,7 +152,7 @@ link agent's and the counters' latencies that the specification lists.
 - The top's bump straps run to the die's edge (commit c485635): pdngen had
   ended each M9 strap at its rail's last M8 strap, inside the outer bump
   rows, so T17's ir stopped on feed points beyond the wire. T17's cluster
-  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and the analysis runs, but its VDD log reads a worst node at 29.88% (0.209 V) with an average drop of 0.93 mV; where that node lies was not read, and the check's verdict was not reached, so the cluster's drop at 1.25 times peak is still not stated. The top's drc was not
+  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and ir runs to its end: 29.88% on VDD (209 mV at a repair buffer in the channel between slices 2 and 3) and 14.46% on VSS, against 2%, with an average VDD drop of 0.93 mV. The channels' rails reach the grid only from the strips, so the cluster's drop at 1.25 times peak is not yet a meaningful figure and is not stated. The top's drc was not
   run to its end (961 windows of the deck, about a minute each, and 45 GB
   at 14 workers in T16). `make signoff` has not been run to its end in
   one go; its stages took, on this machine: slice to global route 37
