@@ -93,7 +93,7 @@ with ideal clocks unless the row says otherwise.
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
 | global route overflow, top | 0 | 4 after 30 rounds, with M7 kept whole over the slices (T16: 7,654 after 5, over slices 5 to 7) | T18, 91c9038 (`runs/top_route_pins.rst`, section 9) |
 | static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | top not measured (grid fault, see Status); the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | S16 (slice only) |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not stated: the top drops 29.88% on VDD at peak, at buffers in the channels between slices whose rails are not joined to the grid (T18); the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | T18 `signoff run --only ...ir...`; S16 |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
