@@ -69,12 +69,14 @@ place-slice:
 	$(ORFS_SLICE) place
 	$(ORFS_SLICE) 3_place.odb.def
 
-# The full flow writes the abstract LEF. Each corner's timing view is then
+# The full flow, with the post-route ECO (eco-slice), writes the abstract
+# LEF. Each corner's timing view is then
 # written in a session with that corner alone, since with several loaded the
 # fast view takes the slow clock-to-output.
 abstract-slice:
 	$(ORFS_SLICE) grt
 	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
+	$(MAKE) eco-slice
 	$(ORFS_SLICE) generate_abstract
 	mkdir -p build/views
 	for corner in WC:slow BC:fast TC:typical; do \

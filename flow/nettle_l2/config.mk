@@ -104,6 +104,12 @@ export NETTLE_SYNC_FIRST_STAGE       = *sync_stage1*
 # (flow/scripts/top_link_buses.tcl). The slice's link pins now spread along
 # its whole north edge, so the buses need no spreading of their own.
 export NETTLE_LINK_BUSES             = 0
+# With NETTLE_LINK_REPEATERS = 1, each link net between a slice and the
+# north region gets a repeater in every channel that it crosses, in the
+# column of its slice pin (flow/scripts/top_link_repeaters.tcl). In T18 the
+# resizer had put up to 16 buffers on such a net, 47 um apart along the
+# west strip, and slice 0's link request came 265 ps late.
+export NETTLE_LINK_REPEATERS         = 1
 
 # -----------------------------------------------------------------------------
 # Clock tree

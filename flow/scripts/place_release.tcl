@@ -36,3 +36,8 @@ source $::env(NETTLE_ROOT)/flow/scripts/scan_stitch.tcl
 if {[info exists ::env(NETTLE_LINK_BUSES)] && $::env(NETTLE_LINK_BUSES)} {
     source $::env(NETTLE_ROOT)/flow/scripts/top_link_buses.tcl
 }
+
+# At the top, each link net gets a repeater in every channel it crosses.
+if {[info exists ::env(NETTLE_LINK_REPEATERS)] && $::env(NETTLE_LINK_REPEATERS)} {
+    source $::env(NETTLE_ROOT)/flow/scripts/top_link_repeaters.tcl
+}

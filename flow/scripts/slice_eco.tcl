@@ -93,6 +93,127 @@ timed split_clock_leaves {
 note "clock leaves split: $split"
 
 # -----------------------------------------------------------------------------
+# Scan chain heads on delay lines
+# -----------------------------------------------------------------------------
+# In func, the first register of each scan chain is a port register too:
+# its scan input is timed from its scan_in port, and sign-off holds it to
+# 5% of the period (55.6 ps) of the mean clock arrival like the others. The
+# tree's delay lines (slice_port_delay.tcl) left the chain heads out, and in
+# S16 and S17, 33 of the 45 heads were clocked 94 to 156 ps before the mean
+# at the slow corner, all from free leaf buffers. Each head that comes more
+# than NETTLE_ECO_HEAD_MIN_PS early gets a line of BUFx2 stages of its own
+# between its leaf net and its clock pin, beside the register. The first
+# stage's measured delay sets how many more it takes, up to eight in all.
+proc eco_mean_arrival {} {
+    set times {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+        set time [get_property $pin arrival_max_rise]
+        if {$time ne "" && $time ne "INF"} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+proc eco_clock_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+set head_min   [expr {[env_var_or_empty NETTLE_ECO_HEAD_MIN_PS] eq "" ? 20.0 : $::env(NETTLE_ECO_HEAD_MIN_PS)}]
+set head_cell  [expr {[env_var_or_empty NETTLE_ECO_HEAD_STAGE] eq "" ? "BUFx2_ASAP7_75t_R" : $::env(NETTLE_ECO_HEAD_STAGE)}]
+set head_master [[ord::get_db] findMaster $head_cell]
+if {$head_master eq "NULL"} {
+    utl::error FLW 972 "slice_eco: no cell $head_cell"
+}
+set heads {}
+foreach port [get_ports -quiet scan_in*] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend heads $inst
+        }
+    }
+}
+set heads [lsort -unique $heads]
+if {![llength $heads]} {
+    utl::error FLW 973 "slice_eco: no scan chain head found from the scan_in ports"
+}
+set head_lines {}
+set head_stages 0
+set head_stage_names {}
+timed head_delay_lines {
+    set target [eco_mean_arrival]
+    set before [lmap inst $heads { eco_clock_arrival $inst }]
+    note [format "chain heads: %d, clocked %.1f to %.1f ps against a mean of %.1f ps (slow corner)" \
+        [llength $heads] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $target]
+    set number 0
+    foreach inst $heads {
+        set early [expr {$target - [eco_clock_arrival $inst]}]
+        if {$early < $head_min} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        set leaf_net [$clock getNet]
+        set driver ""
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [$driver getName]]} {
+            note "chain head [$inst getName] on a clock net without a leaf buffer, left as it is"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set stage [odb::dbInst_create $block $head_master eco_head_dly_${number}_0]
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        set line_net [odb::dbNet_create $block eco_head_clk_${number}_0]
+        $line_net setSigType CLOCK
+        [$stage findITerm A] connect $leaf_net
+        [$stage findITerm Y] connect $line_net
+        $clock disconnect
+        $clock connect $line_net
+        lappend head_lines [list $number $inst $early $stage $line_net $leaf_net]
+        lappend head_stage_names [$stage getName]
+        incr head_stages
+        incr number
+    }
+    foreach line $head_lines {
+        lassign $line number inst early stage last leaf_net
+        set step [expr {[get_property [get_pins "[$stage getName]/Y"] arrival_max_rise] \
+            - [get_property [get_pins "[$stage getName]/A"] arrival_max_rise]}]
+        set more [expr {$step > 1.0 ? min(7, max(0, int(round($early / $step)) - 1)) : 0}]
+        for {set index 1} {$index <= $more} {incr index} {
+            set next_stage [odb::dbInst_create $block $head_master eco_head_dly_${number}_$index]
+            $next_stage setLocation {*}[$inst getLocation]
+            $next_stage setPlacementStatus PLACED
+            set next_net [odb::dbNet_create $block eco_head_clk_${number}_$index]
+            $next_net setSigType CLOCK
+            set clock [$inst findITerm CLK]
+            $clock disconnect
+            [$next_stage findITerm A] connect $last
+            [$next_stage findITerm Y] connect $next_net
+            $clock connect $next_net
+            set last $next_net
+            lappend head_stage_names [$next_stage getName]
+            incr head_stages
+        }
+        note [format "chain head %s: %.1f ps early, stage %.1f ps, %d stages" [$inst getName] $early $step [expr {$more + 1}]]
+    }
+    set target_after [eco_mean_arrival]
+    set after [lmap inst $heads { eco_clock_arrival $inst }]
+    set outside 0
+    foreach time $after {
+        if {abs($time - $target_after) > 55.5} {
+            incr outside
+        }
+    }
+    note [format "chain heads: %d lines, %d stages; clocked %.1f to %.1f ps against a mean of %.1f ps, %d outside 55.5 ps (new nets without wires)" \
+        [llength $head_lines] $head_stages [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target_after $outside]
+}
+# legalized with the split buffers
+set split_buffers [concat $split_buffers $head_stage_names]
+
+# -----------------------------------------------------------------------------
 # Clock tree held
 # -----------------------------------------------------------------------------
 # The clock nets are marked dont_touch for the repair, and the marks are

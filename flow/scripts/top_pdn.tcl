@@ -51,6 +51,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # -----------------------------------------------------------------------------
 # A slice's M6 straps are its supply pins; the top's M7 straps cross them.
+# The halo is where the core grid's straps stop short of a slice. With the
+# placement halo of 1.08 um, the M5 straps in the channels ended 0.5 um
+# below the rail of the row next to each slice, which had no via to the
+# grid in the 368 um between the strips; its cells took 29.9% drop in T18.
+# At 0.27 um the straps reach those rails too, and no rail of the die runs
+# more than 30 um without a via (own probe on T18's floorplan).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {l2_slice} \
-    -halo {1.08 1.08 1.08 1.08}
+    -halo {0.27 0.27 0.27 0.27}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
