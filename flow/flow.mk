@@ -70,13 +70,19 @@ place-slice:
 	$(ORFS_SLICE) 3_place.odb.def
 
 # The full flow, with the post-route ECO (eco-slice), writes the abstract
-# LEF. Each corner's timing view is then
+# LEF. The ECO runs on a routed database that it has not repaired yet: its
+# stamp is older than 5_2_route.odb, or missing, and the input it keeps
+# from an earlier run is dropped. Each corner's timing view is then
 # written in a session with that corner alone, since with several loaded the
 # fast view takes the slow clock-to-output.
 abstract-slice:
 	$(ORFS_SLICE) grt
 	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
-	$(MAKE) eco-slice
+	@if [ ! -f $(SLICE_RESULTS)/5_2_eco.stamp ] || [ $(SLICE_RESULTS)/5_2_route.odb -nt $(SLICE_RESULTS)/5_2_eco.stamp ]; then \
+	    rm -f $(SLICE_RESULTS)/5_2_route_pre_eco.odb; \
+	    $(MAKE) eco-slice || exit 1; \
+	    touch $(SLICE_RESULTS)/5_2_eco.stamp; \
+	fi
 	$(ORFS_SLICE) generate_abstract
 	mkdir -p build/views
 	for corner in WC:slow BC:fast TC:typical; do \

@@ -35,13 +35,15 @@ CHECK_PLACED = $(CHECKS_OUT)/placed
         check-slvt-share check-slvt-share-slice check-slvt-share-top check-slvt-share-bad \
         check-chain-length check-chain-length-slice check-chain-length-top check-chain-length-bad \
         check-utilization check-utilization-floorplan check-utilization-final check-utilization-bad \
-        check-flat-timing check-flat-timing-trial check-flat-timing-bad
+        check-flat-timing check-flat-timing-trial check-flat-timing-bad \
+        check-rail-vias check-rail-vias-bad
 
 # Every check on the final databases, and every check's bad input
-checks: check-scan-flush check-reset-x check-slvt-share check-chain-length check-utilization check-flat-timing
+checks: check-scan-flush check-reset-x check-slvt-share check-chain-length check-utilization check-flat-timing \
+        check-rail-vias
 
 checks-bad: check-scan-flush-bad check-reset-x-bad check-slvt-share-bad check-chain-length-bad \
-            check-utilization-bad check-flat-timing-bad
+            check-utilization-bad check-flat-timing-bad check-rail-vias-bad
 
 # The checks that read a netlist, on the slice's placed database
 checks-placed: placed-netlists
@@ -218,3 +220,31 @@ check-flat-timing-bad:
 	    { cat $(CHECKS_OUT)/flat_timing_bad.log; echo "check-flat-timing-bad: failed for another reason"; exit 1; }
 	@echo "check-flat-timing-bad: failed as expected"
 	@cat $(CHECKS_OUT)/flat_timing_bad.log
+
+# -----------------------------------------------------------------------------
+# Rails joined to the grid
+# -----------------------------------------------------------------------------
+# Every M2 rail of both levels' floorplans has a via stack at least every
+# 30 um (flow/scripts/rail_vias.tcl). The bad input is the top's floorplan
+# with every via taken off its middle VDD rail.
+check-rail-vias:
+	@mkdir -p $(CHECKS_OUT)
+	NETTLE_RAIL_DB=$(CHECK_SLICE_RESULTS)/2_floorplan.odb \
+	    openroad -no_splash -exit flow/scripts/rail_vias.tcl 2>&1 | tee $(CHECKS_OUT)/rail_vias_slice.log | grep rail_vias; \
+	    exit $${PIPESTATUS[0]}
+	NETTLE_RAIL_DB=$(CHECK_TOP_RESULTS)/2_floorplan.odb \
+	    openroad -no_splash -exit flow/scripts/rail_vias.tcl 2>&1 | tee $(CHECKS_OUT)/rail_vias_top.log | grep rail_vias; \
+	    exit $${PIPESTATUS[0]}
+
+check-rail-vias-bad:
+	@mkdir -p $(CHECKS_OUT)
+	NETTLE_RAIL_DB=$(CHECK_TOP_RESULTS)/2_floorplan.odb NETTLE_RAIL_BAD=$(CHECKS_OUT)/rail_vias_bad.odb \
+	    openroad -no_splash -exit tests/cases/rail_vias/cut_rail.tcl > $(CHECKS_OUT)/rail_vias_cut.log 2>&1
+	@if NETTLE_RAIL_DB=$(CHECKS_OUT)/rail_vias_bad.odb openroad -no_splash -exit flow/scripts/rail_vias.tcl \
+	        > $(CHECKS_OUT)/rail_vias_bad.log 2>&1; then \
+	    cat $(CHECKS_OUT)/rail_vias_bad.log; echo "check-rail-vias-bad: the check passed a cut rail"; exit 1; \
+	fi
+	@grep -q "rail_vias: VDD rail at y = .* without a via" $(CHECKS_OUT)/rail_vias_bad.log || \
+	    { cat $(CHECKS_OUT)/rail_vias_bad.log; echo "check-rail-vias-bad: failed for another reason"; exit 1; }
+	@echo "check-rail-vias-bad: failed as expected"
+	@grep "rail_vias: VDD rail" $(CHECKS_OUT)/rail_vias_bad.log

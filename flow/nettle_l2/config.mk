@@ -142,12 +142,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_grt_layers.tcl
 # rounds and 5 after 30 (18 minutes). What is left goes to the detailed
 # router. After a
 # route that ends with overflow, the flow's incremental routes and its
-# antenna repair leave no routes for the parasitics that follow (EST-0005),
-# so the top takes no repair at global route and no antenna repair: the kit
-# has no antenna rules, and the platform no diode cell (GRT-0246). The tree
-# step's repair stands; timing is judged on the routed layout.
+# antenna repair leave no routes for the parasitics that follow (EST-0005).
+# With the link repeaters the route ends with no overflow (T19: 0 after
+# 4.5 minutes), so the top now takes the flow's repair at global route: on
+# T19's global route, without it, hold at the slow corner was -64.2 ps on
+# the request port registers (TNS -22.1 ns), which the tree's hold repair
+# had met on placement parasitics. It takes no antenna repair:
+# the kit has no antenna rules, and the platform no diode cell (GRT-0246).
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR     = 1
 # The stock arguments; top_drt_layers.tcl holds the route to M7, since the
 # global route names M8 as its top layer. The first pass takes about an hour
