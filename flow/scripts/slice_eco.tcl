@@ -455,6 +455,8 @@ note "nets: $unguided changed nets without guides"
 timed report_repaired {
     report_corners repaired
 }
+# The extraction above has dropped the router's patch wires from this
+# database; slice_eco_route.tcl routes every net again, patches included.
 write_db $results/5_2_route_eco_placed.odb
 
 write_eco_report $reports/5_2_eco.rpt

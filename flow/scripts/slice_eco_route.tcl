@@ -124,6 +124,12 @@ if {![design_is_routed]} {
 set violations [count_lines $reports/5_2_eco_drc.rpt {^violation type}]
 note "router violations after: $violations"
 
+# The routed database is written before the extraction, which drops the
+# router's patch wires: S17F wrote it after, and sign-off's routing check
+# read 21,879 M2 and 1,960 M3 minimum-area misses on it, and its lvs check
+# 8 M2 stubs that the GDS lacked.
+write_db $results/5_2_route.odb
+
 # -----------------------------------------------------------------------------
 # Timing after
 # -----------------------------------------------------------------------------
@@ -133,7 +139,5 @@ timed extract_after {
 timed report_after {
     report_corners after
 }
-
-write_db $results/5_2_route.odb
 
 write_eco_report $reports/5_2_eco_route.rpt
