@@ -59,6 +59,9 @@ T17    nettle_l2   40cf66c    GDS, power, ir    n/a       n/a          n/a     7
 S17    l2_slice    5930789    GDS               -31.8     -0.232       -38.0   0         6       58% utilization
 S17E   l2_slice    e1b8e9f    ECO repair        +30.1     0.000        +10.0   n/a       n/a     S17 + 726 cells
 T18    nettle_l2   91c9038    GDS, sign-off     -265.0    -10.3        -23.9   4         22,055  66% utilization
+T19    nettle_l2   4ebe94c    global route      -114.1    -0.91        -64.2   0         n/a     7,888 repeaters
+T19R   nettle_l2   4ebe94c+   global route      +0.1      0.000        n/a     0         n/a     T19 + GRT repair
+S17F   l2_slice    4ebe94c    ECO, GDS          -56.2     -0.523       -42.9   n/a       5       S17 + 904 cells
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -140,6 +143,18 @@ count the detailed router's after its one pass; its timing is sign-off's
 (setup at SS, hold at FF), its TNS the setup misses' sum.
 ``runs/top_route_pins.rst``, sections 9 and 10, has S17, S17E and T18.
 
+T19 is the top from synthesis to global route at commit 4ebe94c, with a
+repeater in every channel on each link net and the channels' rails joined
+to the grid, on S17's routed slice views; its timing is an own session's on
+its global route (global-route parasitics, ``SIGNOFF_MODE=func``, setup and
+hold at SS). T19R is T19's tree through global route with the flow's repair
+there (the config change after 4ebe94c); its setup is the repair's own
+report. S17F is the ECO stage of commit 4ebe94c (chain heads on delay
+lines) on S17's routed database, through the full re-route, fill and GDS;
+its timing is the route step's own report on extracted parasitics (setup at
+SS, hold at FF, where it is worst), its DRC count the router's after its
+sixth pass. ``runs/top_route_pins.rst``, section 11, has T19, T19R and S17F.
+
 2 Records
 =========
 
@@ -170,5 +185,7 @@ count the detailed router's after its one pass; its timing is sign-off's
   the cause of its port-register skew, the ECO S13E and run S14 with the
   port registers on delay lines.
 * :doc:`top_route_pins` covers T12 to T14, the top on the slice's spread
-  pins, T14 on the routed slice S13 and its sign-off runs, and S16, T15 and
-  T16.
+  pins, T14 on the routed slice S13 and its sign-off runs, S16, T15 and
+  T16, the top's congestion cause (T18), S17, S17E and T18, and T19, T19R
+  and S17F with the link repeaters, the channels' rails and the chain
+  heads' delay lines.

@@ -620,3 +620,131 @@ or vias that join the channels' rails to the grid above.
 draws T18's routed top:
 
 .. image:: images/nettle_l2_route_t18.png
+
+11 Runs T19, T19R and S17F
+==========================
+
+**The link buses' own repeaters.** T18's worst setup path, slice 0's
+``lnk_req_addr[18]`` into the link agent's capture register (-265.0 ps at
+SS), ran through 16 BUFx6f that the resizer had put about 47 um apart,
+alternately in the west strip (x = 57 um) and in the channels just east of
+it (x = 78 um), since standard cells stand only in the strips, the channels
+and the two regions. Their routed segments held 9 to 42 fF, up to twice
+their straight length, and the capture register itself stood in the west
+strip at y = 891 um. ``flow/scripts/top_link_repeaters.tcl``
+(``NETTLE_LINK_REPEATERS = 1``, from ``place_release.tcl`` after global
+placement) now gives each link net that joins one slice to the north region
+a BUFx6f in every channel that it crosses and one at the foot of the north
+region, in the column of its slice pin, on rows that run across the slices'
+width, and marks the chain's nets dont_touch. Nets shared by several slices
+(the grant and probe buses) keep the resizer's buffering. On T19's
+placement: 1,756 link nets, 7,888 repeaters, 1,428 shared slice pins left
+as they were.
+
+**The channels' rails.** T18's worst IR nodes (29.9% on VDD at x = 202.0,
+y = 372.9 um; 14.5% on VSS at x = 217.5, y = 260.3 um) sat on the rail of
+the row next to a slice, at the top or bottom of a channel. With the
+slices' PDN halo of 1.08 um the core grid's M5 straps in the channels
+stopped 0.5 um short of that rail (for instance 372.353 um against the rail
+at 372.870 um), so it had no via to the grid for the 378 um between the
+strips. An own probe of the floorplan's special wires (every M2 rail, the
+longest run without a via up to M5) found 9 such rails in T18 and none over
+30 um with the halo at 0.27 um (``flow/scripts/top_pdn.tcl``).
+
+**T19** is the top from synthesis to global route with both changes, on
+S17's routed slice views (4 threads). Its tree step met hold with 10,967
+buffers and left setup at -60.6 ps on the link agent's ``slice_ready[1]``
+register (the tree's report; T18: -61.9 ps); on the tree's database, with
+placement parasitics, slice 0's ``lnk_req_addr[18]`` now reaches the link
+agent through its eight repeaters, 81 ps a stage, with 229 ps to spare at
+SS. Its global route converged in its first pass, with no overflow on any
+layer (4.5 minutes of routing in a 19-minute stage, 12 of them the pin
+access; T18: overflow 4 after 30 rounds, 55 minutes); M7 is used to 18.7%.
+
+.. image:: images/nettle_l2_congestion_t19.png
+
+On T19's global route (own OpenROAD session, global-route parasitics, the
+committed SDC read with ``SIGNOFF_MODE=func``) setup is -114.1 ps at SS on
+slice 7's response reset register (TNS -0.91 ns) and hold -64.2 ps at SS
+and -28.1 ps at FF, on the request port registers in the west strip (TNS
+-22.1 ns at SS): their clock comes about 190 ps after the mean arrival of
+all registers, from which their input budget counts, although the tree's
+hold repair had met hold on placement parasitics.
+
+**T19R** is T19's tree through global route again with the flow's repair at
+global route (``SKIP_INCREMENTAL_REPAIR = 0``, now that the route ends with
+no overflow; 4 threads, 2 hours 10 minutes). repair_design added 24 buffers
+on 123 nets (13 slew and 110 capacitance misses); setup repair took its
+1,556 failing endpoints to +0.1 ps (11 buffers added, 18 removed, 185
+cells resized, 6 cloned), and hold repair its 2,632 failing endpoints to
+its margin of +10.0 ps with 431 buffers, in 1 hour 50 minutes of
+global-route parasitic updates. The incremental routes that follow ended
+with no overflow. ``scan_en`` still reaches its far flops through a chain
+of 51 buffers that the resizer built, 5.5 ns from the pin at SS, within
+the flow's bound of 5.9 ns (own session on T19R's global route); no
+sign-off mode times it.
+
+**S17F** is the slice's post-route ECO stage on S17's routed database
+again, with the scan chain heads on delay lines (``slice_eco.tcl``). In
+func the first register of each of the 45 chains is a port register too,
+since its scan input is timed from its ``scan_in`` port, and sign-off's
+clocks check read 33 of them 94 to 156 ps before the mean arrival (the
+worst, ``u_tracker.upg_mask_q[8]``, at 352.8 ps against 498.2 ps at SS,
+own ``signoff run --only clocks`` on S17). Each head more than 20 ps early
+now gets a BUFx2 line of its own between its leaf net and its clock pin:
+39 lines, 157 stages, the heads then at 502.3 to 538.6 ps against a mean of
+533.6 ps (unrouted lines). With the 20 clock leaves split as in S17E, the
+repair step added 904 cells and resized 126 and read, on global-route
+parasitics for the 2,056 nets it changed, setup +30.1 ps and hold +10.6 ps
+at SS, hold +10.0 ps at FF.
+
+The route step (``slice_eco_route.tcl``, 10 threads) then routed the whole
+slice again on the kept guides, as S17's own route had: six passes,
+29,272, 6,346, 5,114, 206, 23 and 5 violations, 2 hours 25 minutes beside
+T19's runs. On the extracted result the repair's margins are gone: setup
+-56.2 ps at SS on 45 endpoints (``u_bank3_hi`` write data and the
+tracker's slot registers), hold -40.8 ps at SS and -42.9 ps at FF (the
+delayed chain heads' scan inputs and a link input beat register). The
+slice's last router markers stand where S16's and S17's did: a short on M2
+between ``net11730`` and ``_22500_`` at x = 223.2 um, y = 27.4 um, where two
+mirrored OA211x2 (``_52160_``, ``_52264_``) abut with the same four input
+nets, and an M3 spacing between ``_31191_`` and a VDD via stack at x =
+204.1 um, y = 4.05 um, at the output of the OR3x1 ``_63816_``. A full
+re-route thus costs more than two hours and does not keep the repair's
+slack; the next ECO repairs again on the routed result and routes only the
+nets it changes, and moves the cells at repeating markers by a few sites.
+
+S17F's whole sign-off run (``signoff run signoff/l2_slice.toml -j 4
+--record``, after its abstract and its three views were written, one corner
+a session) gives:
+
+==========  =============================================================
+check       S17F
+==========  =============================================================
+clocks      port-register skew passes at every corner (S16: 145 ps at
+            SS, 33 of 784 over, all chain heads); clock-pin slew 95.2 ps
+            at TT on 6 pins of the link input's beat registers (S16:
+            193.8 ps on 58)
+ir          PASS: 0.35% on VDD (2.47 mV), 0.33% on VSS (2.32 mV) against
+            0.4% (S16: 0.376% and 0.329%)
+slack       setup -56.2 ps at SS on 45 endpoints; hold -29.3 ps at SS,
+            -38.1 ps at TT, -42.9 ps at FF, the link input's
+            ``gnt_in_data_q[28]`` to its beat register
+electrical  slew on 2 pins at SS, worst 0.396 ns against 0.32 ns
+routing     21,879 M2 and 1,960 M3 minimum-area misses, and the router's
+            markers
+lvs         8 M2 wires of the database missing from the GDS
+==========  =============================================================
+
+The routing check's own note names the cause of the minimum-area misses:
+the route step wrote the database after ``extract_parasitics``, which drops
+the router's patch wires (the final DEF holds 849 rectangles, most of them
+in via definitions, against S17's 100,061). ``slice_eco_route.tcl`` now
+writes the database before the extraction (commit f60f91d); S17F was not
+routed again in this session.
+
+T19R's detailed route (one pass, 14 threads) was started beside S17F's
+sign-off run and stopped at 20% of its first pass (2,460 violations so
+far; T18 had 2,493 at the same point), so that the sign-off run could end
+within the session; T19R has no routed result yet, and its ir, timing and
+clocks are not measured.

@@ -52,21 +52,35 @@ The slice reached GDS and a whole `signoff` run in S10, S13 and S16
 commit 3c753be, has the denser register-file grid and its port registers on
 delay lines; its detailed route ends with 6 violations after six passes,
 and its sign-off run gives **SIGNOFF FAIL** with 20 checks passing, among
-them ir (0.376% on VDD, 0.329% on VSS against 0.4%) and drc. Five checks
-stay open in `signoff/pending`: slack (setup -31.8 ps at SS, hold -38.0 ps
-at SS), clocks (port-register skew 145 ps, 33 of 784 over; clock-pin slew
-193.8 ps on 58 beat registers), electrical (3 pins), routing and lvs (one
-short left by the router).
+them ir (0.376% on VDD, 0.329% on VSS against 0.4%) and drc. S17, the same
+slice rebuilt from a clean checkout, gave S16's figures again. S17F is
+S17's routed slice through the post-route ECO stage, now with the scan
+chain heads on delay lines of their own (the first register of each chain
+is a port register in func, from its `scan_in` port, and 33 of the 45 were
+clocked 94 to 156 ps early), and through a full re-route, fill and GDS
+(`runs/top_route_pins.rst`, section 11). The re-route took 2 hours 25
+minutes and did not keep the repair's margins: setup -56.2 ps at SS, hold
+-40.8 ps at SS and -42.9 ps at FF on the extracted result, against +30.1,
++10.6 and +10.0 ps on the repair's estimate; 5 router markers stay at the
+same two places as in S16. S17F's sign-off run is described in section 11
+and its open checks are in `signoff/pending`.
 
-The top reached GDS in T14 (on S13), T16 (on S16) and T18 (on S17, the
-slice rebuilt from a clean checkout, which gave S16's figures again). The
-overflow over the northern slices that every top route had left (T16:
-7,654) was the global router's doing: it halves the capacity of M7, which
-it takes for a "transition layer", over every macro obstruction on M6, so
-the link buses filled M7 over slice 7 and the rest lay on the slices'
-blocked M3. With that halving switched off for M7 (commit 91c9038), T18's
-global route ends at an overflow of 4 (`runs/top_route_pins.rst`, section
-9). T18 reached GDS after one detailed-route pass (22,055 violations). Its sign-off checks, run as `--only` runs, pass lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, corners, parasitics, placement, grid, macros and power; slack (setup -265.0 ps at SS, from the slices' unbuffered link outputs; hold -23.9 ps at FF), electrical (139 slew and 175 capacitance pins) and lvs (1,216 router shorts) stay open; ir is open at 29.88% on VDD and 14.46% on VSS against 2%, its worst nodes buffers in the channels between slices; routing and the clock and constraint checks had not ended when the session closed, and drc was not run (`runs/top_route_pins.rst`, section 10).
+The top reached GDS in T14 (on S13), T16 (on S16) and T18 (on S17). T18's
+sign-off checks, run as `--only` runs, pass lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, corners,
+parasitics, placement, grid, macros and power; slack (setup -265.0 ps at
+SS, hold -23.9 ps at FF), electrical (139 slew and 175 capacitance pins),
+lvs (1,216 router shorts) and ir (29.88% on VDD, 14.46% on VSS against 2%)
+stay open (`runs/top_route_pins.rst`, section 10). Two causes found on T18
+are mended in T19 (section 11): the link nets now have a repeater in every
+channel they cross, in their pin's column (T18's resizer had put 16 buffers
+47 um apart along the west strip on slice 0's request address), and the
+rail of the row next to each slice now has vias to the grid (with the
+slices' PDN halo of 1.08 um, 9 rails ran 378 um without one; they held
+T18's worst IR nodes). T19's global route converges in its first pass with
+no overflow (T18: 4 after 30 rounds), and with the flow's repair at global
+route (T19R) setup is +0.1 ps and hold +10.0 ps there. T19R's detailed
+route and sign-off checks had not run when this was written.
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -85,15 +99,16 @@ with ideal clocks unless the row says otherwise.
 | setup, slice, sign-off (SS, extracted) | 0 | -31.8 ps, 23 endpoints, TNS -0.23 ns (S13B: -431.6 ps) | S16, `signoff run` |
 | hold, slice, sign-off (SS and FF, extracted) | 0 | -38.0 ps at SS on 9 endpoints, -31.6 ps at FF on 192 (S13B: -20.4 ps at FF) | S16, `signoff run` |
 | hold buffers, slice | | 3,829 at global route (S10: 4,729, S9: 11,547) | S13 |
-| port-register clock spread, slice | within 55.6 ps of the mean | 781 of 782 outside at sign-off (S13B); with the delay lines 0 of 749 outside after the tree | S13B; S14T (placement parasitics, SS) |
+| port-register clock spread, slice | within 55.6 ps of the mean | 33 of 784 outside at sign-off, all scan chain heads (S16, S17); with the heads' own delay lines 0 of 45 heads outside before routing | S16 `signoff run`; S17F's repair step (SS, unrouted lines) |
 | global route overflow, slice | 0 | 0 after 7 rounds (S12 with the scan pins in one corner: 4 after 30) | S13 |
 | detailed route violations, slice | 0 | 6 after six passes (S13: 14) | S16 |
 | slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates (S13B: 65.79 mW) | S16, `signoff run` |
-| setup, top, after clock tree and repair | 0 at sign-off | -158.1 ps on the APB hold gate's enable, 6 endpoints (T13: -100.9 ps) | T14, S13's slice views (placement parasitics) |
+| setup, top, after clock tree and repair | 0 at sign-off | -60.6 ps on the link agent's `slice_ready[1]`, 4 endpoints (T14: -158.1 ps) | T19, S17's routed slice views (placement parasitics) |
+| setup and hold, top, at global route after repair | 0 at sign-off | setup +0.1 ps, hold +10.0 ps (the repair's margin), 24 + 11 buffers and 431 hold buffers; without the repair (T19) setup -114.1 ps, hold -64.2 ps at SS | T19R (global-route parasitics) |
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
-| global route overflow, top | 0 | 4 after 30 rounds, with M7 kept whole over the slices (T16: 7,654 after 5, over slices 5 to 7) | T18, 91c9038 (`runs/top_route_pins.rst`, section 9) |
+| global route overflow, top | 0 | 0 in the first pass, with the link repeaters (T18: 4 after 30 rounds; T16: 7,654 after 5) | T19, 4ebe94c; T19R, with the repair's incremental routes (`runs/top_route_pins.rst`, section 11) |
 | static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not stated: the top drops 29.88% on VDD at peak, at buffers in the channels between slices whose rails are not joined to the grid (T18); the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | T18 `signoff run --only ...ir...`; S16 |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not stated: the top drops 29.88% on VDD at peak, at buffers on the channels' edge rails, which had no via to the grid (T18); those rails are joined from T19 on (`make check-rail-vias`), and no routed top has been measured since; the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | T18 `signoff run --only ...ir...`; S16 |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
@@ -114,27 +129,29 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The slice's five open checks (run S16,
-  which S17 reproduced) and the top's (T14, T16, T18) are listed in
-  `signoff/pending` with their figures.
+- Neither level is signed off. The slice's open checks (run S17F, the
+  ECO'd S17) and the top's (T14, T16, T18) are listed in `signoff/pending`
+  with their figures.
 - The slice's port registers are on delay lines after the tree
-  (`NETTLE_PORT_DELAY`, run S16); 33 of 784 are still outside the skew
-  window at sign-off, and the link input's beat registers see 193.8 ps of
-  clock slew. The top's taps are set to S16's port-register arrival (520
-  ps, `NETTLE_SLICE_INSERTION_PS`).
-- The post-route ECO stage (`make eco-slice`) has two steps: the repair
+  (`NETTLE_PORT_DELAY`, run S16), and its scan chain heads, which are port
+  registers in func too, on delay lines of the ECO stage (S17F). The top's
+  taps are set to S16's port-register arrival (520 ps,
+  `NETTLE_SLICE_INSERTION_PS`).
+- The post-route ECO stage (`make eco-slice`, called by `abstract-slice`
+  on a routed slice that it has not repaired) has two steps: the repair
   (`flow/scripts/slice_eco.tcl`) writes `5_2_route_eco_placed.odb`, and the
   route (`flow/scripts/slice_eco_route.tcl`) gives the router the whole
   slice again on the kept guides, since an incremental detailed route over
   kept wires read over a million violations (S13E). On S17's routed slice
-  the repair step (run S17E, 10 threads, about 11 minutes) read sign-off's
-  own figures before it (setup -31.8 ps, hold -38.0 ps at SS and -31.6 ps
-  at FF) and after it setup +30.1 ps, hold +10.6 ps at SS and +10.0 ps at
-  FF, no slew miss, with 726 cells added and 104 resized, on global-route
-  parasitics for the 1,760 nets it changed. Its route step was not run:
-  it needs about 26 GB beside the top's detailed route (about 27 GB) on
-  this 48 GB machine, and the session ended first. `make signoff` does not
-  call the stage.
+  (run S17F) the repair read setup +30.1 ps and hold +10.6 / +10.0 ps on
+  global-route parasitics for the nets it changed, but the full re-route
+  (2 hours 25 minutes) moved every net, and the extracted result lost those
+  margins: setup -56.2 ps at SS, hold -42.9 ps at FF. The stage therefore
+  does not close the slice yet. The next step repairs again on the routed
+  result and routes only the nets it changes, and moves the cells at the
+  two router markers that S16, S17 and S17F share (two abutting mirrored
+  OA211x2 with the same input nets at x = 223.3 um, y = 27.4 um; an OR3x1
+  output beside a VDD via stack at x = 204.1 um, y = 4.05 um).
 - The slice's detailed route is held to six passes
   (`DETAILED_ROUTE_END_ITERATION`) and the top's to one, so that both
   reach GDS within a working session; what they leave stands as a miss.
@@ -142,24 +159,35 @@ link agent's and the counters' latencies that the specification lists.
   violations, and its second pass covered 10% of the die in 7 minutes. The
   two routes together need more than the machine's 48 GB, so they run one
   after the other.
-- The top takes no repair and no antenna repair at global route, a setting
-  from the congested routes before T18 (EST-0005); with T18's overflow of
-  4 it could now take them.
-- The top's tree (T15, T18) leaves setup at -61.9 ps after the tree's
-  repair, on the link agent's `slice_ready` registers; T16's sign-off setup
-  was -85.3 ps, from the slices' `lnk_rsp_data` pins into the link agent.
-  The north region's channel comes up to 75 ps after the others.
+- The top now takes the flow's repair at global route (T19R, no overflow):
+  setup +0.1 ps and hold +10.0 ps there, but the hold repair took 1 hour
+  50 minutes for 431 buffers on global-route parasitics. It takes no
+  antenna repair: the kit has no antenna rules.
+- On T19's global route the request port registers in the west strip are
+  clocked about 190 ps after the mean arrival of all registers, from which
+  their input budget counts, so hold there was -64.2 ps at SS before
+  T19R's repair; the top's port-register skew (sign-off's clocks check,
+  T14: 384 ps) has not been measured on a routed top since T14.
+- The top's `scan_en` reaches its far flops through a serial chain of
+  about 50 buffers that the resizer built: 5.5 ns from the pin at SS on
+  T19R's global route, 6.7 ps inside the flow's bound of 5.9 ns (T19,
+  before the repair: 6.8 ns). No sign-off mode times `scan_en` (both hold
+  it by case analysis); a balanced tree is still to be built.
 - The top's bump straps run to the die's edge (commit c485635): pdngen had
   ended each M9 strap at its rail's last M8 strap, inside the outer bump
   rows, so T17's ir stopped on feed points beyond the wire. T17's cluster
-  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and ir runs to its end: 29.88% on VDD (209 mV at a repair buffer in the channel between slices 2 and 3) and 14.46% on VSS, against 2%, with an average VDD drop of 0.93 mV. The channels' rails reach the grid only from the strips, so the cluster's drop at 1.25 times peak is not yet a meaningful figure and is not stated. The top's drc was not
+  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and ir runs to its end: 29.88% on VDD (209 mV at a repair buffer in the channel between slices 2 and 3) and 14.46% on VSS, against 2%, with an average VDD drop of 0.93 mV. Those nodes sat on the rails of the rows next to the slices, which had no via to the grid between the strips; from T19 on they have (`make check-rail-vias`), but no routed top has been measured since, so the cluster's drop at 1.25 times peak is not stated. The top's drc was not
   run to its end (961 windows of the deck, about a minute each, and 45 GB
   at 14 workers in T16). `make signoff` has not been run to its end in
   one go; its stages took, on this machine: slice to global route 37
   minutes, its detailed route 57 (10 threads; 126 in S17 with other runs
-  beside it), fill and GDS 5, its sign-off run 15; the top to global route
-  about 90 with 30 rounds (T18, 4 threads), its detailed route 31 to 65
-  (14 threads), fill and the final database 12.
+  beside it), its post-route ECO 15 for the repair and 145 for the full
+  re-route (S17F, 10 threads, beside the top's runs), fill and GDS 5, its
+  sign-off run over 55 minutes (S17F, 4 workers, beside the top's runs); the top to the tree
+  about 40 (T19, 4 threads), its global route 19 without repair (T19) and
+  130 with it (T19R, of which 110 in hold repair), its detailed route 31
+  to 65 (14 threads), fill and the final database 12. On this 8-hour
+  session the whole chain does not fit in one go.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
