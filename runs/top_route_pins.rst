@@ -684,6 +684,18 @@ of 51 buffers that the resizer built, 5.5 ns from the pin at SS, within
 the flow's bound of 5.9 ns (own session on T19R's global route); no
 sign-off mode times it.
 
+The top's port registers were judged on T19R's global route by an own
+probe (one OpenROAD session, global-route parasitics, ``SIGNOFF_MODE=func``,
+registers that an input reaches or that reach an output with no register
+between, slice pins aside). Against the mean clock arrival of all 13,375
+registers of ``clk`` (1,016.4 ps at SS), 589 of the 4,902 port registers
+lie outside 55.6 ps (439 early, 150 late; T14's sign-off: 4,180 of 4,900):
+slice 7's request strip (134 early, 74 late) and response strip (149
+early), slice 1's request strip (75 late), slice 2's response strip (100
+early) and slice 4's response strip (53 early). Those taps' delay lines
+(``top_tap_balance.tcl``) are set on placement parasitics, before the
+repair at global route.
+
 **S17F** is the slice's post-route ECO stage on S17's routed database
 again, with the scan chain heads on delay lines (``slice_eco.tcl``). In
 func the first register of each of the 45 chains is a port register too,
@@ -734,6 +746,12 @@ electrical  slew on 2 pins at SS, worst 0.396 ns against 0.32 ns
 routing     21,879 M2 and 1,960 M3 minimum-area misses, and the router's
             markers
 lvs         8 M2 wires of the database missing from the GDS
+drc         FAIL: V1 enclosure by M2 (18,510), M3 and M2 corner spacing
+            (2,321 and 409), V1 corner spacing (17) and M4 spacing (4) in
+            the deck's 82 windows (S16: PASS)
+passing     lock, placement, size, structure, grid, design, crossings,
+            power, macros, parasitics, equiv, corners, ir, bench, coverage,
+            exceptions, constrained, sdc, rtl, gatesim
 ==========  =============================================================
 
 The routing check's own note names the cause of the minimum-area misses:

@@ -147,11 +147,18 @@ link agent's and the counters' latencies that the specification lists.
   global-route parasitics for the nets it changed, but the full re-route
   (2 hours 25 minutes) moved every net, and the extracted result lost those
   margins: setup -56.2 ps at SS, hold -42.9 ps at FF. The stage therefore
-  does not close the slice yet. The next step repairs again on the routed
-  result and routes only the nets it changes, and moves the cells at the
-  two router markers that S16, S17 and S17F share (two abutting mirrored
-  OA211x2 with the same input nets at x = 223.3 um, y = 27.4 um; an OR3x1
-  output beside a VDD via stack at x = 204.1 um, y = 4.05 um).
+  does not close the slice yet. The router reroutes only the nets that a
+  repair changed when it runs again in the session that routed (the flow's
+  own antenna repair after the detailed route works that way, through
+  `POST_DETAIL_ROUTE_TCL`); a new session that reads a routed database
+  routes every net. The next step therefore moves the repair into the
+  detailed-route stage's session, and moves the cells at the two router
+  markers that S16, S17 and S17F share (two abutting mirrored OA211x2 with
+  the same input nets at x = 223.3 um, y = 27.4 um; an OR3x1 output beside
+  a VDD via stack at x = 204.1 um, y = 4.05 um). S17F's route step also
+  wrote its database after the extraction, which drops the router's patch
+  wires (sign-off's routing check: 21,879 M2 and 1,960 M3 minimum-area
+  misses); the script now writes it first (commit f60f91d).
 - The slice's detailed route is held to six passes
   (`DETAILED_ROUTE_END_ITERATION`) and the top's to one, so that both
   reach GDS within a working session; what they leave stands as a miss.
@@ -166,8 +173,12 @@ link agent's and the counters' latencies that the specification lists.
 - On T19's global route the request port registers in the west strip are
   clocked about 190 ps after the mean arrival of all registers, from which
   their input budget counts, so hold there was -64.2 ps at SS before
-  T19R's repair; the top's port-register skew (sign-off's clocks check,
-  T14: 384 ps) has not been measured on a routed top since T14.
+  T19R's repair. The top's port-register skew (sign-off's clocks check,
+  T14: 4,180 of 4,900 port registers outside the window) has not been
+  measured on a routed top since; an own probe on T19R's global route
+  finds 589 of 4,902 outside 55.6 ps of the mean of 1,016.4 ps at SS,
+  nearly all in the strips of slices 7, 1, 2 and 4, whose taps'
+  delay lines are set on placement parasitics.
 - The top's `scan_en` reaches its far flops through a serial chain of
   about 50 buffers that the resizer built: 5.5 ns from the pin at SS on
   T19R's global route, 6.7 ps inside the flow's bound of 5.9 ns (T19,
@@ -233,8 +244,8 @@ Other entry points:
 | `make congestion-map-slice`, `make congestion-map-top` | congestion maps of each level's own global route |
 | `make abstract-slice`, `make final-top` | each level to GDS and the slice's views (not yet completed, see Open items) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
-| `make eco-slice` | the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS (repair step run as S17E, see Open items) |
-| `make checks`, `make checks-bad` | the own checks on the final databases, and each on its bad input |
+| `make eco-slice` | the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS; `abstract-slice` calls it once a routed slice has not been repaired (run S17F, see Open items) |
+| `make checks`, `make checks-bad` | the own checks on the final databases (and `check-rail-vias` on both floorplans), and each on its bad input |
 | `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
 
