@@ -127,13 +127,17 @@ outline: synth-slice
 # -----------------------------------------------------------------------------
 # Repairs the slice's detailed-routed database in place, keeping the input as
 # 5_2_route_pre_eco.odb, and carries the result on to the final database and
-# GDS. The repair (slice_eco.tcl) writes 5_2_route_eco_placed.odb, and the
-# route (slice_eco_route.tcl) runs in a session of its own, so that a stage
-# can be restarted at the route. It runs on exactly ten threads, as the
-# detailed route does, so that its result is repeatable.
+# GDS. Three sessions: the extraction (slice_eco_extract.tcl) writes the
+# input's SPEF and no database, since OpenRCX drops the router's patch wires
+# from the database it reads; the repair (slice_eco.tcl) reads that SPEF and
+# writes 5_2_route_eco_placed.odb; the route (slice_eco_route.tcl) routes
+# the nets the repair changed, so that a stage can be restarted at the
+# route. It runs on exactly ten threads, as the detailed route does, so that
+# its result is repeatable.
 ORFS_SLICE_ECO = $(ORFS) NUM_CORES=10 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 
 eco-slice:
+	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	$(ORFS_SLICE_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

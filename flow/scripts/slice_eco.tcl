@@ -1,18 +1,22 @@
 # =============================================================================
 # slice_eco.tcl : post-route timing and electrical repair of the slice
 # =============================================================================
-# The first step of the ECO stage: repair on the routed database, new and
+# The second step of the ECO stage: repair on the routed database, new and
 # resized cells legalized, global routes for the changed nets, and the
 # database written as 5_2_route_eco_placed.odb. slice_eco_route.tcl then
 # routes it, in a session of its own, so that the route can wait for the
 # memory that it needs.
 source $::env(NETTLE_ROOT)/flow/scripts/slice_eco_common.tcl
 
-# The routed database is kept as the ECO's input, so a second run starts
-# from the same layout and gives the same result.
+# The input is the routed database that the extraction step kept as
+# 5_2_route_pre_eco.odb, with its SPEF beside it; this session never
+# extracts, so the router's patch wires stay in the database it writes.
 set input 5_2_route_pre_eco.odb
-if {![file exists $results/$input]} {
-    file rename $results/5_2_route.odb $results/$input
+set input_spef $results/5_2_route_pre_eco.spef
+foreach file [list $results/$input $input_spef] {
+    if {![file exists $file]} {
+        utl::error FLW 970 "slice_eco: $file is missing; run slice_eco_extract.tcl first"
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -24,14 +28,10 @@ timed load {
 }
 set block [ord::get_db_block]
 
-# -----------------------------------------------------------------------------
-# Timing before
-# -----------------------------------------------------------------------------
-timed extract_before {
-    extract_routed $results/5_2_route_pre_eco.spef
-}
-timed report_before {
-    report_corners before
+timed read_parasitics {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $input_spef
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -321,6 +321,66 @@ foreach check {setup hold} {
 }
 
 # -----------------------------------------------------------------------------
+# Cells at the input's router markers
+# -----------------------------------------------------------------------------
+# S16, S17 and S17F kept router markers at the same two places: two
+# abutting mirrored OA211x2 with the same input nets (M2 short) and an
+# OR3x1 output beside a VDD via stack. The router cannot mend such a spot
+# by wiring alone, so each standard cell under a marker of the input's
+# report is moved by its own width away from the marker and given a site
+# of padding on each side; detailed placement then puts it on the nearest
+# free sites, and its nets are rerouted with the other changed nets. Clock
+# cells and cells that drive a clock net are left where they are.
+set marker_cells [dict create]
+set marker_count 0
+if {![file exists $reports/5_route_drc.rpt]} {
+    utl::error FLW 974 "slice_eco: the input's router report 5_route_drc.rpt is missing"
+}
+set units [$block getDbUnitsPerMicron]
+set channel [open $reports/5_route_drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {![regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> mx0 my0 mx1 my1]} {
+        continue
+    }
+    incr marker_count
+    set slack_dbu [expr {round(0.05 * $units)}]
+    set bx0 [expr {round($mx0 * $units) - $slack_dbu}]
+    set by0 [expr {round($my0 * $units) - $slack_dbu}]
+    set bx1 [expr {round($mx1 * $units) + $slack_dbu}]
+    set by1 [expr {round($my1 * $units) + $slack_dbu}]
+    set centre [expr {($bx0 + $bx1) / 2}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} {
+            continue
+        }
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        if {$clocked || [dict exists $marker_cells [$inst getName]]} {
+            continue
+        }
+        set width [$master getWidth]
+        set step [expr {([$box xMin] + [$box xMax]) / 2 >= $centre ? $width : -$width}]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        dict set marker_cells [$inst getName] 1
+        note [format "marker cell %s (%s) at %.3f %.3f moved by %.3f um" [$inst getName] [$master getName] \
+            [expr {$x / double($units)}] [expr {$y / double($units)}] [expr {$step / double($units)}]]
+    }
+}
+close $channel
+note "input router markers: $marker_count, cells moved off them: [dict size $marker_cells]"
+
+# -----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # -----------------------------------------------------------------------------
 set added   0
@@ -330,6 +390,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] || $name in $split_buffers} {
         incr added
+        continue
+    }
+    if {[dict exists $marker_cells $name]} {
         continue
     }
     if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
@@ -353,6 +416,9 @@ timed detailed_placement {
     set_placement_padding -global \
         -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    if {[dict size $marker_cells]} {
+        set_placement_padding -instances [get_cells [dict keys $marker_cells]] -left 1 -right 1
+    }
     detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -455,8 +521,8 @@ note "nets: $unguided changed nets without guides"
 timed report_repaired {
     report_corners repaired
 }
-# The extraction above has dropped the router's patch wires from this
-# database; slice_eco_route.tcl routes every net again, patches included.
+# This session has not extracted, so the unchanged nets keep their wires
+# and the router's patch wires; slice_eco_route.tcl routes the changed nets.
 write_db $results/5_2_route_eco_placed.odb
 
 write_eco_report $reports/5_2_eco.rpt

@@ -1,7 +1,7 @@
 # =============================================================================
 # slice_eco_route.tcl : detailed route of the slice's repaired database
 # =============================================================================
-# The second step of the ECO stage (slice_eco.tcl writes its input).
+# The third step of the ECO stage (slice_eco.tcl writes its input).
 source $::env(NETTLE_ROOT)/flow/scripts/slice_eco_common.tcl
 
 timed load {
@@ -13,20 +13,45 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-# The incremental global route leaves guides on every net, and the detailed
-# router then routes every net with guides again, over its own kept wires:
-# in run S13E's first attempt, pass 0 stood at over a million violations
-# half way through the slice, and with the kept nets' guides cleared it
-# stood the same. The router is therefore given the whole slice again:
-# every signal and clock wire is destroyed, every net keeps its guides, and
-# the route runs the flow's own passes (DETAILED_ROUTE_END_ITERATION).
-set cleared 0
+# Two ways to route the repaired slice (NETTLE_ECO_ROUTE):
+#
+# full (the default): every signal and clock wire is destroyed, every net
+# keeps its guides, and the route runs the flow's own passes
+# (DETAILED_ROUTE_END_ITERATION). S17F: 2 hours 25 minutes, 5 markers, but
+# every net moved and the repair's margins were lost (setup -56.2 ps at SS,
+# hold -42.9 ps at FF, extracted).
+#
+# incremental: only the nets that the repair changed have no wires, and
+# every other net keeps its detailed wires, patch wires included (neither
+# step extracts on the database it writes). On S18's routed slice (2,109
+# nets without wires) the router still worked the whole slice in every
+# pass, three times stopped on DRT-1231 at untouched pins beside new cells,
+# and ended its last passes at 8,229 violations with setup -48.7 ps at SS
+# and hold -50.2 ps at FF (extracted). Neither way closes the slice.
+set route_mode [expr {[env_var_or_empty NETTLE_ECO_ROUTE] eq "" ? "full" : $::env(NETTLE_ECO_ROUTE)}]
+if {$route_mode eq "full"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    note "full route: wires destroyed on $cleared more nets"
+} elseif {$route_mode ne "incremental"} {
+    error "slice_eco: NETTLE_ECO_ROUTE is '$route_mode': full or incremental"
+}
+set unwired 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
     }
 }
+note "$route_mode route: nets without wires before the route: $unwired"
+if {!$unwired} {
+    error "slice_eco: no net to route; the repair step changed nothing"
+}
+
 # The incremental global route leaves local nets, whose pins share a gcell,
 # without guides (S17E: five of the split clock leaves, a buffer beside its
 # only register). Each such net gets guides over its pins' box, 2 um wider
@@ -36,7 +61,7 @@ set tech [ord::get_db_tech]
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set local_guided 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
         continue
     }
     set x0 {}
@@ -67,13 +92,13 @@ note "local nets given guides: $local_guided"
 
 set unguided 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
         incr unguided
     }
 }
-note "wires destroyed on $cleared more nets for the full route; $unguided nets with pins have no guides"
+note "nets without wires and without guides: $unguided"
 if {$unguided} {
-    error "slice_eco: $unguided nets have no guides for the detailed route"
+    error "slice_eco: $unguided nets without wires have no guides for the detailed route"
 }
 
 set route_args {}
@@ -88,32 +113,47 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $reports/5_2_eco_drc.rpt
 
 # DRT-1231 (a pin without access point) can stop an ECO route on nets that
-# were not touched. Their wires are destroyed as well and the route run again.
+# were not touched (S18's ECO: a scan flop's SE pin beside new cells, nine
+# minutes in). The router names the pin only in the log, not in the error,
+# so the pins are read from this session's log; their nets' wires are
+# destroyed as well, and the route run again, up to four times.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 set attempt 1
+set seen_pins {}
 while 1 {
     if {![catch {timed detailed_route_$attempt {detailed_route {*}$route_args}} message]} {
         break
     }
-    if {![string match *1231* $message] || $attempt >= 3} {
+    if {![string match *1231* $message] || $attempt >= 4} {
         error $message
     }
+    if {![file exists $log_file]} {
+        error "slice_eco: DRT-1231, and no log $log_file to read the pin from"
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
     set count 0
-    foreach word [regexp -all -inline {[^\s,;()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [string match */* $word]} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} {
-                set net [$iterm getNet]
-            }
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        if {$pin in $seen_pins} {
+            continue
         }
+        lappend seen_pins $pin
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "slice_eco: DRT-1231 on $pin, whose instance is not in the design"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr count
+            note "DRT-1231 in route $attempt on $pin: wire of [$net getName] destroyed"
         }
     }
-    note "DRT-1231 in route $attempt: $count more wires destroyed"
     if {!$count} {
-        error $message
+        error "slice_eco: DRT-1231 in route $attempt, and no new pin with a wired net in the log"
     }
     incr attempt
 }
