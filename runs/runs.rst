@@ -62,6 +62,9 @@ T18    nettle_l2   91c9038    GDS, sign-off     -265.0    -10.3        -23.9   4
 T19    nettle_l2   4ebe94c    global route      -114.1    -0.91        -64.2   0         n/a     7,888 repeaters
 T19R   nettle_l2   4ebe94c+   global route      +0.1      0.000        n/a     0         n/a     T19 + GRT repair
 S17F   l2_slice    4ebe94c    ECO, GDS          -56.2     -0.523       -42.9   n/a       5       S17 + 904 cells
+S18    l2_slice    c14e415    GDS, sign-off     -31.8     -0.232       -38.0   0         6       58% utilization
+S18E   l2_slice    e6ec558    ECO, incremental  -48.7     -1.377       -50.2   n/a       8,229   S18 + 904 cells
+T20    nettle_l2   c14e415    GDS               +0.2      0.000        +10.0   0         20,912  on S18's tree views
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -155,6 +158,17 @@ its timing is the route step's own report on extracted parasitics (setup at
 SS, hold at FF, where it is worst), its DRC count the router's after its
 sixth pass. ``runs/top_route_pins.rst``, section 11, has T19, T19R and S17F.
 
+S18 is the slice rebuilt from a clean checkout of commit c14e415 on a new
+machine; every figure of its sign-off run equals S16's. S18E is the ECO
+stage with the incremental route (``NETTLE_ECO_ROUTE=incremental``, the
+scripts of commit e6ec558) on S18's routed database; its timing is the
+route step's report on extracted parasitics (hold at FF), its DRC count
+the router's after its last pass, and it was not kept. T20 is the top on
+S18's clock-tree views (``SLICE_ABSTRACT=cts``) through global route with
+the flow's repair (its timing is the repair's report), one detailed-route
+pass, fill and GDS on S18's final views. ``runs/top_route_pins.rst``,
+section 12, has S18, S18E and T20.
+
 2 Records
 =========
 
@@ -186,6 +200,6 @@ sixth pass. ``runs/top_route_pins.rst``, section 11, has T19, T19R and S17F.
   port registers on delay lines.
 * :doc:`top_route_pins` covers T12 to T14, the top on the slice's spread
   pins, T14 on the routed slice S13 and its sign-off runs, S16, T15 and
-  T16, the top's congestion cause (T18), S17, S17E and T18, and T19, T19R
+  T16, the top's congestion cause (T18), S17, S17E and T18, T19, T19R
   and S17F with the link repeaters, the channels' rails and the chain
-  heads' delay lines.
+  heads' delay lines, and S18, S18E and T20 from a clean checkout.

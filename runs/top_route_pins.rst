@@ -766,3 +766,67 @@ sign-off run and stopped at 20% of its first pass (2,460 violations so
 far; T18 had 2,493 at the same point), so that the sign-off run could end
 within the session; T19R has no routed result yet, and its ir, timing and
 clocks are not measured.
+
+12 Runs S18, S18E and T20 from a clean checkout
+===============================================
+
+The machine was replaced, and its build folder with it, so both levels were
+rebuilt by make from a clean checkout of commit c14e415.
+
+S18 is the slice: synthesis to global route in 38 minutes (8 threads;
+setup +8.7 ps after the repair at global route), detailed route in 56
+minutes (10 threads, 25.8 GB, 6 markers after six passes), fill, GDS and
+views. Its whole sign-off run (``signoff run signoff/l2_slice.toml -j 2
+--record``, 50 minutes beside the top's runs) gives **SIGNOFF FAIL** with
+21 checks passing, ir among them, and every figure equal to S16's: setup
+-31.8 ps at SS on 23 endpoints, hold -38.0 ps at SS and -31.6 ps at FF,
+port-register skew 145.4 ps at SS (33 of 784 over), clock-pin slew 193.8
+ps at TT on 58 pins, slew 0.378 ns on 3 pins, one M2 short and the 6 router
+markers. drc passes (S17F's failure came from its ECO's dropped patch
+wires), so its pending row is removed. ``runs/signoff.csv`` holds S16's
+figures, which S18 repeats.
+
+S18E is the ECO stage on S18's routed database with the scripts of commit
+e6ec558. The extraction now runs in a session of its own
+(``slice_eco_extract.tcl``, 48 s), so that the repair's database keeps the
+router's patch wires; it read S16's figures again. The repair split the
+same 20 clock leaves, put 39 chain heads on 157 delay stages (none outside
+55.5 ps, lines unrouted), moved the four cells under the router markers
+(OA211x2 ``_52160_`` and ``_52264_`` by 0.432 um apart, OR3x1 ``_63816_``
+and AND3x1 ``_63817_`` by 0.324 um), added 904 cells and resized 126, and
+read setup +30.1 ps, hold +10.6 ps at SS and +10.0 ps at FF on
+global-route parasitics for 2,070 changed nets. With
+``NETTLE_ECO_ROUTE=incremental`` the route kept every other net's wires
+(2,109 nets without wires), but the router still worked the whole slice in
+every pass (about 10 minutes a pass, 23 GB), stopped three times on
+DRT-1231 at pins of untouched flops beside new cells (the script read the
+pins from its log, destroyed their nets' wires and routed again), and its
+last two passes stood at 8,229 violations. Extracted, setup was -48.7 ps at
+SS (73 endpoints) and hold -38.4 ps at SS and -50.2 ps at FF. S18E was not
+kept; S18's routed database went on to GDS unrepaired.
+
+T20 is the top on S18's clock-tree views: synthesis to the tree in about 20
+minutes (4 threads; setup -66.4 ps after the tree's repair on
+``slice_ready[1]``, hold met with 10,939 buffers), global route with the
+flow's repair in 60 minutes (no overflow; 27 buffers for slew, setup +0.15
+ps, hold +10.0 ps with 411 hold buffers; T19R took 130), one detailed-route
+pass in 30 minutes (14 threads, 30.4 GB, 20,912 violations), then fill,
+final report and GDS on S18's final views (the abstract LEF of the tree
+database and of the final database are the same file but for the date).
+Three ``signoff run --only`` runs on T20, each with its own ``--out``, so
+not a sign-off run:
+
+==========  =============================================================
+slack       setup -51.2 ps at SS on 119 endpoints (``rsp_ready[3]`` to the
+            response port register's clock-gate enable; T18: -265.0 ps);
+            hold -14.2 ps at SS, -24.8 ps at TT, -54.7 ps at FF on 138
+            endpoints (slice 3's ``lnk_rsp_data[102]`` to the link agent's
+            capture register); output hold -26.6 ps at FF on 161
+            ``rsp_data`` ports; shift hold -48.3 ps at SS (``scan_in[104]``
+            to slice 0)
+electrical  slew on 469 pins at SS, worst 0.529 ns at the resizer's clones
+            ``clone21566``/``clone21565``; capacitance on 32 pins at SS,
+            worst 14.9 fF on slice 7's ``rsp_data[106]`` against 10 fF
+lvs         1,176 shorts, VDD to VSS among them, from the router's one pass
+passing     parasitics, corners, placement, grid, macros, power
+==========  =============================================================

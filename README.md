@@ -62,8 +62,11 @@ clocked 94 to 156 ps early), and through a full re-route, fill and GDS
 minutes and did not keep the repair's margins: setup -56.2 ps at SS, hold
 -40.8 ps at SS and -42.9 ps at FF on the extracted result, against +30.1,
 +10.6 and +10.0 ps on the repair's estimate; 5 router markers stay at the
-same two places as in S16. S17F's sign-off run is described in section 11
-and its open checks are in `signoff/pending`.
+same two places as in S16. S17F's sign-off run is described in section 11.
+S18, the slice rebuilt by make from a clean checkout of commit c14e415 on a
+new machine, repeats every figure of S16's sign-off run (SIGNOFF FAIL, 21
+checks passing, drc and ir among them); its open checks are in
+`signoff/pending` (`runs/top_route_pins.rst`, section 12).
 
 The top reached GDS in T14 (on S13), T16 (on S16) and T18 (on S17). T18's
 sign-off checks, run as `--only` runs, pass lock, design, bench, coverage,
@@ -79,8 +82,11 @@ rail of the row next to each slice now has vias to the grid (with the
 slices' PDN halo of 1.08 um, 9 rails ran 378 um without one; they held
 T18's worst IR nodes). T19's global route converges in its first pass with
 no overflow (T18: 4 after 30 rounds), and with the flow's repair at global
-route (T19R) setup is +0.1 ps and hold +10.0 ps there. T19R's detailed
-route and sign-off checks had not run when this was written.
+route (T19R) setup is +0.1 ps and hold +10.0 ps there. T20, the same top rebuilt on S18's
+clock-tree views, took one detailed-route pass (20,912 violations) to GDS;
+its `--only` runs give setup -51.2 ps at SS (T18: -265.0 ps) and hold
+-54.7 ps at FF, with slack, electrical and lvs open and parasitics,
+corners, placement, grid, macros and power passing (section 12).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -105,6 +111,7 @@ with ideal clocks unless the row says otherwise.
 | slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates (S13B: 65.79 mW) | S16, `signoff run` |
 | setup, top, after clock tree and repair | 0 at sign-off | -60.6 ps on the link agent's `slice_ready[1]`, 4 endpoints (T14: -158.1 ps) | T19, S17's routed slice views (placement parasitics) |
 | setup and hold, top, at global route after repair | 0 at sign-off | setup +0.1 ps, hold +10.0 ps (the repair's margin), 24 + 11 buffers and 431 hold buffers; without the repair (T19) setup -114.1 ps, hold -64.2 ps at SS | T19R (global-route parasitics) |
+| setup and hold, top, extracted after one detailed-route pass | 0 | setup -51.2 ps at SS on 119 endpoints, hold -54.7 ps at FF on 138, output hold -26.6 ps at FF (T18: setup -265.0 ps, hold -23.9 ps) | T20, `signoff run --only slack,...` on S18's views |
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
 | global route overflow, top | 0 | 0 in the first pass, with the link repeaters (T18: 4 after 30 rounds; T16: 7,654 after 5) | T19, 4ebe94c; T19R, with the repair's incremental routes (`runs/top_route_pins.rst`, section 11) |
 | static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
@@ -138,7 +145,13 @@ link agent's and the counters' latencies that the specification lists.
   taps are set to S16's port-register arrival (520 ps,
   `NETTLE_SLICE_INSERTION_PS`).
 - The post-route ECO stage (`make eco-slice`, called by `abstract-slice`
-  on a routed slice that it has not repaired) has two steps: the repair
+  on a routed slice that it has not repaired) now extracts in a session of
+  its own (commit e6ec558), since OpenRCX drops the router's patch wires
+  from the database it reads, and moves the cells under the input's router
+  markers. Its incremental route (`NETTLE_ECO_ROUTE=incremental`, run S18E)
+  kept the unchanged nets' wires but ended at 8,229 violations with setup
+  -48.7 ps and hold -50.2 ps, so the full route stays the default and S18
+  went to GDS unrepaired. The stage, as it was in S17F, had two steps: the repair
   (`flow/scripts/slice_eco.tcl`) writes `5_2_route_eco_placed.odb`, and the
   route (`flow/scripts/slice_eco_route.tcl`) gives the router the whole
   slice again on the kept guides, since an incremental detailed route over
@@ -198,7 +211,17 @@ link agent's and the counters' latencies that the specification lists.
   about 40 (T19, 4 threads), its global route 19 without repair (T19) and
   130 with it (T19R, of which 110 in hold repair), its detailed route 31
   to 65 (14 threads), fill and the final database 12. On this 8-hour
-  session the whole chain does not fit in one go.
+  session the whole chain does not fit in one go. On the new machine
+  (S18 and T20, from a clean checkout): the slice to global route 38
+  minutes (8 threads), its detailed route 56 (10 threads), fill, GDS and
+  views 7, its sign-off run 50 (2 workers, beside the top's runs); the top
+  to the tree about 20 (4 threads), its global route with repair 60, its
+  one detailed-route pass 30 (14 threads), fill and GDS 20. With the
+  slice's ECO left out that is about 4.5 hours from a clean checkout to
+  both GDS and the slice's sign-off run; the full ECO route (145 minutes in
+  S17F) and the top's whole sign-off run (its drc has never ended on this
+  machine) come on top, so `make signoff` has still not been timed in one
+  go.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
