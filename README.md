@@ -85,7 +85,8 @@ no overflow (T18: 4 after 30 rounds), and with the flow's repair at global
 route (T19R) setup is +0.1 ps and hold +10.0 ps there. T20, the same top rebuilt on S18's
 clock-tree views, took one detailed-route pass (20,912 violations) to GDS;
 its `--only` runs give setup -51.2 ps at SS (T18: -265.0 ps) and hold
--54.7 ps at FF, with slack, electrical and lvs open and parasitics,
+-54.7 ps at FF, ir 13.16% on VDD and 13.57% on VSS at the slices' centre
+nodes (T18: 29.88%), with slack, electrical, lvs and ir open and parasitics,
 corners, placement, grid, macros and power passing (section 12).
 
 The table below gives each target against its measured result, with the run
