@@ -116,7 +116,7 @@ with ideal clocks unless the row says otherwise.
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
 | global route overflow, top | 0 | 0 in the first pass, with the link repeaters (T18: 4 after 30 rounds; T16: 7,654 after 5) | T19, 4ebe94c; T19R, with the repair's incremental routes (`runs/top_route_pins.rst`, section 11) |
 | static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not stated: the top drops 29.88% on VDD at peak, at buffers on the channels' edge rails, which had no via to the grid (T18); those rails are joined from T19 on (`make check-rail-vias`), and no routed top has been measured since; the slice's share alone is 0.47% at 1.25 x (VDD, scaled from 0.376% at peak, drop taken as linear in current) | T18 `signoff run --only ...ir...`; S16 |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not met: about 17% on VDD, scaled (drop taken as linear in current) from the top's 13.16% at peak (T20, worst at a slice's one-node sink; channel cells up to 57.0 mV, 8.1%) plus the slice's 0.47% at 1.25 x; the top's share alone misses its 2.0% at peak | T20 `signoff run --only power,ir`; S16 and S18 |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
@@ -201,7 +201,7 @@ link agent's and the counters' latencies that the specification lists.
 - The top's bump straps run to the die's edge (commit c485635): pdngen had
   ended each M9 strap at its rail's last M8 strap, inside the outer bump
   rows, so T17's ir stopped on feed points beyond the wire. T17's cluster
-  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and ir runs to its end: 29.88% on VDD (209 mV at a repair buffer in the channel between slices 2 and 3) and 14.46% on VSS, against 2%, with an average VDD drop of 0.93 mV. Those nodes sat on the rails of the rows next to the slices, which had no via to the grid between the strips; from T19 on they have (`make check-rail-vias`), but no routed top has been measured since, so the cluster's drop at 1.25 times peak is not stated. The top's drc was not
+  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and ir runs to its end: 29.88% on VDD (209 mV at a repair buffer in the channel between slices 2 and 3) and 14.46% on VSS, against 2%, with an average VDD drop of 0.93 mV. Those nodes sat on the rails of the rows next to the slices, which had no via to the grid between the strips; from T19 on they have (`make check-rail-vias`), and T20, the first routed top since, drops 13.16% on VDD and 13.57% on VSS at peak, worst at the nodes on which the command hangs each slice's current (`runs/top_route_pins.rst`, section 12); scaled to 1.25 times peak, with the slice's share, that is about 17% against 3%. The top's drc was not
   run to its end (961 windows of the deck, about a minute each, and 45 GB
   at 14 workers in T16). `make signoff` has not been run to its end in
   one go; its stages took, on this machine: slice to global route 37
