@@ -32,6 +32,16 @@ SLICE_PLACED  = build/views/placed
 SLICE_CTS     = build/views/cts
 TOP_RESULTS   = build/flow/nettle_l2/results/asap7/nettle_l2/base
 
+# The slice's supply straps go into its abstract as one piece for each
+# crossing of the top's M7 strap pairs (flow/scripts/split_supply_pins.py):
+# the cluster's drop analysis joins a block's current to the middle of each
+# pin rectangle, and with whole straps it hung each slice's 95 mA on the
+# straps' middles (run T20: 13.16% on VDD; the same database with the
+# current spread over pieces read 1.40%). The pitch is the top's M7 strap
+# pitch (top_pdn.tcl), and the first cut lies halfway between two strap pairs
+# at the slices' slot x of 59.616 um (plan.py), so that no via straddles a cut.
+SPLIT_PINS = $(PYTHON) flow/scripts/split_supply_pins.py --layer M6 --pitch 10.8 --first-cut 2.424
+
 # The top reads the slice from the abstract of its final database, or with
 # SLICE_ABSTRACT=placed or cts from that of its placed or clock-tree
 # database, so that the top can be placed before the slice is routed. The
@@ -84,6 +94,7 @@ abstract-slice:
 	    touch $(SLICE_RESULTS)/5_2_eco.stamp; \
 	fi
 	$(ORFS_SLICE) generate_abstract
+	$(SPLIT_PINS) $(SLICE_RESULTS)/l2_slice.lef
 	mkdir -p build/views
 	for corner in WC:slow BC:fast TC:typical; do \
 	    $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
@@ -98,6 +109,7 @@ abstract-slice-placed: place-slice
 	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=WC
 	mkdir -p $(SLICE_PLACED)
 	mv $(SLICE_RESULTS)/l2_slice.lef $(SLICE_PLACED)/l2_slice.lef
+	$(SPLIT_PINS) $(SLICE_PLACED)/l2_slice.lef
 	rm -f $(SLICE_RESULTS)/l2_slice_WC.lib
 	for corner in WC:slow BC:fast TC:typical; do \
 	    $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
@@ -111,6 +123,7 @@ abstract-slice-cts:
 	$(ORFS_SLICE) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=WC
 	mkdir -p $(SLICE_CTS)
 	mv $(SLICE_RESULTS)/l2_slice.lef $(SLICE_CTS)/l2_slice.lef
+	$(SPLIT_PINS) $(SLICE_CTS)/l2_slice.lef
 	rm -f $(SLICE_RESULTS)/l2_slice_WC.lib
 	for corner in WC:slow BC:fast TC:typical; do \
 	    $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \

@@ -153,12 +153,12 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR     = 1
 # The stock arguments; top_drt_layers.tcl holds the route to M7, since the
-# global route names M8 as its top layer. The first pass takes about an hour
-# on 14 threads (flow.mk; T18: 65 minutes, 22,055 violations), and in T18
-# the second pass had covered 10% of the die after 7 minutes, so five passes
-# would take about five hours. The route is therefore one pass, which brings
-# the top to GDS within a working session; what it leaves stands as a miss.
-export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 0
+# global route names M8 as its top layer. The first pass takes about half an
+# hour on 14 threads (flow.mk; T20: 27 minutes, 20,912 violations, as many
+# as the slice's first pass leaves, 29,309 in S18, whose later passes took
+# 17, 13, 8 and 2 minutes). The route runs to seven passes (T20 stopped
+# after one); what they leave stands as a miss.
+export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 -droute_end_iter 6
 export PRE_DETAIL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_drt_layers.tcl
 
 # -----------------------------------------------------------------------------
