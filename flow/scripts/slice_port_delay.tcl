@@ -49,15 +49,21 @@ proc port_delay_all_mean {} {
 }
 
 # Port registers: registers that an input reaches, or that reach an output,
-# with no other register between. The clock and the scan ports are left out:
-# scan_en reaches every flop, and the chains' ends are timed in shift only.
-# The supply ports are left out too: the timer stops on them (signal 11).
+# with no other register between. The clock, scan_en and the scan outputs
+# are left out: scan_en reaches every flop, and the chains' ends are timed in
+# shift only. With NETTLE_PORT_DELAY_HEADS set the scan inputs count too: in
+# func, sign-off holds each chain's first register to the window like any
+# other port register (runs S16 to S18: 33 of 784 port registers outside it,
+# all chain heads, which the ECO stage puts on delay lines of their own; in
+# trial S19e's tree all 784 lay inside it). The supply ports are left out
+# too: the timer stops on them (signal 11).
 proc port_delay_registers {} {
     set found [dict create]
     foreach port [get_ports -quiet *] {
         set name [get_name $port]
         set bterm [[ord::get_db_block] findBTerm $name]
-        if {$name eq "clk" || [string match scan_* $name] || $bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+        set heads [expr {[info exists ::env(NETTLE_PORT_DELAY_HEADS)] && $::env(NETTLE_PORT_DELAY_HEADS)}]
+        if {$name eq "clk" || ([string match scan_* $name] && !($heads && [string match scan_in* $name])) || $bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
             continue
         }
         if {[get_property $port direction] eq "input"} {
