@@ -65,6 +65,10 @@ S17F   l2_slice    4ebe94c    ECO, GDS          -56.2     -0.523       -42.9   n
 S18    l2_slice    c14e415    GDS, sign-off     -31.8     -0.232       -38.0   0         6       58% utilization
 S18E   l2_slice    e6ec558    ECO, incremental  -48.7     -1.377       -50.2   n/a       8,229   S18 + 904 cells
 T20    nettle_l2   c14e415    GDS               +0.2      0.000        +10.0   0         20,912  on S18's tree views
+S19    l2_slice    d454cd8+   clock tree        n/a       n/a          -99.2   n/a       n/a     25 um clusters, hold margin 40
+S19b   l2_slice    d454cd8+   global route      -39.7     -0.329       -21.2   0         n/a     25 um clusters
+S19e   l2_slice    61516c3+   global route      +13.1     0.000        -9.0    0         n/a     heads, 28 leaf splits
+T21    nettle_l2   d454cd8    GDS, sign-off     -51.2     -8.99        -41.3   0         18      on S18's final views
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
@@ -169,6 +173,20 @@ the flow's repair (its timing is the repair's report), one detailed-route
 pass, fill and GDS on S18's final views. ``runs/top_route_pins.rst``,
 section 12, has S18, S18E and T20.
 
+S19, S19b and S19e are trials of the slice from S18's placed database
+(``FLOW_VARIANT=s19``). S19's tree had clusters of at most 25 um and a hold
+margin of 40 ps; its hold repair after the tree stopped at -99.2 ps (with
+the margin) and it was stopped. S19b kept the clusters with the margin of
+10 ps; its timing is the global route's report. S19e is S18's tree with
+the scan chain heads on delay lines (``NETTLE_PORT_DELAY_HEADS=1``) and
+the clock leaves split on the global routes (``NETTLE_CLOCK_SPLIT=1``);
+its hold is after the split, which the flow's repair did not see. Its
+detailed route was stopped by the kernel for memory. T21 is the top on
+S18's final views with the slice's supply straps split in its abstract and
+a detailed route of seven passes; its timing and hold are from its
+``signoff run --only`` runs (hold at FF, where it is worst).
+``runs/top_route_pins.rst``, section 13, has S19 to S19e and T21.
+
 2 Records
 =========
 
@@ -202,4 +220,6 @@ section 12, has S18, S18E and T20.
   pins, T14 on the routed slice S13 and its sign-off runs, S16, T15 and
   T16, the top's congestion cause (T18), S17, S17E and T18, T19, T19R
   and S17F with the link repeaters, the channels' rails and the chain
-  heads' delay lines, and S18, S18E and T20 from a clean checkout.
+  heads' delay lines, S18, S18E and T20 from a clean checkout, and the
+  slice trials S19 to S19e and T21, the top with the split supply pins and
+  a converged detailed route.

@@ -87,7 +87,19 @@ clock-tree views, took one detailed-route pass (20,912 violations) to GDS;
 its `--only` runs give setup -51.2 ps at SS (T18: -265.0 ps) and hold
 -54.7 ps at FF, ir 13.16% on VDD and 13.57% on VSS at the slices' centre
 nodes (T18: 29.88%), with slack, electrical, lvs and ir open and parasitics,
-corners, placement, grid, macros and power passing (section 12).
+corners, placement, grid, macros and power passing (section 12). The
+top's drop there came from the model: sign-off's drop analysis joins a
+block's current to the middle of each pin rectangle, and the slice's
+abstract gave each supply strap as one. The flow now writes the slice's
+abstract with its M6 supply straps in pieces, one for each crossing of
+the top's M7 strap pairs (`flow/scripts/split_supply_pins.py`). T21, the
+top rebuilt so on S18's final views, routes to 18 markers in seven
+detailed-route passes (66 minutes on 14 threads), and its `--only` runs
+give ir 1.29% on VDD and 1.25% on VSS against 2% (met), setup -51.2 ps at
+SS, hold -41.3 ps at FF, 1,023 of 4,889 port registers outside the clock
+window, one lvs short at the router's markers, and placement, power,
+grid, macros, parasitics, corners, sdc, constrained and exceptions
+passing (section 13).
 
 The table below gives each target against its measured result, with the run
 and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
@@ -112,11 +124,13 @@ with ideal clocks unless the row says otherwise.
 | slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates (S13B: 65.79 mW) | S16, `signoff run` |
 | setup, top, after clock tree and repair | 0 at sign-off | -60.6 ps on the link agent's `slice_ready[1]`, 4 endpoints (T14: -158.1 ps) | T19, S17's routed slice views (placement parasitics) |
 | setup and hold, top, at global route after repair | 0 at sign-off | setup +0.1 ps, hold +10.0 ps (the repair's margin), 24 + 11 buffers and 431 hold buffers; without the repair (T19) setup -114.1 ps, hold -64.2 ps at SS | T19R (global-route parasitics) |
-| setup and hold, top, extracted after one detailed-route pass | 0 | setup -51.2 ps at SS on 119 endpoints, hold -54.7 ps at FF on 138, output hold -26.6 ps at FF (T18: setup -265.0 ps, hold -23.9 ps) | T20, `signoff run --only slack,...` on S18's views |
+| setup and hold, top, extracted after the detailed route | 0 | setup -51.2 ps at SS on 448 endpoints, hold -41.3 ps at FF on 288, output hold -22.6 ps at FF (T20, one pass: setup -51.2 ps, hold -54.7 ps) | T21, `signoff run --only timing` on S18's views |
 | hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
 | global route overflow, top | 0 | 0 in the first pass, with the link repeaters (T18: 4 after 30 rounds; T16: 7,654 after 5) | T19, 4ebe94c; T19R, with the repair's incremental routes (`runs/top_route_pins.rst`, section 11) |
 | static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | not met: about 17% on VDD, scaled (drop taken as linear in current) from the top's 13.16% at peak (T20, worst at a slice's one-node sink; channel cells up to 57.0 mV, 8.1%) plus the slice's 0.47% at 1.25 x; the top's share alone misses its 2.0% at peak | T20 `signoff run --only power,ir`; S16 and S18 |
+| static IR drop at peak power, top | 2.0% | 1.29% on VDD (9.03 mV), 1.25% on VSS, worst at the clock trunk in the channel between slices 3 and 4 (T20 with whole supply straps in the slice's abstract: 13.16%) | T21, `signoff run --only layout` |
+| detailed route violations, top | 0 | 18 after seven passes, all at slice 1's top VDD strap (T20, one pass: 20,912) | T21 |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | met by scaling (drop taken as linear in current): top 1.29% at peak on VDD (T21), 1.61% at 1.25 x, plus the slice's 0.376% at peak, 0.47% at 1.25 x: about 2.1% on VDD against 3% (T20, before the supply pins were split: about 17%) | T21 `signoff run --only layout`; S16 and S18 |
 | SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
 | slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
@@ -137,9 +151,9 @@ link agent's and the counters' latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The slice's open checks (run S17F, the
-  ECO'd S17) and the top's (T14, T16, T18) are listed in `signoff/pending`
-  with their figures.
+- Neither level is signed off. The slice's open checks (run S18) and the
+  top's (T21, drc from T14 and T16) are listed in `signoff/pending` with
+  their figures.
 - The slice's port registers are on delay lines after the tree
   (`NETTLE_PORT_DELAY`, run S16), and its scan chain heads, which are port
   registers in func too, on delay lines of the ECO stage (S17F). The top's
@@ -174,12 +188,30 @@ link agent's and the counters' latencies that the specification lists.
   wires (sign-off's routing check: 21,879 M2 and 1,960 M3 minimum-area
   misses); the script now writes it first (commit f60f91d).
 - The slice's detailed route is held to six passes
-  (`DETAILED_ROUTE_END_ITERATION`) and the top's to one, so that both
-  reach GDS within a working session; what they leave stands as a miss.
-  T18's first pass took 65 minutes on 14 threads and left 22,055
-  violations, and its second pass covered 10% of the die in 7 minutes. The
-  two routes together need more than the machine's 48 GB, so they run one
-  after the other.
+  (`DETAILED_ROUTE_END_ITERATION`) and the top's to seven; what they leave
+  stands as a miss. T21's route took 66 minutes on 14 threads and left 18
+  markers, all where six signal nets drop from M7 to M6 on slice 1's top
+  VDD strap (an M6 short to VDD each, and lvs's one short); its peak was
+  44 GB, so nothing else large can run beside it on this 48 GB machine
+  (S19e's route, started beside T21's sign-off runs, was stopped by the
+  kernel).
+- The slice's abstract gives each M6 supply strap in 10.8 um pieces, so
+  that the cluster's drop analysis takes each slice's current at the
+  crossings of the top's M7 straps (`flow/scripts/split_supply_pins.py`).
+  The pieces share the slice's current equally; the slice's own current
+  map is not carried up to the top.
+- Trial S19e (`NETTLE_PORT_DELAY_HEADS=1`, `NETTLE_CLOCK_SPLIT=1`, both
+  off by default) puts the scan chain heads on delay lines after the tree
+  and splits the slow clock leaves on the global routes, which the ECO
+  stage otherwise does after the route; it reached global route with setup
+  +13.1 ps and hold -9.0 ps (the split comes after the flow's repair) and
+  is still to be routed and signed off.
+- The top's open timing on T21: setup -51.2 ps at SS on the request port
+  registers (`req_valid[1]`), hold -41.3 ps at FF on the link agent's
+  capture registers, output hold -22.6 ps at FF, 1,023 of 4,889 port
+  registers outside the clock window, and 365 slew pins at the link
+  agent's clock-gate test enables behind the `scan_en` buffer chain. Hold
+  at global route met the 10 ps margin, so routing took about 50 ps.
 - The top now takes the flow's repair at global route (T19R, no overflow):
   setup +0.1 ps and hold +10.0 ps there, but the hold repair took 1 hour
   50 minutes for 431 buffers on global-route parasitics. It takes no
@@ -217,12 +249,15 @@ link agent's and the counters' latencies that the specification lists.
   minutes (8 threads), its detailed route 56 (10 threads), fill, GDS and
   views 7, its sign-off run 50 (2 workers, beside the top's runs); the top
   to the tree about 20 (4 threads), its global route with repair 60, its
-  one detailed-route pass 30 (14 threads), fill and GDS 20. With the
-  slice's ECO left out that is about 4.5 hours from a clean checkout to
-  both GDS and the slice's sign-off run; the full ECO route (145 minutes in
-  S17F) and the top's whole sign-off run (its drc has never ended on this
-  machine) come on top, so `make signoff` has still not been timed in one
-  go.
+  one detailed-route pass 30 (14 threads), fill and GDS 20. T21 (the top
+  from synthesis on S18's views): to global route with repair 67 minutes
+  (4 threads), seven detailed-route passes 66 (14 threads), fill, final
+  report and GDS 15; its `--only` runs took 70 minutes for `timing` and
+  88 for `layout` (the routing check), side by side. With the slice's ECO
+  left out that is about 5 hours from a clean checkout to both GDS and the
+  slice's sign-off run; the full ECO route (145 minutes in S17F) and the
+  top's whole sign-off run (its drc has never ended on this machine) come
+  on top, so `make signoff` has still not been timed in one go.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
