@@ -257,10 +257,11 @@ link agent's and the counters' latencies that the specification lists.
   left out that is about 5 hours from a clean checkout to both GDS and the
   slice's sign-off run; the full ECO route (145 minutes in S17F) and the
   top's whole sign-off run come on top, so `make signoff` has still not
-  been timed in one go. The top's drc has never ended on this machine: in
-  T21's whole run (`-j 6`) it checked 272 of the deck's 961 windows in its
-  first 49 minutes, about 5.5 a minute, so about 3 hours in all, after
-  about an hour of the other checks.
+  been timed in one go. T21's whole sign-off run (`-j 6`, 2 hours 45
+  minutes, drc 156 minutes of it) ended with **SIGNOFF OPEN**: 22 checks
+  passing, ir among them, and routing, drc (1,080 M4.W.3 markers), lvs,
+  slack, clocks, electrical and levels open; its figures are in
+  `runs/signoff.csv`.
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
 - Mutant survivors: at the top, the grant buffer hold in `link_in`, the
