@@ -251,6 +251,7 @@ module l2_slice
   req_in u_req_in (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .ready_rst_n  (rst_n),
     .open         (open),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
@@ -286,6 +287,7 @@ module l2_slice
   link_in u_link_in (
     .clk             (clk),
     .rst_n           (slice_rst_n),
+    .ready_rst_n     (rst_n),
     .scan_en         (scan_en),
     .open            (open),
     .lnk_prb_valid   (lnk_prb_valid),

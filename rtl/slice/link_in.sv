@@ -6,6 +6,7 @@ module link_in
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready_rst_n,
   input  logic                   scan_en,
   input  logic                   open,
 
@@ -177,12 +178,18 @@ module link_in
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       lnk_prb_ready <= 1'b0;
-      prb_hist_q    <= 3'b000;
     end else begin
       lnk_prb_ready <= open && {1'b0, prb_free_next} > {1'b0, prb_outstanding};
-      prb_hist_q    <= {prb_hist_q[1:0], lnk_prb_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prb_hist_q <= 3'b000;
+    end else begin
+      prb_hist_q <= {prb_hist_q[1:0], lnk_prb_ready};
     end
   end
 
@@ -323,12 +330,18 @@ module link_in
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       lnk_gnt_ready <= 1'b0;
-      gnt_hist_q    <= 3'b000;
     end else begin
       lnk_gnt_ready <= open && {1'b0, gnt_free_next} > {1'b0, gnt_outstanding};
-      gnt_hist_q    <= {gnt_hist_q[1:0], lnk_gnt_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gnt_hist_q <= 3'b000;
+    end else begin
+      gnt_hist_q <= {gnt_hist_q[1:0], lnk_gnt_ready};
     end
   end
 

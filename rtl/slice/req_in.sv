@@ -6,6 +6,7 @@ module req_in
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready_rst_n,
   input  logic                   open,
 
   // crossbar request port
@@ -83,12 +84,20 @@ module req_in
   assign taken       = in_valid_q && ready_hist_q[2];
   assign outstanding = 3'(req_ready) + 3'(ready_hist_q[0]) + 3'(ready_hist_q[1]);
 
+  // req_ready takes the reset pin itself, one edge ahead of the logic, so
+  // that it is low at the edge at which the logic enters reset.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= open && free_next > ENTRY_BITS'(outstanding);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_ready    <= 1'b0;
       ready_hist_q <= 3'b000;
     end else begin
-      req_ready    <= open && free_next > ENTRY_BITS'(outstanding);
       ready_hist_q <= {ready_hist_q[1:0], req_ready};
     end
   end

@@ -358,6 +358,7 @@ module tag_pipe
   logic                   req_hit;
   logic                   req_fetch;
   logic                   req_victim;
+  logic                   tg_victim_wait;
   logic                   tag_write;
   logic                   replace_line;
   logic [1:0]             target_way;
@@ -405,10 +406,32 @@ module tag_pipe
   logic [3:0]  way_pending;
   logic [3:0]  way_owned  [WAYS];
   logic [2:0]  owned_count[WAYS];
+  logic [3:0]  way_open;
   logic [3:0]  way_clean;
   logic [3:0]  way_eligible;
   logic        victim_found;
   logic [1:0]  victim_way;
+
+  // A miss that waits for a victim holds its set, the write-back entries and
+  // the lnk_rsp_ slots that its victim needs. Every other request sees them as
+  // taken, so a freed entry or way cannot go to a younger miss first.
+  logic                   tg_holder;
+  logic                   hold_other;
+  logic                   set_held;
+  logic [3:0]             wb_free_seen;
+  logic [2:0]             lrs_seen;
+  logic                   holder_valid_q;
+  logic [ENTRY_BITS-1:0]  holder_q;
+  logic                   hold_q;
+  logic [5:0]             hold_set_q;
+  logic [3:0]             hold_wb_q;
+  logic [2:0]             hold_lrs_q;
+
+  assign tg_holder    = holder_valid_q && tg_idx_q == holder_q;
+  assign hold_other   = hold_q && !tg_holder;
+  assign set_held     = hold_other && hold_set_q == tg_set;
+  assign wb_free_seen = hold_other ? wb_free & ~hold_wb_q : wb_free;
+  assign lrs_seen     = !hold_other ? lrs_credit : (lrs_credit > hold_lrs_q ? lrs_credit - hold_lrs_q : 3'd0);
 
   // Write-back entry REQ_ENTRIES + b serves the sector in bank b, so a victim
   // needs the entries of its owned sectors free.
@@ -422,9 +445,10 @@ module tag_pipe
         way_owned[w][b]  = way_state[w][2*b +: 2] == SEC_O;
         owned_count[w]   = owned_count[w] + 3'(way_owned[w][b]);
       end
+      way_open[w]     = !way_pending[w] && !way_busy[w];
       way_clean[w]    = way_state[w] == 8'h00 && !way_busy[w];
-      way_eligible[w] = !way_pending[w] && !way_busy[w]
-                        && (way_owned[w] & ~wb_free) == 4'b0000 && owned_count[w] <= lrs_credit;
+      way_eligible[w] = way_open[w]
+                        && (way_owned[w] & ~wb_free_seen) == 4'b0000 && owned_count[w] <= lrs_seen;
     end
   end
 
@@ -493,6 +517,7 @@ module tag_pipe
     req_hit      = 1'b0;
     req_fetch    = 1'b0;
     req_victim   = 1'b0;
+    tg_victim_wait = 1'b0;
     if (is_request) begin
       if (prev_block) begin
         tg_park    = 1'b1;
@@ -507,18 +532,19 @@ module tag_pipe
         tg_park_on  = tg_prev_q;
       end else if (hit && (sec_state == SEC_O || (sec_state == SEC_S && tg_read_q))) begin
         req_hit = 1'b1;
-      end else if (hit) begin
+      end else if (hit && !set_held) begin
         req_fetch    = 1'b1;
         tg_link      = 1'b1;
         tg_link_way  = hit_way;
         tg_link_copy = sec_state == SEC_S;
-      end else if (victim_found) begin
+      end else if (victim_found && !set_held) begin
         req_victim  = 1'b1;
         tg_link     = 1'b1;
         tg_link_way = victim_way;
       end else begin
-        tg_park     = 1'b1;
-        tg_park_any = 1'b1;
+        tg_park        = 1'b1;
+        tg_park_any    = 1'b1;
+        tg_victim_wait = 1'b1;
       end
     end else if (is_error && prev_block) begin
       tg_park    = 1'b1;
@@ -528,6 +554,84 @@ module tag_pipe
 
   assign tg_release  = (tg_park || tg_link) ? (tg_read_q ? 2'd2 : 2'd1) : 2'd0;
   assign tg_lrs_take = req_victim ? owned_count[victim_way] : 3'd0;
+
+  // ---------------------------------------------------------------------------
+  // Victim hold: one holder at a time, handed on in entry order
+  // ---------------------------------------------------------------------------
+  // The holder adds the needs of the way it would take at each visit, so what
+  // it holds only grows until it passes TG. A fetch in the held set waits as
+  // well, because its P state would close a way to the holder. When the holder
+  // passes, the next waiting entry above it becomes the holder and holds
+  // nothing until its own next visit.
+  logic [1:0]             open_way;
+  logic [3:0]             open_owned;
+  logic [2:0]             open_count;
+  logic [REQ_ENTRIES-1:0] victim_wait_q;
+  logic [REQ_ENTRIES-1:0] waiting_rest;
+  logic                   next_found;
+  logic [ENTRY_BITS-1:0]  next_holder;
+
+  always_comb begin
+    open_way = plru_way;
+    if (!way_open[plru_way]) begin
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (way_open[w]) begin
+          open_way = 2'(w);
+        end
+      end
+    end
+    open_owned = way_open != 4'b0000 ? way_owned[open_way] : 4'b0000;
+    open_count = way_open != 4'b0000 ? owned_count[open_way] : 3'd0;
+  end
+
+  always_comb begin
+    logic [REQ_ENTRIES-1:0] upper;
+    logic [REQ_ENTRIES-1:0] field;
+    for (int e = 0; e < REQ_ENTRIES; e++) begin
+      waiting_rest[e] = victim_wait_q[e] && tg_idx_q != ENTRY_BITS'(e);
+      upper[e]        = waiting_rest[e] && ENTRY_BITS'(e) > tg_idx_q;
+    end
+    field       = upper != '0 ? upper : waiting_rest;
+    next_found  = field != '0;
+    next_holder = '0;
+    for (int e = REQ_ENTRIES - 1; e >= 0; e--) begin
+      if (field[e]) begin
+        next_holder = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_wait_q  <= '0;
+      holder_valid_q <= 1'b0;
+      holder_q       <= '0;
+      hold_q         <= 1'b0;
+      hold_set_q     <= '0;
+      hold_wb_q      <= '0;
+      hold_lrs_q     <= '0;
+    end else if (tg_fire && is_request) begin
+      for (int e = 0; e < REQ_ENTRIES; e++) begin
+        if (tg_idx_q == ENTRY_BITS'(e)) begin
+          victim_wait_q[e] <= tg_victim_wait;
+        end
+      end
+      if (tg_victim_wait && (!holder_valid_q || tg_holder)) begin
+        holder_valid_q <= 1'b1;
+        holder_q       <= tg_idx_q;
+        hold_q         <= 1'b1;
+        hold_set_q     <= tg_set;
+        hold_wb_q      <= (hold_q ? hold_wb_q : 4'b0000) | open_owned;
+        hold_lrs_q     <= hold_q && hold_lrs_q > open_count ? hold_lrs_q : open_count;
+      end else if (!tg_victim_wait && tg_holder) begin
+        holder_valid_q <= next_found;
+        holder_q       <= next_holder;
+        hold_q         <= 1'b0;
+        hold_wb_q      <= '0;
+        hold_lrs_q     <= '0;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Tracker update, applied one cycle after TG

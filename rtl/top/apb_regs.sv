@@ -101,6 +101,12 @@ module apb_regs
   logic        core_done;
   logic        core_abort;
 
+  // The pin is cut by the synchronized reset itself, so that no access ends
+  // at the edge at which the registers enter reset.
+  logic pready_q;
+
+  assign apb_pready = pready_q && apb_rst_n;
+
   assign start      = apb_psel && !active;
   assign access_end = apb_psel && apb_penable && apb_pready;
   assign core_done  = pending && core_ready_sync && read_request && read_ack_sync;
@@ -112,7 +118,7 @@ module apb_regs
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       active       <= 1'b0;
-      apb_pready   <= 1'b0;
+      pready_q     <= 1'b0;
       apb_pslverr  <= 1'b0;
       pending      <= 1'b0;
       read_request <= 1'b0;
@@ -121,19 +127,19 @@ module apb_regs
     end else begin
       if (access_end) begin
         active      <= 1'b0;
-        apb_pready  <= 1'b0;
+        pready_q    <= 1'b0;
         apb_pslverr <= 1'b0;
       end
 
       if (start) begin
         active <= 1'b1;
         if (is_local) begin
-          apb_pready <= 1'b1;
+          pready_q   <= 1'b1;
         end else if (!is_core || !core_ready_sync) begin
-          apb_pready  <= 1'b1;
+          pready_q    <= 1'b1;
           apb_pslverr <= 1'b1;
         end else if (apb_pwrite) begin
-          apb_pready <= 1'b1;
+          pready_q   <= 1'b1;
         end else begin
           pending      <= 1'b1;
           read_index   <= core_index;
@@ -144,12 +150,12 @@ module apb_regs
       if (core_abort) begin
         pending      <= 1'b0;
         read_request <= 1'b0;
-        apb_pready   <= 1'b1;
+        pready_q     <= 1'b1;
         apb_pslverr  <= 1'b1;
       end else if (core_done) begin
         pending      <= 1'b0;
         read_request <= 1'b0;
-        apb_pready   <= 1'b1;
+        pready_q     <= 1'b1;
       end else if (pending && !read_request && !read_ack_sync) begin
         read_request <= 1'b1;
       end

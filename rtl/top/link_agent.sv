@@ -325,6 +325,7 @@ module link_agent
   ) u_probe (
     .clk         (clk),
     .rst_n       (probe_rst_n),
+    .ready_rst_n (rst_sync_n),
     .scan_en     (scan_en),
     .open        (open_next),
     .in_valid    (lnk_prb_valid),
@@ -379,6 +380,7 @@ module link_agent
   ) u_grant (
     .clk         (clk),
     .rst_n       (grant_rst_n),
+    .ready_rst_n (rst_sync_n),
     .scan_en     (scan_en),
     .open        (state == WAIT_ACK || open_next),
     .in_valid    (lnk_gnt_valid && !grant_local),

@@ -80,6 +80,7 @@ module port_regs
   ) u_request (
     .clk         (clk),
     .rst_n       (request_rst_n),
+    .ready_rst_n (rst_sync_n),
     .scan_en     (scan_en),
     .open        (enable),
     .in_valid    (req_valid),

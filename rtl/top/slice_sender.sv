@@ -10,6 +10,7 @@ module slice_sender #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,       // unread without STAGE
   /* verilator lint_on UNUSEDSIGNAL */
@@ -158,10 +159,12 @@ module slice_sender #(
 
   // The ready is kept twice: in_ready drives only the pin and may stand at
   // the edge, and accept serves the logic here. The keep holds the two apart
-  // in synthesis.
+  // in synthesis. in_ready takes the synchronizer's reset, one edge ahead of
+  // the logic's, so that the pin is low at the edge at which the logic
+  // enters reset.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= open && room;
