@@ -22,7 +22,9 @@ Specification.
 
 Two clocks are used. ``clk`` runs the crossbar ports, the link port and the
 slices at 900 MHz (1.111 ns). ``apb_clk`` runs the APB port at 100 MHz and is
-asynchronous to ``clk``. Each clock has its own active-low reset.
+asynchronous to ``clk``. Each clock has its own active-low reset. ``apb_clk``
+may stop while ``clk`` runs: the core runs on, and APB accesses go on when
+the clock runs again.
 
 2 Ports
 =======
@@ -226,7 +228,8 @@ it needs to tell the responses apart. Responses are encoded as follows.
 ==============  ==========  =====  ==============================================
 
 ``rsp_last`` is 1 on the last beat of each response. The two beats of an
-RSP_READ are consecutive on the port, with no other response between them.
+RSP_READ are consecutive on the port, with no other response between them,
+and the cluster may leave idle cycles between them.
 RSP_WRITE is sent once the write has been performed in the slice's order of
 section 4.1.
 
@@ -341,7 +344,15 @@ resource. The outcome of each case is given below.
      - The request waits until WB_ACK has arrived.
    * - miss and a line in use
      - The miss takes no way that has a pending sector or a sector in use
-       between the tag compare and the bank write. It waits instead.
+       between the tag compare and the bank write. It waits instead. Misses
+       that wait for a victim way or write-back entries are served one at a
+       time, in tracker entry order from the one served last. The miss being
+       served gets the first way of its set and the first write-back entries
+       and ``lnk_rsp_`` slots that free, and requests to other sectors of its
+       set that need the link wait until it has gone through. A miss is
+       answered within 19 such turns, each about one WB_ACK or grant latency,
+       plus the time the ``lnk_rsp_`` channel takes to drain under
+       back-pressure and probes.
    * - grant and probe of one sector
      - Cannot meet, because the link controller sends no probe for the sector
        between the grant and its GRANT_ACK (section 5.5).
@@ -363,8 +374,9 @@ resource. The outcome of each case is given below.
      - The value is sampled at one ``clk`` edge, so an event in that cycle may
        or may not be included.
    * - write of COUNT_EN and counted events
-     - The new value takes effect within four ``clk`` cycles of the APB write,
-       and events in that window may or may not be counted.
+     - The new value takes effect within four ``clk`` cycles of the
+       ``apb_clk`` edge at which the APB write completes, and events in that
+       window may or may not be counted.
 
 5 Coherent link
 ===============
@@ -404,7 +416,10 @@ no meaning and must be ignored, except that RESET carries zero in all fields.
 A two-beat message carries bytes 0 to 15 of the sector in beat 0 and bytes 16
 to 31 in beat 1, repeats its other fields on both beats, and has ``last`` set
 on beat 1 only. A one-beat message has ``last`` set. The beats of one message
-are consecutive on its channel.
+are consecutive on its channel, with no other message between them. The
+cluster sends its own two beats back to back, and the link controller may
+leave idle cycles between the two beats of a grant, which the cluster
+accepts.
 
 ==============  ==========  ====  =====  ======================================
 channel         kind        code  beats  fields used
@@ -466,7 +481,10 @@ A miss whose line is absent takes a victim way of its set. Each O sector of
 the victim is written back with one WRITEBACK, which holds a tracker entry
 until its WB_ACK arrives. The other sectors of the victim leave without a
 message. GRANT_ACK carries the grant's tag and the sector address, and is
-sent after the fill has written the granted state into the slice's tags.
+sent after the fill has written the granted state into the slice's tags. An
+entry can send its next upgrade before that GRANT_ACK has left, so one tag
+can be in an upgrade and in a GRANT_ACK at the same time, and the link
+controller tells them apart by the address.
 
 A write-back entry counts as older than every request of its sector, those
 held before the eviction included, and they all wait for its WB_ACK.
@@ -535,8 +553,11 @@ every probe in its slice's order on ``lnk_rsp_``.
 ---------------------------------
 
 A grant channel message that the cluster does not expect is taken, to its last
-beat, and dropped. It changes no state, and it is counted once, as below. No
-probe is unexpected, because every state has an answer.
+beat, and dropped. It changes no state, and it is counted once, as below. A
+message that fits several rows is counted in the first of them, so a grant
+with a stale epoch is counted in STALE_GRANTS even when it also names entry
+24 to 31 or its beats do not match its kind. No probe is unexpected, because
+every state has an answer.
 
 =================================================  ===============  ==============
 message                                            counted in       entry
@@ -569,9 +590,10 @@ kind 5, 6 or 7                                     UNEXPECTED
 ``rst_n`` must be held low for at least four ``clk`` cycles. It is synchronized
 to ``clk`` in the top and reaches the slices through one register stage, so
 the logic is in reset from the third edge after the first edge that samples
-``rst_n`` low. From the fifth such edge at the latest, and until the handshake
-below is done, the cluster takes nothing. ``req_ready`` and ``lnk_prb_ready``
-are low, ``lnk_gnt_ready`` is low except as stated below, and ``rsp_valid``,
+``rst_n`` low. From that third edge on, and until the handshake below is
+done, the cluster takes nothing. ``req_ready`` and ``lnk_prb_ready`` are low
+at that edge and after it, and ``lnk_gnt_ready`` is low except as stated
+below. From the fifth such edge at the latest, ``rsp_valid``,
 ``lnk_req_valid`` and ``lnk_rsp_valid`` are low except for the RESET
 message.
 
@@ -587,7 +609,7 @@ When the reset ends, the following happens in order.
 3. The top waits for RESET_ACK on ``lnk_gnt_``. Any other grant channel message
    taken in this time is dropped and counted (section 5.6).
 4. The top raises ``enable`` to all slices. From then on the ports work
-   normally and STATUS.CORE_READY becomes 1 in the APB domain.
+   normally, and STATUS.CORE_READY becomes 1 within four ``apb_clk`` cycles.
 
 With no contention the handshake takes the cycles below, each counted from
 the clock edge that samples the first event to the edge that samples the
@@ -600,6 +622,7 @@ interval                                        cycles
 last ``sweep_done`` to RESET on ``lnk_req_``    3
 RESET taken to ``lnk_gnt_ready`` high           3
 RESET_ACK taken to ``req_ready`` high           3
+RESET_ACK taken to ``lnk_prb_ready`` high       2
 ==============================================  ======
 
 ``req_ready`` therefore rises 77 cycles after ``rst_n`` when the controller
@@ -635,14 +658,18 @@ ends with ``pslverr`` high once CORE_READY has fallen.
 6.3 APB reset alone
 -------------------
 
-``apb_rst_n`` must be held low for at least four ``apb_clk`` cycles. An APB
+``apb_rst_n`` must be held low for at least four ``apb_clk`` cycles. It is
+synchronized to ``apb_clk``, and the APB logic is in reset from the second
+``apb_clk`` edge after the first edge that samples ``apb_rst_n`` low. An APB
 reset while ``rst_n`` stays high returns SCRATCH and CTRL to their reset
 values and ends any access in progress. The core keeps running and sees
 COUNT_EN as 1 from the reset on. The core counters keep counting and are not
 cleared. STATUS.CORE_READY reads 0 in reset and shows the core's state again
 within four ``apb_clk`` cycles after it.
 
-While the APB logic is in reset, ``apb_pready`` is low. An access that starts
+While the APB logic is in reset, ``apb_pready`` is low, from the edge at
+which the logic enters reset on, so no access completes at that edge. An
+access that starts
 in the first cycle after ``apb_rst_n`` rises is held with ``apb_pready`` low
 until the APB logic has left reset, and then completes normally.
 
@@ -665,7 +692,7 @@ address   name          access  clock    reset       contents
                                                      counters count, bits [31:1] read 0
 0x00C     STATUS        RO      apb_clk  0x00000000  bit 0 CORE_READY, set once the core reset
                                                      has ended, the tags are swept and the
-                                                     link handshake is done
+                                                     link handshake is done, bits [31:1] read 0
 0x010     STALE_GRANTS  RO      clk      0x00000000  stale messages dropped, saturating
 0x014     UNEXPECTED    RO      clk      0x00000000  unexpected link messages, saturating
 0x040+4k  REQUESTS[k]   RO      clk      0x00000000  requests taken by slice k (k = 0 to 7),

@@ -248,8 +248,19 @@ The pipeline has only the stalls and the bypass below.
        takes a way whose sectors are all I, else the PLRU way, else the lowest
        eligible way, and reserves the write-back entries at TG. Without an
        eligible way it waits, and is woken by the next retire, ``lnk_rsp_``
-       departure or probe completion. A fill uses the way recorded in its
-       entry at the miss or upgrade and compares no tags.
+       departure or probe completion. One waiting miss at a time holds its
+       set, with the write-back entries and ``lnk_rsp_`` slots of the way it
+       would take, and adds those of the way it would then take at each later
+       visit to TG. No other request takes a victim or starts a fetch in the
+       held set, or takes a held entry or slot for a victim. When the holder
+       goes through TG, the hold passes to the next waiting request entry
+       above it in entry order, wrapping after entry 19, and that entry holds
+       nothing until its next visit. A waiting miss therefore holds within 19
+       turns, and each turn ends within about one WB_ACK latency, one grant
+       latency or the time the ``lnk_rsp_`` queue takes to drain. Probes and
+       fills still take ``lnk_rsp_`` slots at LK ahead of the holder. A fill
+       uses the way recorded in its entry at the miss or upgrade and compares
+       no tags.
    * - stall 7
      - LK admits an operation only when its output space is reserved, which
        is two response beats for a read, one for a write or atomic, and one
