@@ -76,11 +76,11 @@ ci:
 # Sign-off: both levels to GDS, the sign-off command and the own checks
 # -----------------------------------------------------------------------------
 # The slice is hardened and its views written first, since the top is built
-# and judged on them. Every step runs even after a failure, and the target
+# and judged on them. The top's own views follow its GDS. Every step runs even after a failure, and the target
 # fails if any did.
 signoff:
 	$(MAKE) abstract-slice
-	$(MAKE) final-top
+	$(MAKE) abstract-top
 	@status=0; \
 	$(SIGNOFF) run signoff/l2_slice.toml -j $(FLOW_CORES_BIG) || status=1; \
 	$(SIGNOFF) run signoff/nettle_l2.toml -j $(FLOW_CORES_BIG) || status=1; \

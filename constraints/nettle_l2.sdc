@@ -71,7 +71,11 @@ if {$mode eq "shift"} {
 # -----------------------------------------------------------------------------
 # Port environment
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The cluster's timing views are written with NETTLE_VIEWS set and no
+# drivers, so that the chip adds its own drivers' delays once.
+if {![info exists ::env(NETTLE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -65,7 +65,7 @@ else
 $(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final, cts or placed)
 endif
 
-.PHONY: synth-slice place-slice eco-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top outline \
+.PHONY: synth-slice place-slice eco-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top abstract-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top \
         congestion-map-slice congestion-map-top congestion-map-top-trial
 
@@ -79,20 +79,13 @@ place-slice:
 	$(ORFS_SLICE) place
 	$(ORFS_SLICE) 3_place.odb.def
 
-# The full flow, with the post-route ECO (eco-slice), writes the abstract
-# LEF. The ECO runs on a routed database that it has not repaired yet: its
-# stamp is older than 5_2_route.odb, or missing, and the input it keeps
-# from an earlier run is dropped. Each corner's timing view is then
+# The full flow writes the abstract LEF. Each corner's timing view is then
 # written in a session with that corner alone, since with several loaded the
 # fast view takes the slow clock-to-output.
 abstract-slice:
 	$(ORFS_SLICE) grt
 	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
-	@if [ ! -f $(SLICE_RESULTS)/5_2_eco.stamp ] || [ $(SLICE_RESULTS)/5_2_route.odb -nt $(SLICE_RESULTS)/5_2_eco.stamp ]; then \
-	    rm -f $(SLICE_RESULTS)/5_2_route_pre_eco.odb; \
-	    $(MAKE) eco-slice || exit 1; \
-	    touch $(SLICE_RESULTS)/5_2_eco.stamp; \
-	fi
+	$(ORFS_SLICE) finish
 	$(ORFS_SLICE) generate_abstract
 	$(SPLIT_PINS) $(SLICE_RESULTS)/l2_slice.lef
 	mkdir -p build/views
@@ -138,7 +131,10 @@ outline: synth-slice
 # -----------------------------------------------------------------------------
 # Post-route ECO
 # -----------------------------------------------------------------------------
-# Repairs the slice's detailed-routed database in place, keeping the input as
+# Outside the build: the flow gives the chain heads their delay lines and
+# splits the slow clock leaves before the route, and the stage's full
+# re-route lost more than its repair gained (run S17F). It repairs the
+# slice's detailed-routed database in place, keeping the input as
 # 5_2_route_pre_eco.odb, and carries the result on to the final database and
 # GDS. Three sessions: the extraction (slice_eco_extract.tcl) writes the
 # input's SPEF and no database, since OpenRCX drops the router's patch wires
@@ -170,6 +166,17 @@ final-top: synth-top
 	$(ORFS_TOP) grt
 	$(ORFS_TOP_DRT) $(CURDIR)/$(TOP_RESULTS)/5_2_route.odb
 	$(ORFS_TOP) finish
+
+# The cluster's hand-off views beside its GDS, netlist, SPEF and SDC: the
+# abstract LEF and one timing view for each corner, written as the slice's.
+abstract-top: final-top
+	$(ORFS_TOP) generate_abstract
+	mkdir -p build/views
+	for corner in WC:slow BC:fast TC:typical; do \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_$${corner%%:*} CORNERS=$${corner%%:*} NETTLE_VIEW_STAGE=6_final \
+	        NETTLE_VIEW_OUT=$(CURDIR)/build/views/nettle_l2_$${corner##*:}.lib || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Continuous integration

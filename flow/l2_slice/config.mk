@@ -97,9 +97,10 @@ export NETTLE_PORT_DELAY_LEAF        = BUFx8_ASAP7_75t_R
 export NETTLE_PORT_DELAY_MIN_PS      = 20
 export NETTLE_PORT_DELAY_MAX_STAGES  = 8
 export NETTLE_PORT_DELAY_WINDOW_PS   = 55.5
-# With NETTLE_PORT_DELAY_HEADS = 1 the scan chain heads get delay lines
-# after the tree too (trial S19e); by default the ECO stage gives them theirs.
-export NETTLE_PORT_DELAY_HEADS      ?= 0
+# The scan chain heads, port registers in func too, get their delay lines
+# after the tree as well (trial S19e: 0 of 784 port registers outside the
+# window at global route, against 33 in S18).
+export NETTLE_PORT_DELAY_HEADS      ?= 1
 export PRE_CTS_TCL            = $(NETTLE_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
@@ -115,11 +116,11 @@ export CAP_MARGIN             = 10
 # Routing
 # -----------------------------------------------------------------------------
 export FASTROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/slice_fastroute.tcl
-# With NETTLE_CLOCK_SPLIT = 1, clock leaves whose far sinks are slow on the
-# global routes get a buffer of their own before the detailed route (trial
-# S19e, through global route only; the ECO stage does it after the route).
+# Clock leaves whose far sinks are slow on the global routes get a buffer
+# of their own before the detailed route (trial S19e: 124 clock pins over
+# 55 ps at the slow corner down to 17).
 export POST_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/slice_clock_split.tcl
-export NETTLE_CLOCK_SPLIT   ?= 0
+export NETTLE_CLOCK_SPLIT   ?= 1
 export NETTLE_CLOCK_SPLIT_PS = 55
 # Six passes of the detailed router take about two hours on 10 threads; run
 # S10's fourth pass left 107 markers. What the passes leave stands as a

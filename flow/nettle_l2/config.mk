@@ -45,8 +45,10 @@ export GDS_ALLOW_EMPTY     = fakeram.*|fakeregfile.*
 # black box there. Placement checks that the views are in place.
 NETTLE_SLICE_SLOW_LIB      = $(wildcard $(NETTLE_SLICE_VIEWS)/l2_slice_slow.lib)
 NETTLE_SLICE_FAST_LIB      = $(wildcard $(NETTLE_SLICE_VIEWS)/l2_slice_fast.lib)
+NETTLE_SLICE_TYPICAL_LIB   = $(wildcard $(NETTLE_SLICE_VIEWS)/l2_slice_typical.lib)
 export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(NETTLE_SLICE_SLOW_LIB)
 export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(NETTLE_SLICE_FAST_LIB)
+export TC_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(NETTLE_SLICE_TYPICAL_LIB)
 
 export LAYER_PARASITICS_FILE = $(NETTLE_ROOT)/flow/scripts/wire_rc.tcl
 
@@ -130,6 +132,11 @@ export NETTLE_SLICE_INSERTION_PS ?= 520
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+# Run T21 left 365 pins over the 320 ps slew limit and 35 over their
+# capacitance limits after the route, so the repairs work to the slice's
+# margins.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -1,5 +1,5 @@
 # =============================================================================
-# write_views.tcl : one corner's timing view of the slice
+# write_views.tcl : one corner's timing view of a hardened level
 # =============================================================================
 # Run by 'make run' of ORFS with CORNERS naming a single corner, so that the
 # view carries that corner's clock-to-output only. The committed SDC is read
@@ -36,9 +36,9 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $::env(CORNERS) $::env(NETTLE_VIEW_OUT)
 
-# The view carries no limits on the slice's pins. Inputs get the kit's slew
-# limit of 320 ps, and outputs the 10 fF load that the slice is closed
-# against, so that the top buffers its long nets at the slice's edge.
+# The view carries no limits on the level's pins. Inputs get the kit's slew
+# limit of 320 ps, and outputs the 10 fF load that each level is closed
+# against, so that the next level up buffers its long nets at the edge.
 set out  $::env(NETTLE_VIEW_OUT)
 set file [open $out]
 set view [read $file]
