@@ -106,6 +106,7 @@ module link_controller
   int           nodata_percent;
   int           probe_interval;            // cycles between probes, 0 for none
   int           probe_slice;               // -1 spreads probes over the slices
+  logic         probe_random_slice;        // with -1, a random slice for each probe
   int           probe_to_i_percent;
   int           host_write_percent;
   int           reset_ack_delay;           // cycles from RESET to RESET_ACK
@@ -161,6 +162,7 @@ module link_controller
     nodata_percent        = 50;
     probe_interval        = 0;
     probe_slice           = -1;
+    probe_random_slice    = 1'b0;
     probe_to_i_percent    = 0;
     host_write_percent    = 0;
     link_up               = 1'b0;
@@ -624,7 +626,12 @@ module link_controller
     if (probe_queue.size() >= 2)
       return;
     probe_countdown = probe_interval - 1;
-    slice = probe_slice >= 0 ? probe_slice : probe_next_slice;
+    if (probe_slice >= 0)
+      slice = probe_slice;
+    else if (probe_random_slice)
+      slice = $urandom_range(SLICES - 1);
+    else
+      slice = probe_next_slice;
     probe_next_slice = (probe_next_slice + 1) % SLICES;
     if (probe_pool[slice].size() == 0)
       return;
