@@ -116,6 +116,10 @@ export CAP_MARGIN             = 10
 # Routing
 # -----------------------------------------------------------------------------
 export FASTROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/slice_fastroute.tcl
+# Run S20 ended its 30 rounds with an overflow of 1 in each of two cells at
+# x = 209.2 um beside the south edge, which the detailed router clears, so
+# the global route goes on with what it cannot remove.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Clock leaves whose far sinks are slow on the global routes get a buffer
 # of their own before the detailed route (trial S19e: 124 clock pins over
 # 55 ps at the slow corner down to 17).
