@@ -373,7 +373,7 @@ default seed passed.
      - serious
      - A probe that wanted LK and was passed over in the previous cycle goes
        ahead of a woken entry, though still behind a grant.
-     - ``test=workload`` (``atomic_interval_cycles`` 1.258)
+     - ``test=workload``
    * - T2
      - Under random back-pressure a read returned bytes that were neither the
        granted data nor an earlier value. An illegal request had linked

@@ -1522,6 +1522,69 @@ module nettle_l2_tb;
   endtask
 
   // ===========================================================================
+  // APB reset entry: no access ends once the APB logic is in reset
+  // ===========================================================================
+  // Edges count from the first edge that samples apb_rst_n low (edge 0), and
+  // the logic is in reset from edge 2. Each trial places the setup phase of
+  // one access to SCRATCH at its own edge. A trial whose access phase reaches
+  // edge 2 must occur, or the check would pass without testing anything.
+  task automatic apb_reset_entry_trials();
+    localparam int   TRIALS       = 10;
+    localparam int   LEAD         = 6;
+    localparam int   RESET_CYCLES = 5;
+    localparam int   ENTRY_EDGE   = 2;
+    localparam int   SETUP_EDGE[TRIALS] = '{5, 3, 2, 1, 0, -1, -2, -3, 1, 0};
+    localparam logic IS_WRITE[TRIALS]   = '{1, 1, 1, 1, 1, 1, 1, 1, 0, 0};
+    int entry_accesses;
+
+    entry_accesses = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      logic [31:0] write_data;
+      logic [31:0] read_data;
+      logic [31:0] expected;
+      logic        error;
+      int          waits;
+      string       kind;
+
+      kind       = IS_WRITE[trial] ? "write" : "read";
+      write_data = 32'hC0DE_0000 | 32'(trial);
+      @(negedge apb_clk);
+      fork
+        begin
+          repeat (LEAD) @(negedge apb_clk);
+          apb.transfer(IS_WRITE[trial], REG_SCRATCH, write_data, 1'b1, read_data, error, waits);
+        end
+        begin
+          repeat (LEAD - 1 - SETUP_EDGE[trial]) @(negedge apb_clk);
+          apb_reset(RESET_CYCLES);
+        end
+        begin
+          do
+            @(posedge apb_clk);
+          while (apb_rst_n);
+          for (int edge_index = 0; !apb_rst_n; edge_index++) begin
+            if (edge_index == ENTRY_EDGE && apb_psel && apb_penable)
+              entry_accesses++;
+            if (edge_index >= ENTRY_EDGE && apb_pready)
+              fail($sformatf("APB reset trial %0d (%s set up at edge %0d): apb_pready high at edge %0d, in reset",
+                             trial, kind, SETUP_EDGE[trial], edge_index));
+            @(posedge apb_clk);
+          end
+        end
+      join
+
+      // A write whose setup phase follows the last low edge is held until the
+      // logic leaves reset and then lands. The reset clears every other one.
+      expected = IS_WRITE[trial] && SETUP_EDGE[trial] >= RESET_CYCLES ? write_data : 32'h0;
+      repeat (4) @(negedge apb_clk);
+      apb.expect_read(REG_SCRATCH, expected, 1'b0);
+    end
+
+    if (entry_accesses == 0)
+      fail("APB reset trials: no access phase reached the edge at which the APB logic enters reset");
+  endtask
+
+  // ===========================================================================
   // apb_reset: APB reset alone during core traffic and register checks
   // ===========================================================================
   task automatic test_apb_reset();
@@ -1569,6 +1632,9 @@ module nettle_l2_tb;
     apb.write(12'h020, 32'h1, error);
     if (!error)
       fail("APB write to unmapped 020 ended without pslverr");
+
+    // accesses at the edge at which the APB logic enters reset
+    apb_reset_entry_trials();
 
     // core traffic runs through the APB reset
     for (index = 0; index < 200; index++)
