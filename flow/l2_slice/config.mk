@@ -120,6 +120,7 @@ export FASTROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/slice_fastroute.tcl
 # x = 209.2 um beside the south edge, which the detailed router clears, so
 # the global route goes on with what it cannot remove.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/grt_allow_congestion.tcl
 # Clock leaves whose far sinks are slow on the global routes get a buffer
 # of their own before the detailed route (trial S19e: 124 clock pins over
 # 55 ps at the slow corner down to 17).

@@ -305,9 +305,11 @@ Other entry points:
 | `make final-top SLICE_ABSTRACT=cts` | the top on the views of the slice's clock-tree database (run T9's setting) |
 | `make flow-images`, `make flow-images-top` | pictures of the placed slice and top |
 | `make congestion-map-slice`, `make congestion-map-top` | congestion maps of each level's own global route |
-| `make abstract-slice`, `make final-top` | each level to GDS and the slice's views (not yet completed, see Open items) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
-| `make eco-slice` | the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS; `abstract-slice` calls it once a routed slice has not been repaired (run S17F, see Open items) |
+| `make abstract-slice` | the slice to GDS, its abstract LEF (`l2_slice.lef`) and its timing views (`build/views/l2_slice_{slow,fast,typical}.lib`) |
+| `make final-top` | the top to GDS, netlist (`6_final.v`), SPEF (`6_final.spef`) and SDC (`6_final.sdc`) on the slice's views |
+| `make abstract-top` | `final-top`, then the cluster's abstract LEF (`nettle_l2.lef`, beside its GDS) and its timing views (`build/views/nettle_l2_{slow,fast,typical}.lib`) |
+| `make signoff` | both levels to GDS with their hand-off views, `signoff run` on each, then the own checks |
+| `make eco-slice` | outside the build: the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS. It was last part of `abstract-slice` at commit 764cb78 and last run in S17F (commit 4ebe94c) and S18E (e6ec558); the flow now gives the chain heads their delay lines and splits the slow clock leaves before the route |
 | `make checks`, `make checks-bad` | the own checks on the final databases (and `check-rail-vias` on both floorplans), and each on its bad input |
 | `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
