@@ -1401,7 +1401,10 @@ module nettle_l2_tb;
       for (int slice = 0; slice < SLICES; slice++)
         for (int index = 0; index < 2; index++)
           wait_upgrade(held[slice][index], 300);
-      wait_cycles(5 * trial);
+
+      // Let every held upgrade come due first. Its grant then queues on the
+      // edge after the release, whatever latency the upgrade drew.
+      wait_cycles(link.grant_latency_max + 1 + 5 * trial);
 
       // grants, probes and requests waiting at the ports as rst_n falls
       for (int slice = 0; slice < SLICES; slice++)
