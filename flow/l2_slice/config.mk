@@ -121,6 +121,10 @@ export FASTROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/slice_fastroute.tcl
 # the global route goes on with what it cannot remove.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/grt_allow_congestion.tcl
+# The kit has no antenna rules and the platform no diode cell (GRT-0246).
+# After an incremental route that kept overflow, the step left no routes for
+# the parasitics that follow (S20: EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 # Clock leaves whose far sinks are slow on the global routes get a buffer
 # of their own before the detailed route (trial S19e: 124 clock pins over
 # 55 ps at the slow corner down to 17).
