@@ -872,6 +872,24 @@ module nettle_l2_tb;
     wait_quiet(2000, "owned stream end");
   endtask
 
+  // stall 4, a probe waits while a request of its sector is between LK and
+  // WB. Eight atomics on an owned sector take entries 0 to 7 and run one
+  // after another, and each trial sends the probe at another point of the
+  // chain.
+  task automatic probe_meets_atomic_chain(input int slice);
+    logic [ADDR_BITS-1:0] addr;
+    addr = make_addr(slice, 23, 9, 1);
+    for (int delay = 0; delay < 60; delay += 3) begin
+      stimulus::write(slice, addr, random_sector(), 32'hFFFF_FFFF);
+      wait_quiet(1000, "atomic chain setup");
+      for (int index = 0; index < 8; index++)
+        stimulus::random_atomic(slice, addr);
+      wait_cycles(delay);
+      probe_when_allowed(addr, LPRB_TO_S, 1'b0);
+      wait_quiet(1000, "probe in an atomic chain");
+    end
+  endtask
+
   task automatic test_collide_probe();
     for (int slice = 0; slice < SLICES; slice += 3) begin
       probe_passes_upgrade(slice, 1'b0);
@@ -879,6 +897,7 @@ module nettle_l2_tb;
       probe_before_fill(slice, LPRB_TO_I);
       probe_before_fill(slice, LPRB_TO_S);
       probe_owned_stream(slice);
+      probe_meets_atomic_chain(slice);
     end
   endtask
 
@@ -1161,6 +1180,167 @@ module nettle_l2_tb;
       fail($sformatf("round robin: a write waited %0d cycles for its response, more than %0d", worst, ROUND_ROBIN_WAIT));
   endtask
 
+  // a read hit now and then, so that retires keep waking the parked misses
+  function automatic void hit_noise(int slice, address_list_t lines);
+    if (request_queue[slice].size() == 0 && $urandom_range(2) == 0)
+      stimulus::read(slice, lines[$urandom_range(lines.size() - 1)]);
+  endfunction
+
+  // stall 6, one miss that waits for a way holds its set. A miss in another
+  // set, whose victim needs a write-back, goes on meanwhile, and the misses
+  // waiting in the held set get the ways that free in tracker entry order,
+  // read from the tags of their upgrades. Hits between the waiting misses
+  // spread their entries, or with wrap the first one takes an entry above
+  // three freed later, so the order wraps round to entry 0.
+  task automatic victim_hold(input int slice, input logic wrap);
+    localparam int WAITERS = 6;
+    int                   held_set, other_set, noise_set, early_set, tag;
+    address_list_t        noise;
+    logic [ADDR_BITS-1:0] early[3];
+    int                   early_id[3];
+    logic [ADDR_BITS-1:0] full_line[4];
+    logic [ADDR_BITS-1:0] waiting[WAITERS];
+    logic [ADDR_BITS-1:0] other_miss;
+    sector_t              release_order[$];
+    int                   served_entry[$];
+    logic                 served[WAITERS];
+    int                   other_id, waited, found, expected, distance, best;
+    longint               other_since;
+
+    held_set  = wrap ? 1 : 5;
+    other_set = held_set + 1;
+    noise_set = held_set + 2;
+    early_set = held_set + 3;
+    tag       = wrap ? 860 : 800;
+
+    // every way of the other set owned in bank 0, and lines to hit on
+    for (int way = 0; way < 4; way++)
+      stimulus::write(slice, make_addr(slice, tag + way, other_set, 0), random_sector(), 32'hFFFF_FFFF);
+    noise = stimulus::make_pool(slice, tag + 10, noise_set, 1);
+    stimulus::prime_owned(slice, noise);
+    wait_quiet(1000, "victim hold setup");
+
+    // with wrap, misses of another set in the lowest entries, then every
+    // way of the held set pending on the link
+    if (wrap)
+      for (int index = 0; index < 3; index++) begin
+        early[index]    = make_addr(slice, tag + 40 + index, early_set, index);
+        early_id[index] = int'(next_id[slice]);
+        link.hold(sector_of(early[index]));
+        stimulus::read(slice, early[index]);
+      end
+    for (int way = 0; way < 4; way++) begin
+      full_line[way] = make_addr(slice, tag + 20 + way, held_set, way);
+      link.hold(sector_of(full_line[way]));
+      stimulus::read(slice, full_line[way]);
+    end
+    for (int way = 0; way < 4; way++)
+      wait_upgrade(full_line[way], 200);
+    foreach (waiting[index]) begin
+      waiting[index] = make_addr(slice, tag + 30 + index, held_set, index % 4);
+      served[index]  = 1'b0;
+      link.hold(sector_of(waiting[index]));
+    end
+
+    // the waiting misses with hits in between, except for the three that
+    // take the freed entries
+    for (int index = 0; index < WAITERS; index++) begin
+      if (wrap && index == 1) begin
+        wait_cycles(20);
+        foreach (early[line])
+          link.release_hold(sector_of(early[line]));
+        waited = 0;
+        while ((pending[slice].exists(early_id[0]) || pending[slice].exists(early_id[1]) ||
+                pending[slice].exists(early_id[2])) && waited < 300) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      if (!wrap || index > 3)
+        repeat ($urandom_range(3))
+          stimulus::read(slice, noise[$urandom_range(noise.size() - 1)]);
+      stimulus::read(slice, waiting[index]);
+    end
+    for (int cycles = 0; cycles < 60; cycles++) begin
+      hit_noise(slice, noise);
+      @(negedge clk);
+    end
+    foreach (waiting[index])
+      if (link.upgrade_waiting(sector_of(waiting[index])))
+        fail($sformatf("slice %0d: miss of sector %h sent an upgrade while every way of set %0d was pending",
+                       slice, sector_of(waiting[index]), held_set));
+
+    // a miss in another set
+    other_miss  = make_addr(slice, tag + 4, other_set, 1);
+    other_id    = int'(next_id[slice]);
+    other_since = cycle;
+    stimulus::read(slice, other_miss);
+    waited = 0;
+    while (!(answer_cycle[slice].exists(other_id) && answer_cycle[slice][other_id] >= other_since) && waited < 300) begin
+      hit_noise(slice, noise);
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 300)
+      fail($sformatf("slice %0d: read miss of sector %h in set %0d, whose victim is owned, unanswered after %0d cycles while a miss waits for a way of set %0d",
+                     slice, sector_of(other_miss), other_set, waited, held_set));
+
+    // free one way at a time and see which waiting miss takes it
+    foreach (full_line[way])
+      release_order.push_back(sector_of(full_line[way]));
+    for (int turn = 0; turn < WAITERS; turn++) begin
+      link.release_hold(release_order.pop_front());
+      found  = -1;
+      waited = 0;
+      while (found < 0 && waited < 400) begin
+        hit_noise(slice, noise);
+        @(negedge clk);
+        waited++;
+        foreach (waiting[index])
+          if (!served[index] && link.upgrade_waiting(sector_of(waiting[index])))
+            found = index;
+      end
+      if (found < 0) begin
+        fail($sformatf("slice %0d: no waiting miss of set %0d took the way freed in turn %0d within %0d cycles",
+                       slice, held_set, turn, waited));
+        break;
+      end
+      served[found] = 1'b1;
+      served_entry.push_back(int'(link.host[sector_of(waiting[found])].upgrade_tag[ENTRY_BITS-1:0]));
+      release_order.push_back(sector_of(waiting[found]));
+      for (int cycles = 0; cycles < 40; cycles++) begin
+        hit_noise(slice, noise);
+        @(negedge clk);
+      end
+    end
+
+    // each next one is the first waiting entry above the last one served
+    for (int turn = 1; turn < served_entry.size(); turn++) begin
+      best     = REQ_ENTRIES;
+      expected = -1;
+      for (int later = turn; later < served_entry.size(); later++) begin
+        distance = (served_entry[later] - served_entry[turn - 1] + REQ_ENTRIES) % REQ_ENTRIES;
+        if (distance < best) begin
+          best     = distance;
+          expected = served_entry[later];
+        end
+      end
+      if (served_entry[turn] != expected) begin
+        fail($sformatf("slice %0d: misses waiting in set %0d were served in entry order %p, entry %0d ahead of entry %0d",
+                       slice, held_set, served_entry, served_entry[turn], expected));
+        break;
+      end
+    end
+    note($sformatf("victim hold: slice %0d served the waiting misses of set %0d in entry order %p",
+                   slice, held_set, served_entry));
+
+    foreach (release_order[index])
+      link.release_hold(release_order[index]);
+    foreach (waiting[index])
+      link.release_hold(sector_of(waiting[index]));
+    wait_quiet(2000, "victim hold");
+  endtask
+
   // A read miss whose victim is owned in all four banks needs write-back
   // entries 20 to 23 at once, while a stream of write misses, each evicting a
   // line owned in bank 0 alone, keeps taking entry 20. Two stream writes are
@@ -1286,6 +1466,8 @@ module nettle_l2_tb;
     // the write-back streams bring the run close to the usual watchdog
     cycle_limit = 40000;
     tag         = 600;
+    victim_hold(0, 1'b0);
+    victim_hold(0, 1'b1);
     victim_needs_every_writeback(2, 150, 1'b1, 704, tag);
     victim_needs_every_writeback(2, 10, 1'b0, 760, tag);
     for (int slice = 0; slice < SLICES; slice++)
@@ -2360,6 +2542,79 @@ module nettle_l2_tb;
     wait_idle(1000, "read at the tail's issue");
   endtask
 
+  // The same with the tracker nearly full, so that the read behind takes
+  // one of the last entries. Reads of owned sectors go just ahead of it and
+  // take the entries below, the last of them the atomic's once it retires.
+  task automatic read_at_tail_issue_full();
+    localparam int ANSWER_LIMIT = 60;
+    logic [ADDR_BITS-1:0] addr[SLICES];
+    logic [ADDR_BITS-1:0] owned[SLICES][4];
+    logic [ADDR_BITS-1:0] held[SLICES][$];
+    int                   last_id[SLICES];
+    int                   fillers, waited;
+    logic                 open;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      addr[slice] = make_addr(slice, 304, 59, 1);
+      stimulus::write(slice, addr[slice], random_sector(), 32'hFFFF_FFFF);
+      for (int index = 0; index < 4; index++) begin
+        owned[slice][index] = make_addr(slice, 305, 58, index);
+        stimulus::write(slice, owned[slice][index], random_sector(), 32'hFFFF_FFFF);
+      end
+    end
+    wait_quiet(1000, "full tail issue setup");
+
+    for (int occupied = REQ_ENTRIES - 7; occupied <= REQ_ENTRIES - 5; occupied++) begin
+      fillers = REQ_ENTRIES - 3 - occupied;
+      for (int slice = 0; slice < SLICES; slice++)
+        while (held[slice].size() < occupied) begin
+          held[slice].push_back(make_addr(slice, 306, 2 * held[slice].size() + 1, held[slice].size() % 4));
+          link.hold(sector_of(held[slice][$]));
+          stimulus::read(slice, held[slice][$]);
+        end
+      for (int slice = 0; slice < SLICES; slice++)
+        foreach (held[slice][index])
+          wait_upgrade(held[slice][index], 300);
+
+      for (int gap = 2; gap < 11; gap++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          stimulus::random_atomic(slice, addr[slice]);
+          stimulus::read(slice, addr[slice]);
+        end
+        wait_cycles(gap);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int index = 0; index < fillers; index++)
+            stimulus::read(slice, owned[slice][index]);
+          last_id[slice] = int'(next_id[slice]);
+          stimulus::read(slice, addr[slice]);
+        end
+
+        waited = 0;
+        do begin
+          open = 1'b0;
+          for (int slice = 0; slice < SLICES; slice++)
+            if (request_queue[slice].size() != 0 || port_busy[slice] || pending[slice].size() != occupied)
+              open = 1'b1;
+          if (open) begin
+            @(negedge clk);
+            waited++;
+          end
+        end while (open && waited < ANSWER_LIMIT);
+
+        for (int slice = 0; slice < SLICES; slice++)
+          if (pending[slice].exists(last_id[slice]))
+            fail($sformatf("slice %0d: read of sector %h behind an atomic and a read, with %0d entries held and %0d reads just ahead, not answered in %0d cycles",
+                           slice, sector_of(addr[slice]), occupied, fillers, ANSWER_LIMIT));
+        wait_cycles(10);
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++)
+      foreach (held[slice][index])
+        link.release_hold(sector_of(held[slice][index]));
+    wait_idle(1000, "read at the tail's issue, tracker full");
+  endtask
+
   // Writes and atomics on S sectors send UPGRADE_O with copy 1 from every
   // tracker entry, and a probe to S passes each upgrade and the request
   // waiting behind it.
@@ -2475,6 +2730,7 @@ module nettle_l2_tb;
     read_chain_spacing();
     reads_meet_issuing_tail();
     read_at_tail_issue();
+    read_at_tail_issue_full();
     upgrades_from_shared();
     reset_twice();
   endtask
