@@ -56,8 +56,13 @@ dict for {net iterms} $slow_sinks {
 puts [format "clock_split: before: %d clock pins on %d nets over %.0f ps at the slow corner, worst %.1f ps" \
     $pins_before [dict size $slow_sinks] $split_threshold $worst_before]
 
+# The incremental route goes past grt_allow_congestion.tcl, which leaves
+# out the flow's own incremental calls when nothing was repaired.
+set split_route [expr {[info commands ::nettle_stock_global_route] ne "" ? "::nettle_stock_global_route" : "global_route"}]
+set split_congestion [expr {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 ? "-allow_congestion" : ""}]
+
 if {[dict size $slow_sinks]} {
-    global_route -start_incremental
+    $split_route -start_incremental
     set split 0
     dict for {net iterms} $slow_sinks {
         set cx 0.0
@@ -86,7 +91,7 @@ if {[dict size $slow_sinks]} {
     }
     global_connect
     detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-    global_route -end_incremental
+    $split_route -end_incremental {*}$split_congestion
     estimate_parasitics -global_routing
 
     lassign [clock_split_slow_sinks $split_threshold] after_sinks worst_after
