@@ -20,9 +20,9 @@ ORFS_TOP       = $(ORFS) NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(CURDIR)/flow/ne
 
 # Detailed routing: the slice's on 10 threads (run S13), the top's on 14
 # (run T14), each alone, since the two together need about 48 GB. The
-# router's result depends on its thread count, so the counts are fixed here;
-# S20's route ran on 6 (SLICE_DRT_CORES=6) beside T22's, which peaked at
-# 30 GB.
+# router's result depends on its thread count, so the counts are fixed here.
+# In S20 the slice's route on 6 threads beside T22's reached 16 GB against
+# the top's 30 GB and was stopped with 1 GB left.
 SLICE_DRT_CORES ?= 10
 ORFS_SLICE_DRT = $(ORFS) NUM_CORES=$(SLICE_DRT_CORES) DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 ORFS_TOP_DRT   = $(ORFS) NUM_CORES=14 DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
