@@ -911,14 +911,11 @@ insertion delay.
 7.6 RTL freeze and outline
 --------------------------
 
-The RTL was first frozen at commit 2f493f2. Run S10's sign-off run then
-found the port registers behind clock gates outside the clocks check's
-window (design review F5), so the slice's and the top's port registers
-moved to the free clock with an enable (commits 5568a68 and 978455f). The
-RTL is frozen again at commit 978455f, the last commit that changed
+The RTL is frozen at commit 52a0482, the last commit that changed
 ``rtl/``. A later RTL change needs a reason from a report, a review or a
-failing test. At 53% partition utilization the frozen RTL gives the
-outlines below.
+failing test. The outlines below were set at 53% partition utilization on
+the RTL of commit 978455f, and the slice of 52a0482 synthesizes to about
+560 cells more (run S20).
 
 =========  ==========  ===========  ================
 level      width (um)  height (um)  die area (um2)

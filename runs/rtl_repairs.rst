@@ -1,0 +1,139 @@
+.. =============================================================================
+.. rtl_repairs.rst : RTL repairs and the layout runs S20 and T22
+.. =============================================================================
+
+##########################################################
+Runs S20 and T22: the repaired RTL laid out at both levels
+##########################################################
+
+1 RTL repairs
+=============
+
+Commit 52a0482 changes the RTL frozen at 978455f in three places. Each change
+has a test in the bench that fails on 978455f and passes on 52a0482 (commits
+398f80d and 39ec346).
+
+Ports at the reset edge. The ready flops at the pins took their reset from
+the same distribution registers as the logic behind them, so they fell one
+edge after that logic entered reset, and a request beat, a probe and a grant
+beat offered at edge 3 were taken and lost. ``in_ready`` of
+``slice_sender`` now takes the synchronizer's output (``rst_sync_n``) and
+the slice's ``req_ready``, ``lnk_prb_ready`` and ``lnk_gnt_ready`` take the
+slice's reset pin, one edge ahead of the logic. The reset's AND gate takes
+another net, so no cell is added. The APB registers had the same fault at
+edge 2 of an APB reset: ``apb_pready`` is now cut by the synchronized APB
+reset, one AND gate.
+
+Write-back entry starvation. A miss whose victim needed write-back entries
+20 to 23 together never found them free while younger misses took entry 20
+as it freed. One waiting miss at a time now holds its set and the
+write-back entries and ``lnk_rsp_`` slots of the way it would take, and the
+hold passes on in tracker entry order (Specification, section 3.3, stall 6).
+
+Far atomics in one bank under probes. Not mended. With every atomic of a
+slice in bank 0, each bank cycle is an atomic's read at BK or its write at
+WB, and a probe admitted at LK beside the stream costs the bank a cycle
+while the stream settles. A change to the LK admission (probes and fills
+admitted while TG holds a request, TG's victim taken from the slots left)
+gave 2.007 to 2.009 cycles on the one-bank case but raised the figure of
+atomics spread over the banks from about 1.27 to 1.31, and was not taken.
+The bench's peak workload now measures the one-bank case.
+
+The four-state reset check (``scripts/reset_x.py``) now runs the reset
+handshake, grants of each kind, a write-back and a probe. It fails at both
+levels, because the epoch flop has no reset (Specification, section 4.1):
+the first grant compares an unknown epoch, and every slice's
+``lnk_gnt_ready`` and event outputs are unknown from then on.
+
+The tests and what they gave on both RTLs are listed below.
+
+=======================================  ==============  ==========================  ==========================
+test                                     run             978455f                     52a0482
+=======================================  ==============  ==========================  ==========================
+readies low from edge 3, 12 resets       core_reset      high at edge 3              pass
+``apb_pready`` low from edge 2           apb_reset       high at edge 2, 2 of 10     pass
+read whose victim needs entries 20-23    collide_pipe    unanswered at 1,401 and     421 and 145 cycles
+(WB_ACK after 150 and 10 cycles)                         281 cycles                  (limits 1,400 and 280)
+one-bank atomics, probe every other      workload        2.015 cycles                2.015 cycles
+cycle (worst slice, 41st to 500th)
+four-state reset, handshake and grants   reset_x.py      unknown from the first      the same
+                                                         grant                       
+=======================================  ==============  ==========================  ==========================
+
+The workload run prints the one-bank figure and the sign-off goal holds it
+to 2.0. The run itself does not fail on it, because coverage and the mutant
+check need every run to pass.
+
+2 Flow changes
+==============
+
+Both levels were laid out from synthesis on a new machine, the slice from
+commit aa8e3ee and the top on the slice's clock-tree views
+(``SLICE_ABSTRACT=cts``), so that the top's placement, tree and global
+route ran beside the slice's route. The flow changed as follows:
+
+==============================================  ======================================
+change                                          reason
+==============================================  ======================================
+slice chain heads on delay lines after the      trial S19e: 0 of 784 port registers
+tree (``NETTLE_PORT_DELAY_HEADS=1``)            outside the window (S18: 33)
+slice clock leaves split on the global routes   trial S19e: 124 clock pins over 55 ps
+(``NETTLE_CLOCK_SPLIT=1``)                      at SS down to 17
+slice post-route ECO left out of                S17F's full re-route lost more than
+``abstract-slice``                              its repair gained
+slice global route with ``-allow_congestion``,  S20's first route ended its 30 rounds
+also for its incremental routes                 at an overflow of 1 in two gcells
+top repairs to a slew margin of 20 ps and a     T21: 365 slew and 35 capacitance pins
+capacitance margin of 10 fF                     after the route
+``abstract-top``: the cluster's LEF and         the hand-off views of the cluster
+timing views for each corner
+==============================================  ======================================
+
+3 Layout
+========
+
+S20 was synthesized, placed and given its tree at commit aa8e3ee. Its
+first global route ended its 30 rounds with an overflow of 9 (one each on
+M2 and M6 and 7 on M5, in two gcells at x = 209.2 um by the south edge),
+which stopped the flow on GRT-0116. With the overflow allowed, the second
+try took the flow's repair (setup to +1.0 ps at its 30 ps margin, hold to
+-36.0 ps at its 10 ps margin, the hold repair stuck on scan inputs of the
+message builder) and then failed after 87 minutes: the antenna step left
+no routes for the parasitics that follow (EST-0005). The third try, kept as
+S20, ran at commit 63e2c35 with ``SKIP_INCREMENTAL_REPAIR=1``, so it has no
+timing repair at global route. The clock-leaf split then gave 24 leaf nets
+a buffer of their own.
+
+=================================================  ==================  ==================
+figure (slow corner)                               S20                 T22
+=================================================  ==================  ==================
+cells at synthesis                                 44,955              48,027
+port registers outside 55.5 ps after the tree      0 of 785            n/a
+hold buffers after the tree                        3,829               2,495
+setup at global route                              -242.9 ps           +0.6 ps
+hold at global route                               -67.1 ps            -3.8 ps
+hold buffers at global route                       none                184
+global-route overflow                              9                   0
+clock pins over 55 ps at global route              81, then 10         n/a
+detailed-route markers                             to come             38
+=================================================  ==================  ==================
+
+T22's repair at global route took 76 minutes for its hold part (2,495
+buffers after the tree on placement parasitics, 184 more on the global
+routes). Before the repair, the setup paths worst on the global routes were
+the link agent's clock-gate test enables behind the ``scan_en`` buffer chain
+(-994 ps against the flow's bound), which no sign-off mode times.
+
+Memory set the order of the detailed routes. T22's route (14 threads) used
+up to 30 GB in its first pass. S20's route was started beside it twice: on
+10 threads it reached 18 GB and on 6 threads 16 GB, and both were stopped
+with 1 GB left. S20 was then routed after T22.
+
+T22's detailed route took seven passes (21,257, 2,968, 1,724, 116, 59, 38
+and 38 markers) in 92 minutes with a peak of 38.8 GB. All 38 markers lie
+on slice 1's top M6 supply straps (VSS at y = 247.5 um, VDD at 248.1 um):
+13 signal nets drop from M7 to M6 there, inside the slice's obstruction,
+giving 26 shorts (each net with the strap and with the slice) and 12 V6
+cut-spacing markers. T21 showed the same at the same straps with six nets.
+An ECO that re-routes those nets with the slice's top edge blocked on M6
+is still to be written.

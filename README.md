@@ -37,107 +37,81 @@ overflow over the slices, are in `runs/top_route_congestion.rst`.
 
 The design is **not signed off**. RTL, testbench, protocol models,
 constraints and the flow are in place at full size. The RTL is frozen at
-commit 978455f (`doc/spec.rst`, section 7.6), after S10's sign-off run
-moved the port registers of both levels off their clock gates (design
-review F5). At 53% partition utilization the frozen RTL gives these
-outlines:
+commit 52a0482 (`doc/spec.rst`, section 7.6). At 53% partition utilization
+the outlines are:
 
 | level | width (um) | height (um) | die area (um2) |
 |---|---|---|---|
 | `l2_slice` | 368.064 | 102.600 | 37,763.37 |
 | `nettle_l2` | 487.296 | 975.240 | 475,230.55 |
 
-The slice reached GDS and a whole `signoff` run in S10, S13 and S16
-(`runs/top_route_pins.rst`, section 8). S16, built from a clean checkout of
-commit 3c753be, has the denser register-file grid and its port registers on
-delay lines; its detailed route ends with 6 violations after six passes,
-and its sign-off run gives **SIGNOFF FAIL** with 20 checks passing, among
-them ir (0.376% on VDD, 0.329% on VSS against 0.4%) and drc. S17, the same
-slice rebuilt from a clean checkout, gave S16's figures again. S17F is
-S17's routed slice through the post-route ECO stage, now with the scan
-chain heads on delay lines of their own (the first register of each chain
-is a port register in func, from its `scan_in` port, and 33 of the 45 were
-clocked 94 to 156 ps early), and through a full re-route, fill and GDS
-(`runs/top_route_pins.rst`, section 11). The re-route took 2 hours 25
-minutes and did not keep the repair's margins: setup -56.2 ps at SS, hold
--40.8 ps at SS and -42.9 ps at FF on the extracted result, against +30.1,
-+10.6 and +10.0 ps on the repair's estimate; 5 router markers stay at the
-same two places as in S16. S17F's sign-off run is described in section 11.
-S18, the slice rebuilt by make from a clean checkout of commit c14e415 on a
-new machine, repeats every figure of S16's sign-off run (SIGNOFF FAIL, 21
-checks passing, drc and ir among them); its open checks are in
-`signoff/pending` (`runs/top_route_pins.rst`, section 12).
+Commit 52a0482 mends two faults of the RTL frozen before at 978455f, each
+with a test in the bench that fails on 978455f (`runs/rtl_repairs.rst`):
 
-The top reached GDS in T14 (on S13), T16 (on S16) and T18 (on S17). T18's
-sign-off checks, run as `--only` runs, pass lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, corners,
-parasitics, placement, grid, macros and power; slack (setup -265.0 ps at
-SS, hold -23.9 ps at FF), electrical (139 slew and 175 capacitance pins),
-lvs (1,216 router shorts) and ir (29.88% on VDD, 14.46% on VSS against 2%)
-stay open (`runs/top_route_pins.rst`, section 10). Two causes found on T18
-are mended in T19 (section 11): the link nets now have a repeater in every
-channel they cross, in their pin's column (T18's resizer had put 16 buffers
-47 um apart along the west strip on slice 0's request address), and the
-rail of the row next to each slice now has vias to the grid (with the
-slices' PDN halo of 1.08 um, 9 rails ran 378 um without one; they held
-T18's worst IR nodes). T19's global route converges in its first pass with
-no overflow (T18: 4 after 30 rounds), and with the flow's repair at global
-route (T19R) setup is +0.1 ps and hold +10.0 ps there. T20, the same top rebuilt on S18's
-clock-tree views, took one detailed-route pass (20,912 violations) to GDS;
-its `--only` runs give setup -51.2 ps at SS (T18: -265.0 ps) and hold
--54.7 ps at FF, ir 13.16% on VDD and 13.57% on VSS at the slices' centre
-nodes (T18: 29.88%), with slack, electrical, lvs and ir open and parasitics,
-corners, placement, grid, macros and power passing (section 12). The
-top's drop there came from the model: sign-off's drop analysis joins a
-block's current to the middle of each pin rectangle, and the slice's
-abstract gave each supply strap as one. The flow now writes the slice's
-abstract with its M6 supply straps in pieces, one for each crossing of
-the top's M7 strap pairs (`flow/scripts/split_supply_pins.py`). T21, the
-top rebuilt so on S18's final views, routes to 18 markers in seven
-detailed-route passes (66 minutes on 14 threads), and its `--only` runs
-give ir 1.29% on VDD and 1.25% on VSS against 2% (met), setup -51.2 ps at
-SS, hold -41.3 ps at FF, 1,023 of 4,889 port registers outside the clock
-window, one lvs short at the router's markers, and placement, power,
-grid, macros, parasitics, corners, sdc, constrained and exceptions
-passing (section 13).
+- Every port's ready is low from the edge at which the logic behind it
+  enters reset: `req_ready`, `lnk_prb_ready` and `lnk_gnt_ready` from the
+  third edge after the first that samples `rst_n` low (they were high at
+  that edge, and the beats taken there were lost), and `apb_pready` from
+  the second `apb_clk` edge after the first that samples `apb_rst_n` low.
+- A miss whose victim needs several write-back entries is answered within
+  a bound: one waiting miss at a time holds its set and the resources of
+  the way it would take (Specification, section 3.3, stall 6). The test's
+  read, whose victim needs entries 20 to 23 under a stream of misses each
+  taking entry 20, is answered in 421 cycles with WB_ACK after 150 cycles
+  and in 145 with WB_ACK after 10 (bench `test=collide_pipe` on be34add);
+  on 978455f it was still unanswered at the test's limits of 1,400 and 280
+  cycles, with six and seven younger misses answered.
+
+The far-atomic rate of the peak workload is not met when a slice's
+atomics all fall in one bank (2.015 cycles against 2.0, see Open items),
+and the four-state reset check fails at the first grant; both are listed
+in `signoff/pending`.
+
+Both levels were laid out again on this RTL from a clean checkout: the
+slice as run S20 and the top as run T22, on S20's clock-tree views
+(`runs/rtl_repairs.rst`). S20's global route, without the flow's timing
+repair, reads setup -242.9 ps and hold -67.1 ps at the slow corner; T22's, with it, setup +0.6 ps and
+hold -3.8 ps against the repair's 10 ps margin, with no overflow. T22's
+detailed route (seven passes, 92 minutes on 14 threads, 38.8 GB at its
+peak) ended with 38 markers, all where 13 signal nets drop from M7 to M6 on
+slice 1's top supply straps inside the slice's obstruction (T21: 18 markers,
+six nets, at the same straps). S20's detailed route comes after T22's,
+since the two together do not fit in this machine's memory.
+The sign-off figures in `signoff/pending` and in the table below that name
+S18, T21 or earlier runs were measured on the RTL of 978455f; no sign-off
+run has been made on this RTL yet.
 
 The table below gives each target against its measured result, with the run
-and commit that made it. Runs are described in `runs/runs.rst`. Timing is at
-the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty,
-with ideal clocks unless the row says otherwise.
+that made it. Runs are described in `runs/runs.rst`. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency`, S13B's `signoff run` (`runs/signoff.csv`) |
+| read-hit latency, west pin to first beat at the east pin | at most 10 cycles | 8 cycles | bench `test=hit_latency` on 52a0482 (`signoff run --only bench`) |
 | sector read interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
 | sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
-| far-atomic interval a slice, peak workload | at most 2.0 cycles | 1.258 | bench `test=workload`, as above |
-| setup, slice, after placement | within 55 ps at placement | met, worst slack +46.8 ps | S8, 1d1508a |
-| setup, slice, after clock tree and repair (propagated clocks) | 0 | +1.8 ps | S8 |
-| setup, slice, at global route after repair | 0 at sign-off | -9.9 ps, TNS -0.017 ns, repaired to a 30 ps margin (S10: -1.1 ps without) | S13, 280f247 |
-| setup, slice, sign-off (SS, extracted) | 0 | -31.8 ps, 23 endpoints, TNS -0.23 ns (S13B: -431.6 ps) | S16, `signoff run` |
-| hold, slice, sign-off (SS and FF, extracted) | 0 | -38.0 ps at SS on 9 endpoints, -31.6 ps at FF on 192 (S13B: -20.4 ps at FF) | S16, `signoff run` |
-| hold buffers, slice | | 3,829 at global route (S10: 4,729, S9: 11,547) | S13 |
-| port-register clock spread, slice | within 55.6 ps of the mean | 33 of 784 outside at sign-off, all scan chain heads (S16, S17); with the heads' own delay lines 0 of 45 heads outside before routing | S16 `signoff run`; S17F's repair step (SS, unrouted lines) |
-| global route overflow, slice | 0 | 0 after 7 rounds (S12 with the scan pins in one corner: 4 after 30) | S13 |
-| detailed route violations, slice | 0 | 6 after six passes (S13: 14) | S16 |
-| slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates (S13B: 65.79 mW) | S16, `signoff run` |
-| setup, top, after clock tree and repair | 0 at sign-off | -60.6 ps on the link agent's `slice_ready[1]`, 4 endpoints (T14: -158.1 ps) | T19, S17's routed slice views (placement parasitics) |
-| setup and hold, top, at global route after repair | 0 at sign-off | setup +0.1 ps, hold +10.0 ps (the repair's margin), 24 + 11 buffers and 431 hold buffers; without the repair (T19) setup -114.1 ps, hold -64.2 ps at SS | T19R (global-route parasitics) |
-| setup and hold, top, extracted after the detailed route | 0 | setup -51.2 ps at SS on 448 endpoints, hold -41.3 ps at FF on 288, output hold -22.6 ps at FF (T20, one pass: setup -51.2 ps, hold -54.7 ps) | T21, `signoff run --only timing` on S18's views |
-| hold, top, after clock tree and repair | 0 at sign-off | -59.5 ps, TNS -5.07 ns, after 12,590 hold buffers (T13: -74.1 ps after 12,462) | T14 (placement parasitics) |
-| global route overflow, top | 0 | 0 in the first pass, with the link repeaters (T18: 4 after 30 rounds; T16: 7,654 after 5) | T19, 4ebe94c; T19R, with the repair's incremental routes (`runs/top_route_pins.rst`, section 11) |
-| static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS (S13B: 0.42% and 0.53%) | S16, `signoff run` |
-| static IR drop at peak power, top | 2.0% | 1.29% on VDD (9.03 mV), 1.25% on VSS, worst at the clock trunk in the channel between slices 3 and 4 (T20 with whole supply straps in the slice's abstract: 13.16%) | T21, `signoff run --only layout` |
-| detailed route violations, top | 0 | 18 after seven passes, all at slice 1's top VDD strap (T20, one pass: 20,912) | T21 |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | met by scaling (drop taken as linear in current): top 1.29% at peak on VDD (T21), 1.61% at 1.25 x, plus the slice's 0.376% at peak, 0.47% at 1.25 x: about 2.1% on VDD against 3% (T20, before the supply pins were split: about 17%) | T21 `signoff run --only layout`; S16 and S18 |
-| SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); the top's synthesis |
+| far-atomic interval a slice, peak workload (atomics of a slice in one bank, a probe every other cycle) | at most 2.0 cycles | **2.015** on the worst slice (2.026 with each probe to a random slice) | bench `test=workload`, as above |
+| answer to a miss whose victim needs write-back entries 20 to 23, under a stream of misses | a few WB_ACK latencies (limit of the test: 8 latencies and 200 cycles) | 421 cycles with WB_ACK after 150, 145 after 10 | bench `test=collide_pipe`, as above |
+| port-register clock spread, slice | within 55.6 ps of the mean | 0 of 785 outside after the tree, at 514.5 to 542.5 ps against a mean of 540.6 ps for all registers (placement parasitics) | S20 |
+| clock pins over 55 ps at SS, slice, global route | 60 ps at sign-off (TT) | 81 on 24 leaf nets, worst 154.0 ps; 10 after 24 leaf splits, worst 108.0 ps | S20 |
+| setup and hold, slice, at global route | 0 at sign-off | setup -242.9 ps, hold -67.1 ps (no repair at global route) | S20 |
+| global route overflow, slice | 0 | 9 on M2, M5 and M6 in two gcells by the south edge, left to the detailed router | S20 |
+| setup, slice, sign-off (SS, extracted) | 0 | -31.8 ps, 23 endpoints, TNS -0.23 ns | S18 (RTL of 978455f), `signoff run` |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -38.0 ps at SS on 9 endpoints, -31.6 ps at FF on 192 | S18 (RTL of 978455f), `signoff run` |
+| static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS | S16 and S18 (RTL of 978455f), `signoff run` |
+| slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates | S16 (RTL of 978455f), `signoff run` |
+| setup and hold, top, at global route after repair | 0 at sign-off | setup +0.6 ps, hold -3.8 ps against the repair's 10 ps margin; 2,495 hold buffers after the tree and 184 at global route | T22 (global-route parasitics) |
+| global route overflow, top | 0 | 0 | T22 |
+| detailed route violations, top | 0 | 38 after seven passes, all at slice 1's top M6 supply straps (13 nets; T21: 18, six nets) | T22 |
+| setup and hold, top, extracted after the detailed route | 0 | setup -51.2 ps at SS on 448 endpoints, hold -41.3 ps at FF on 288, output hold -22.6 ps at FF | T21 (RTL of 978455f), `signoff run --only timing` |
+| static IR drop at peak power, top | 2.0% | 1.29% on VDD (9.03 mV), 1.25% on VSS | T21 (RTL of 978455f), `signoff run --only layout` |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | met by scaling (drop taken as linear in current): top 1.61% on VDD at 1.25 x, slice 0.47%, about 2.1% against 3% | T21, S18 |
+| slice cells | 26,000 planned, 52,000 locked | 44,955 synthesized | S20 |
+| top cells | 16,000 planned, 32,000 locked | 48,027 synthesized, of which 44,592 logic cells (buffers and ties aside), which the size check holds to 48,000 (1.5 x 32,000): 3,408 under | T22, `signoff run --only size` |
+| mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, slice configuration 30 of 30 and 18 of 20 | `signoff run --only mutants` on be34add |
+| coverage, all runs | 90% of lines and branches | top 99.36% and 99.28%, slice configuration 99.69% and 99.81% | `signoff run --only coverage` on 7a90e2c |
+| SLVT share | at most 25% of cells | slice 7.2% (final netlist), top 8.0% (synthesized) | S10 (`make check-slvt-share-slice`); T7 |
 | scan chain length | at most 250 flops | slice 213 (45 chains, all flush in the shift simulation), top 228 (60 chains) | S10 (`make check-chain-length-slice check-scan-flush-slice`), T7 |
-| slice utilization at the floorplan | 53% | 53.0% (placed 55.9%, 61% after the hold buffers of global route) | S8, `make check-floorplan` |
-| slice cells | 26,000 planned, 52,000 locked | 44,403 synthesized (S8: 43,789) | S12 |
-| top cells | 16,000 planned, 32,000 locked | 39,068 synthesized | T7 |
-| mutants caught | 26 of 30 and 14 of 20 | slice configuration 29 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | S13B's `signoff run`; top `signoff run --only lock,design,rtl,bench,coverage,mutants,gatesim` (T14PRE, f937c7f) |
-| coverage, all runs | 90% of lines and branches | top 99.33% and 99.25%, slice 99.68% and 99.79% | `signoff run --only coverage`, top on 978455f; slice on 752b81d, bench and coverage passed again on 5568a68 |
 
 Both levels synthesize well above the plan's estimates: the slice's tracker
 alone is about 18,500 cells at 28 request entries, and the top's port
@@ -145,142 +119,92 @@ registers need a three-entry queue at every slice output to keep the slice
 pins flop to flop. TRACKER_ENTRIES is therefore at the bottom of its accepted
 range, 24 (20 request and 4 write-back entries). No function was cut and
 nothing was padded. Both levels are within the sign-off size limit of 1.5
-times their locked cell counts. The read-hit latency is judged by the
-sign-off command's goal on the bench's figure; `make latency` measures the
-link agent's and the counters' latencies that the specification lists.
+times their locked cell counts, which the size check applies to the logic
+cells. The read-hit latency is judged by the sign-off command's goal on the
+bench's figure; `make latency` measures the link agent's and the counters'
+latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The slice's open checks (run S18) and the
-  top's (T21, drc from T14 and T16) are listed in `signoff/pending` with
-  their figures.
-- The slice's port registers are on delay lines after the tree
-  (`NETTLE_PORT_DELAY`, run S16), and its scan chain heads, which are port
-  registers in func too, on delay lines of the ECO stage (S17F). The top's
-  taps are set to S16's port-register arrival (520 ps,
-  `NETTLE_SLICE_INSERTION_PS`).
-- The post-route ECO stage (`make eco-slice`, called by `abstract-slice`
-  on a routed slice that it has not repaired) now extracts in a session of
-  its own (commit e6ec558), since OpenRCX drops the router's patch wires
-  from the database it reads, and moves the cells under the input's router
-  markers. Its incremental route (`NETTLE_ECO_ROUTE=incremental`, run S18E)
-  kept the unchanged nets' wires but ended at 8,229 violations with setup
-  -48.7 ps and hold -50.2 ps, so the full route stays the default and S18
-  went to GDS unrepaired. The stage, as it was in S17F, had two steps: the repair
-  (`flow/scripts/slice_eco.tcl`) writes `5_2_route_eco_placed.odb`, and the
-  route (`flow/scripts/slice_eco_route.tcl`) gives the router the whole
-  slice again on the kept guides, since an incremental detailed route over
-  kept wires read over a million violations (S13E). On S17's routed slice
-  (run S17F) the repair read setup +30.1 ps and hold +10.6 / +10.0 ps on
-  global-route parasitics for the nets it changed, but the full re-route
-  (2 hours 25 minutes) moved every net, and the extracted result lost those
-  margins: setup -56.2 ps at SS, hold -42.9 ps at FF. The stage therefore
-  does not close the slice yet. The router reroutes only the nets that a
-  repair changed when it runs again in the session that routed (the flow's
-  own antenna repair after the detailed route works that way, through
-  `POST_DETAIL_ROUTE_TCL`); a new session that reads a routed database
-  routes every net. The next step therefore moves the repair into the
-  detailed-route stage's session, and moves the cells at the two router
-  markers that S16, S17 and S17F share (two abutting mirrored OA211x2 with
-  the same input nets at x = 223.3 um, y = 27.4 um; an OR3x1 output beside
-  a VDD via stack at x = 204.1 um, y = 4.05 um). S17F's route step also
-  wrote its database after the extraction, which drops the router's patch
-  wires (sign-off's routing check: 21,879 M2 and 1,960 M3 minimum-area
-  misses); the script now writes it first (commit f60f91d).
-- The slice's detailed route is held to six passes
-  (`DETAILED_ROUTE_END_ITERATION`) and the top's to seven; what they leave
-  stands as a miss. T21's route took 66 minutes on 14 threads and left 18
-  markers, all where six signal nets drop from M7 to M6 on slice 1's top
-  VDD strap (an M6 short to VDD each, and lvs's one short); its peak was
-  44 GB, so nothing else large can run beside it on this 48 GB machine
-  (S19e's route, started beside T21's sign-off runs, was stopped by the
-  kernel).
+- Neither level is signed off. The open checks of S20 and T22 are listed
+  in `signoff/pending` with their figures.
+- The far-atomic rate with a slice's atomics in one bank (bench
+  `test=workload`, the peak workload): 2.015 cycles on the worst slice
+  against 2.0, from the 41st to the 500th atomic, with a probe every other
+  cycle to the slices in turn (2.026 with each probe to a random slice;
+  1.991 without probes; about 1.27 with the atomics spread over the
+  banks). Every bank cycle is an atomic's read or write, and each probe
+  admitted at LK beside the stream costs the bank a cycle while the stream
+  settles. A change to the LK admission (probes and fills admitted while TG
+  holds a request) gave 2.007 to 2.009 on this case but about 1.31 on the
+  spread case, and was not taken; the bank scheduling is the likelier
+  place for a mend. The workload run prints the figure and the sign-off
+  goal holds it to 2.0; the run itself does not fail on it, because
+  coverage and the mutant check need every run to pass.
+- The four-state reset check (`scripts/reset_x.py`, run by `make checks`)
+  fails at both levels: the epoch flop has no reset (Specification, section
+  4.1), so each slice's `lnk_gnt_ready`, `evt_stale_grant` and
+  `evt_unexpected` are unknown from its first grant, and in Icarus no
+  request completes. The cluster's own pins stay known there. Listed in
+  `signoff/pending` under `reset_x`.
+- The victim hold (stall 6) leaves three weaknesses. Probes and fills still
+  take `lnk_rsp_` slots at LK ahead of the holder, so under `lnk_rsp_`
+  back-pressure a holder that needs three slots waited about 480 cycles in
+  `test=backpressure`. The hold passes on in tracker entry order, not
+  arrival order. A fetch to the held set now waits for the holder as well.
+- Mutant survivors: at the top, the upgrade load in `msg_builder` (the
+  link merger passes a slice's message only while its valid is set, so the
+  changed field never reaches `lnk_req_kind`) and the PLRU reset value (a
+  set consults its PLRU only once all four ways hold lines, and those four
+  allocations set all three bits); in the slice configuration, the victim
+  hold's release of its write-back entries (`tag_pipe.sv:626`; the test
+  that had caught it did so by one cycle of a 280-cycle limit, and a
+  directed test where a waiting miss's entry frees while another miss
+  competes for it is still to be written) and the old value register's
+  clock-gate enable, which only adds loads.
+- S20 was built with `SKIP_INCREMENTAL_REPAIR=1` given to `make
+  abstract-slice`, so its global route has no timing repair: setup -242.9
+  ps and hold -67.1 ps on the global routes (the flow's repair had taken
+  the same database to setup +1.0 ps at its 30 ps margin and hold -36.0 ps
+  at its 10 ps margin, 60 minutes in, before that try failed). The two
+  tries with the repair failed after the repair: the incremental route
+  after the repair stopped on an overflow of 9 that the first route kept
+  (two gcells at x = 209.2 um by the south edge), and then the antenna step
+  left no routes for the parasitics (EST-0005). The flow now keeps the
+  overflow in its incremental routes and has no antenna step; a run with
+  the repair (plain `make abstract-slice`, about 90 minutes for the global
+  route) is still to be made.
+- T22 was built on S20's clock-tree views (`SLICE_ABSTRACT=cts`), so that
+  its placement, tree and global route ran beside the slice's route; `make`
+  builds the top on the slice's final views. Sign-off reads the final
+  views.
+- The slice's detailed route is held to six passes and the top's to seven;
+  what they leave stands as a miss. The top's route peaked at 38.8 GB in
+  T22 (44 GB in T21), so the slice's route cannot run beside it on this
+  48 GB machine.
 - The slice's abstract gives each M6 supply strap in 10.8 um pieces, so
   that the cluster's drop analysis takes each slice's current at the
   crossings of the top's M7 straps (`flow/scripts/split_supply_pins.py`).
   The pieces share the slice's current equally; the slice's own current
   map is not carried up to the top.
-- Trial S19e (`NETTLE_PORT_DELAY_HEADS=1`, `NETTLE_CLOCK_SPLIT=1`, both
-  off by default) puts the scan chain heads on delay lines after the tree
-  and splits the slow clock leaves on the global routes, which the ECO
-  stage otherwise does after the route; it reached global route with setup
-  +13.1 ps and hold -9.0 ps (the split comes after the flow's repair) and
-  is still to be routed and signed off.
-- The top's open timing on T21: setup -51.2 ps at SS on the request port
-  registers (`req_valid[1]`), hold -41.3 ps at FF on the link agent's
-  capture registers, output hold -22.6 ps at FF, 1,023 of 4,889 port
-  registers outside the clock window, and 365 slew pins at the link
-  agent's clock-gate test enables behind the `scan_en` buffer chain. Hold
-  at global route met the 10 ps margin, so routing took about 50 ps.
-- The top now takes the flow's repair at global route (T19R, no overflow):
-  setup +0.1 ps and hold +10.0 ps there, but the hold repair took 1 hour
-  50 minutes for 431 buffers on global-route parasitics. It takes no
-  antenna repair: the kit has no antenna rules.
-- On T19's global route the request port registers in the west strip are
-  clocked about 190 ps after the mean arrival of all registers, from which
-  their input budget counts, so hold there was -64.2 ps at SS before
-  T19R's repair. The top's port-register skew (sign-off's clocks check,
-  T14: 4,180 of 4,900 port registers outside the window) has not been
-  measured on a routed top since; an own probe on T19R's global route
-  finds 589 of 4,902 outside 55.6 ps of the mean of 1,016.4 ps at SS,
-  nearly all in the strips of slices 7, 1, 2 and 4, whose taps'
-  delay lines are set on placement parasitics.
 - The top's `scan_en` reaches its far flops through a serial chain of
-  about 50 buffers that the resizer built: 5.5 ns from the pin at SS on
-  T19R's global route, 6.7 ps inside the flow's bound of 5.9 ns (T19,
-  before the repair: 6.8 ns). No sign-off mode times `scan_en` (both hold
-  it by case analysis); a balanced tree is still to be built.
-- The top's bump straps run to the die's edge (commit c485635): pdngen had
-  ended each M9 strap at its rail's last M8 strap, inside the outer bump
-  rows, so T17's ir stopped on feed points beyond the wire. T17's cluster
-  power is 554.02 mW at the peak workload. On T18 the feed points lie on the straps and ir runs to its end: 29.88% on VDD (209 mV at a repair buffer in the channel between slices 2 and 3) and 14.46% on VSS, against 2%, with an average VDD drop of 0.93 mV. Those nodes sat on the rails of the rows next to the slices, which had no via to the grid between the strips; from T19 on they have (`make check-rail-vias`), and T20, the first routed top since, drops 13.16% on VDD and 13.57% on VSS at peak, worst at the nodes on which the command hangs each slice's current (`runs/top_route_pins.rst`, section 12); scaled to 1.25 times peak, with the slice's share, that is about 17% against 3%. The top's drc was not
-  run to its end (961 windows of the deck, about a minute each, and 45 GB
-  at 14 workers in T16). `make signoff` has not been run to its end in
-  one go; its stages took, on this machine: slice to global route 37
-  minutes, its detailed route 57 (10 threads; 126 in S17 with other runs
-  beside it), its post-route ECO 15 for the repair and 145 for the full
-  re-route (S17F, 10 threads, beside the top's runs), fill and GDS 5, its
-  sign-off run over 55 minutes (S17F, 4 workers, beside the top's runs); the top to the tree
-  about 40 (T19, 4 threads), its global route 19 without repair (T19) and
-  130 with it (T19R, of which 110 in hold repair), its detailed route 31
-  to 65 (14 threads), fill and the final database 12. On this 8-hour
-  session the whole chain does not fit in one go. On the new machine
-  (S18 and T20, from a clean checkout): the slice to global route 38
-  minutes (8 threads), its detailed route 56 (10 threads), fill, GDS and
-  views 7, its sign-off run 50 (2 workers, beside the top's runs); the top
-  to the tree about 20 (4 threads), its global route with repair 60, its
-  one detailed-route pass 30 (14 threads), fill and GDS 20. T21 (the top
-  from synthesis on S18's views): to global route with repair 67 minutes
-  (4 threads), seven detailed-route passes 66 (14 threads), fill, final
-  report and GDS 15; its `--only` runs took 70 minutes for `timing` and
-  88 for `layout` (the routing check), side by side. With the slice's ECO
-  left out that is about 5 hours from a clean checkout to both GDS and the
-  slice's sign-off run; the full ECO route (145 minutes in S17F) and the
-  top's whole sign-off run come on top, so `make signoff` has still not
-  been timed in one go. T21's whole sign-off run (`-j 6`, 2 hours 45
-  minutes, drc 156 minutes of it) ended with **SIGNOFF OPEN**: 22 checks
-  passing, ir among them, and routing, drc (1,080 M4.W.3 markers), lvs,
-  slack, clocks, electrical and levels open; its figures are in
-  `runs/signoff.csv`.
+  buffers that the resizer built; no sign-off mode times `scan_en` (both
+  hold it by case analysis), and in the flow the chain ran up to 994 ps
+  past its bound on T22's global routes before the repair. A balanced tree
+  is still to be built.
+- `make signoff` has not been timed in one go. On this machine: the slice
+  to its tree 30 minutes (8 threads), its global route 16 minutes without
+  the repair and about 90 with it, its detailed route 56 minutes (10
+  threads, S18); the top from synthesis to its global route
+  with repair 2 hours 20 minutes (4 threads, 76 minutes of it the hold
+  repair), its detailed route 92 minutes (14 threads, seven passes). The top's whole
+  sign-off run took 2 hours 45 minutes in T21 (`-j 6`, drc 156 minutes).
 - `.ci/run` took 45.1 minutes on c661363 beside both levels' runs (28.2 on
   dfe22bd), over the 20-minute aim. CI was not timed on an idle machine.
-- Mutant survivors: at the top, the grant buffer hold in `link_in`, the
-  upgrade load in `msg_builder` (it changes request fields only while valid
-  is low) and the PLRU reset value (the specification leaves that victim
-  free); in the slice configuration, a probe passing an operation in BK for
-  one tracker entry, a read that arrives as its tail issues, and the old
-  value register's clock-gate enable. The top's draw on 978455f had also
-  lost a read meeting its issuing tail (`tracker.sv:919`); with the directed
-  test `read_at_tail_issue` in the protocol run, the top's mutant check
-  (`signoff run --only ... mutants` on T14's tree, run T14PRE) catches 29 of
-  30 and 18 of 20 again. The test reaches request entries 2 to 16, not 0, 1
-  or 17 to 19.
 - The top's port-register change (978455f) was checked by the bench,
   coverage and mutants, not by a formal comparison with the gated RTL: a
   Yosys equivalence run proved 34,428 of 55,396 points and its inductive
-  step had not ended after 20 minutes. It adds about 4,800 enable
-  multiplexers, and the `ready` inputs of the outgoing channels now fan
-  out to up to 175 enables each.
+  step had not ended after 20 minutes.
 - The reference model in `model/nettle_ref.py` hands out 32 tracker tags from
   one pool, while the RTL has 20 request and 4 write-back entries. The bench
   does not compare tags with the model, so no check depends on it.
