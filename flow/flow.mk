@@ -173,7 +173,7 @@ final-top: synth-top
 # The cluster's hand-off views beside its GDS, netlist, SPEF and SDC: the
 # abstract LEF and one timing view for each corner, written as the slice's.
 abstract-top: final-top
-	$(ORFS_TOP) generate_abstract
+	$(ORFS_TOP) do-generate_abstract
 	mkdir -p build/views
 	for corner in WC:slow BC:fast TC:typical; do \
 	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \

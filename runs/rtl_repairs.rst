@@ -115,7 +115,7 @@ hold at global route                               -67.1 ps            -3.8 ps
 hold buffers at global route                       none                184
 global-route overflow                              9                   0
 clock pins over 55 ps at global route              81, then 10         n/a
-detailed-route markers                             to come             38
+detailed-route markers                             44                  38
 =================================================  ==================  ==================
 
 T22's repair at global route took 76 minutes for its hold part (2,495
@@ -137,3 +137,38 @@ giving 26 shorts (each net with the strap and with the slice) and 12 V6
 cut-spacing markers. T21 showed the same at the same straps with six nets.
 An ECO that re-routes those nets with the slice's top edge blocked on M6
 is still to be written.
+
+4 Sign-off
+==========
+
+S20 was routed after T22 in six passes (33,121, 7,640, 6,457, 437, 79 and
+44 markers). Its 44 markers lie nearly all at x = 196 to 209 um, y = 96 to
+99.5 um under the north edge, with two at x = 103.7 um, y = 71.3 um. Its
+whole sign-off run (``signoff run signoff/l2_slice.toml -j 6 --record``, 23
+minutes) ended **SIGNOFF FAIL** with 21 checks passing. The results are
+listed below, against S18 on the RTL of 978455f.
+
+=====================  =====================================  ==============================
+check                  S20                                    S18
+=====================  =====================================  ==============================
+slack, setup at SS     -271.0 ps, 256 endpoints               -31.8 ps, 23 endpoints
+slack, hold at FF      -78.4 ps, 431 endpoints                -31.6 ps, 192 endpoints
+clocks, port skew      19 of 785 outside, 102.5 ps at SS      33 of 784 outside
+clocks, clock slew     passes                                 193.8 ps at TT on 58 pins
+electrical, slew       320 pins at SS, worst 0.805 ns         3 pins, worst 0.378 ns
+routing                44 router markers                      6
+drc                    6 M4.S.2 markers at those markers      passes
+lvs                    5 shorts at those markers              1 short
+ir                     0.398% against 0.4%                    0.376%
+power (TT)             68.82 mW                               66.45 mW (S16)
+=====================  =====================================  ==============================
+
+The slack and slew misses come from the global route without repair: the
+slew pins are the message builder's slot clock-gate enables, which the
+repair would have buffered. The clock-leaf splits cleared the clock-pin
+slew, and the chain heads' delay lines left 19 port registers outside the
+window after routing, against 0 at the tree. The goals check failed on a
+pending row for the atomic figure that the slice's configuration does not
+judge, and the row was removed. T22 reached GDS with S20's GDS merged in;
+no sign-off run of T22 has been made, and its figures in
+``signoff/pending`` other than routing are T21's.

@@ -75,11 +75,19 @@ hold -3.8 ps against the repair's 10 ps margin, with no overflow. T22's
 detailed route (seven passes, 92 minutes on 14 threads, 38.8 GB at its
 peak) ended with 38 markers, all where 13 signal nets drop from M7 to M6 on
 slice 1's top supply straps inside the slice's obstruction (T21: 18 markers,
-six nets, at the same straps). S20's detailed route comes after T22's,
-since the two together do not fit in this machine's memory.
-The sign-off figures in `signoff/pending` and in the table below that name
-S18, T21 or earlier runs were measured on the RTL of 978455f; no sign-off
-run has been made on this RTL yet.
+six nets, at the same straps). S20's detailed route, run after T22's
+since the two together do not fit in this machine's memory, ended with 44
+markers after six passes, nearly all under the north edge at x = 196 to
+209 um. S20's whole sign-off run (`signoff run -j 6 --record`) ended
+**SIGNOFF FAIL** with 21 checks passing, ir among them (0.398% against
+0.4%), and drc failing on 6 M4.S.2 markers at the router's markers (now in
+`signoff/pending`); routing, lvs (5 shorts at the router's markers), slack
+(setup -271.0 ps at SS, hold -78.4 ps at FF, from the global route without
+repair), clocks (19 of 785 port registers outside the window) and
+electrical (320 slew pins at SS) are open. T22 reached GDS on S20's final
+slice GDS; its sign-off run has not been made.
+The top's figures in `signoff/pending` and in the table below that name
+T21 or earlier runs were measured on the RTL of 978455f.
 
 The table below gives each target against its measured result, with the run
 that made it. Runs are described in `runs/runs.rst`. Timing is at the slow
@@ -96,16 +104,17 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
 | clock pins over 55 ps at SS, slice, global route | 60 ps at sign-off (TT) | 81 on 24 leaf nets, worst 154.0 ps; 10 after 24 leaf splits, worst 108.0 ps | S20 |
 | setup and hold, slice, at global route | 0 at sign-off | setup -242.9 ps, hold -67.1 ps (no repair at global route) | S20 |
 | global route overflow, slice | 0 | 9 on M2, M5 and M6 in two gcells by the south edge, left to the detailed router | S20 |
-| setup, slice, sign-off (SS, extracted) | 0 | -31.8 ps, 23 endpoints, TNS -0.23 ns | S18 (RTL of 978455f), `signoff run` |
-| hold, slice, sign-off (SS and FF, extracted) | 0 | -38.0 ps at SS on 9 endpoints, -31.6 ps at FF on 192 | S18 (RTL of 978455f), `signoff run` |
-| static IR drop at peak power, slice | 0.4% | 0.376% on VDD, 0.329% on VSS | S16 and S18 (RTL of 978455f), `signoff run` |
-| slice power at the peak workload (TT) | | 66.45 mW, SRAMs at the specification's estimates | S16 (RTL of 978455f), `signoff run` |
+| setup, slice, sign-off (SS, extracted) | 0 | -271.0 ps on 256 endpoints, TNS -18.5 ns, no repair at global route (S18 with it: -31.8 ps) | S20, `signoff run` |
+| detailed route violations, slice | 0 | 44 after six passes (S18: 6) | S20 |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -51.1 ps at SS on 233 endpoints, -78.4 ps at FF on 431 (S18: -38.0 and -31.6 ps) | S20, `signoff run` |
+| static IR drop at peak power, slice | 0.4% | 0.398% (2.78 mV) | S20, `signoff run` |
+| slice power at the peak workload (TT) | | 68.82 mW, SRAMs at the specification's estimates (53.30 mW of it) | S20, `signoff run` |
 | setup and hold, top, at global route after repair | 0 at sign-off | setup +0.6 ps, hold -3.8 ps against the repair's 10 ps margin; 2,495 hold buffers after the tree and 184 at global route | T22 (global-route parasitics) |
 | global route overflow, top | 0 | 0 | T22 |
 | detailed route violations, top | 0 | 38 after seven passes, all at slice 1's top M6 supply straps (13 nets; T21: 18, six nets) | T22 |
 | setup and hold, top, extracted after the detailed route | 0 | setup -51.2 ps at SS on 448 endpoints, hold -41.3 ps at FF on 288, output hold -22.6 ps at FF | T21 (RTL of 978455f), `signoff run --only timing` |
 | static IR drop at peak power, top | 2.0% | 1.29% on VDD (9.03 mV), 1.25% on VSS | T21 (RTL of 978455f), `signoff run --only layout` |
-| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | met by scaling (drop taken as linear in current): top 1.61% on VDD at 1.25 x, slice 0.47%, about 2.1% against 3% | T21, S18 |
+| static IR drop at 1.25 x peak power | 3% (2.0% top and 0.4% slice at peak) | met by scaling (drop taken as linear in current): top 1.61% on VDD at 1.25 x (T21), slice 0.50% (S20), about 2.1% against 3% | T21, S20 |
 | slice cells | 26,000 planned, 52,000 locked | 44,955 synthesized | S20 |
 | top cells | 16,000 planned, 32,000 locked | 48,027 synthesized, of which 44,592 logic cells (buffers and ties aside), which the size check holds to 48,000 (1.5 x 32,000): 3,408 under | T22, `signoff run --only size` |
 | mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, slice configuration 30 of 30 and 18 of 20 | `signoff run --only mutants` on be34add |
@@ -126,8 +135,9 @@ latencies that the specification lists.
 
 ## Open items
 
-- Neither level is signed off. The open checks of S20 and T22 are listed
-  in `signoff/pending` with their figures.
+- Neither level is signed off. The open checks of S20 (its whole sign-off
+  run) and of T22's router report are listed in `signoff/pending`; the top's
+  other rows are T21's, since T22 has had no sign-off run.
 - The far-atomic rate with a slice's atomics in one bank (bench
   `test=workload`, the peak workload): 2.015 cycles on the worst slice
   against 2.0, from the 41st to the 500th atomic, with a probe every other
@@ -194,8 +204,8 @@ latencies that the specification lists.
   is still to be built.
 - `make signoff` has not been timed in one go. On this machine: the slice
   to its tree 30 minutes (8 threads), its global route 16 minutes without
-  the repair and about 90 with it, its detailed route 56 minutes (10
-  threads, S18); the top from synthesis to its global route
+  the repair and about 90 with it, its detailed route 69 minutes (10
+  threads), its whole sign-off run 23 minutes (`-j 6`); the top from synthesis to its global route
   with repair 2 hours 20 minutes (4 threads, 76 minutes of it the hold
   repair), its detailed route 92 minutes (14 threads, seven passes). The top's whole
   sign-off run took 2 hours 45 minutes in T21 (`-j 6`, drc 156 minutes).
