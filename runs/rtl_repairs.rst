@@ -172,3 +172,10 @@ pending row for the atomic figure that the slice's configuration does not
 judge, and the row was removed. T22 reached GDS with S20's GDS merged in;
 no sign-off run of T22 has been made, and its figures in
 ``signoff/pending`` other than routing are T21's.
+
+``abstract-top``'s steps then wrote T22's abstract LEF (``nettle_l2.lef``)
+and its timing views for the slow, fast and typical corners on S20's final
+views, beside its GDS, netlist, SPEF and SDC. The routed slice is shown
+below.
+
+.. image:: images/l2_slice_route_s20.png

@@ -85,7 +85,8 @@ markers after six passes, nearly all under the north edge at x = 196 to
 (setup -271.0 ps at SS, hold -78.4 ps at FF, from the global route without
 repair), clocks (19 of 785 port registers outside the window) and
 electrical (320 slew pins at SS) are open. T22 reached GDS on S20's final
-slice GDS; its sign-off run has not been made.
+slice GDS, with its abstract LEF and timing views for each corner
+(`abstract-top`'s steps); its sign-off run has not been made.
 The top's figures in `signoff/pending` and in the table below that name
 T21 or earlier runs were measured on the RTL of 978455f.
 
