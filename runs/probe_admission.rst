@@ -50,9 +50,43 @@ changed to take banks 0 to 3 in turn, made once on each commit with that
 change left uncommitted. In a trace of slice 0 on 4ff5535 the bank reads or writes in
 every cycle of the one-bank window; the 0.002 is the one cycle that the
 order of reads and writes at the window's ends can add. The sign-off goal
-still holds the figure to 2.0, and it is listed in ``signoff/pending``. The
-rotating case is slower than before and within its limit; its cause has not
-been traced.
+still holds the figure to 2.0, and it is listed in ``signoff/pending``.
+
+The rotating case is slower than before and within its limit. It was traced
+on both commits with the bench built as for sign-off and a local plusarg that
+sets each atomic's bank to its set modulo four (``+rotate_banks``, not
+committed). The loss is stall 2. An atomic in BK waits whenever its bank is
+written at WB in the same cycle (``bk_hold`` in ``data_path.sv``), and with
+the banks taken in turn a single empty BK cycle leads to such a hold three
+cycles later, which leaves another single gap. The stream then settles into
+two atomics every three cycles, and only two empty BK cycles side by side
+end the pattern. On c0d5d75 every probe left two such cycles, since it was
+passed over once and LK then idled for a cycle before admitting it. On
+4ff5535 LK never idles. A probe that wants LK in the cycle before a hold
+yields, keeps its passed-over flag through the stop, and enters alone when
+LK reopens, so its BK cycle falls on the pattern. ``lk_meets_write`` is
+true in 70 to 79% of the window's cycles here, since it looks for a write
+to any bank, and yields themselves cost no cycle.
+
+=========================================  ==============  ==============
+LK in the window, 460 atomics              c0d5d75         4ff5535
+=========================================  ==============  ==============
+probes (probes in turn, worst slice 4)     34              36
+idle LK cycles                             34              0
+LK stopped by a hold                       31              94
+holds inside the three-cycle pattern       6 of 36         56 of 94
+probes that left two gaps side by side     29              2
+probes (random probes, worst slice 5)      42              50
+LK stopped by a hold                       21              153
+holds inside the three-cycle pattern       2 of 24         144 of 153
+=========================================  ==============  ==============
+
+With random probes, 144 of the holds and 43 probes lie in one unbroken run
+from cycle 1,780 to the end of the window. The one-bank case cannot fall
+into the pattern, since no atomic there could use a BK cycle in another
+bank: bank 0 is idle in 0 of 919 and 1 of 920 window cycles on 4ff5535. Any
+stream whose bank accesses rotate over the banks can settle into it, and
+only the workload was run.
 
 2 Run S21: S20 with the repair at global route
 ==============================================

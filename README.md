@@ -186,9 +186,12 @@ latencies that the specification lists.
   with each to a random slice, against 1.218 and 1.229 on c0d5d75 (bench
   `test=workload` with the atomic addresses changed to rotate the bank, run
   once on each commit outside the repository). Both are within the 2.0
-  limit. The cause has not been traced; the likely one is that a probe
-  that would not reach BK beside a bank write now yields once to a new
-  request.
+  limit. The loss is stall 2: with the banks in turn, a single empty BK
+  cycle brings a bank-write hold three cycles later, and the stream settles
+  at two atomics every three cycles until two empty cycles come together.
+  On c0d5d75 each probe left two, and on 4ff5535 a probe enters alone when
+  LK reopens after a hold, on the pattern (`runs/probe_admission.rst`,
+  section 1). The one-bank case cannot settle into it.
 - The four-state reset check (`scripts/reset_x.py`, run by `make checks`)
   fails at both levels: the epoch flop has no reset (Specification, section
   4.1), so each slice's `lnk_gnt_ready`, `evt_stale_grant` and
