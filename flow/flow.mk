@@ -82,13 +82,20 @@ place-slice:
 	$(ORFS_SLICE) place
 	$(ORFS_SLICE) 3_place.odb.def
 
-# The full flow writes the abstract LEF. Each corner's timing view is then
-# written in a session with that corner alone, since with several loaded the
-# fast view takes the slow clock-to-output.
+# The full flow writes the abstract LEF. The register files' supply vias get
+# their M4 pads on the final database (flow/scripts/regfile_pads.tcl), and
+# the GDS is written again; the first GDS is kept as the bad input of
+# check-regfile-drc. Each corner's timing view is then written in a
+# session with that corner alone, since with several loaded the fast view
+# takes the slow clock-to-output.
 abstract-slice:
 	$(ORFS_SLICE) grt
 	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
 	$(ORFS_SLICE) finish
+	[ -f $(SLICE_RESULTS)/6_final_unpadded.gds ] || cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final_unpadded.gds
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/regfile_pads.tcl RUN_LOG_NAME_STEM=6_2_regfile_pads \
+	    NETTLE_PADS_DB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb
+	$(ORFS_SLICE) do-gds
 	$(ORFS_SLICE) generate_abstract
 	$(SPLIT_PINS) $(SLICE_RESULTS)/l2_slice.lef
 	mkdir -p build/views

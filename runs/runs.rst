@@ -74,11 +74,14 @@ T22    nettle_l2   aa8e3ee    GDS, sign-off     -39.9     -0.858       -58.4   0
 S21    l2_slice    b068b87    GDS, checks       -83.6     -1.477       -58.6   9         113     S20's tree, GRT repair
 S22    l2_slice    4ff5535+   GDS, sign-off     -55.6     -0.371       -45.8   0         5       45,045 cells, GRT repair
 T23    nettle_l2   f188901    detailed route    n/a       n/a          n/a     0         0       grid origin moved
+T24    nettle_l2   36f7f17    global route      -457.9    n/a          n/a     n/a       n/a     stopped, core_ready
+S23    l2_slice    36f7f17+   GDS, sign-off     -55.6     -0.371       -45.8   0         5       S22 + register-file pads
+T25    nettle_l2   36f7f17+   clock tree        -25.3     n/a          +7.5    n/a       n/a     crossing repeaters
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
 The RTL column names the commit the run was made from. A plus sign marks a
 working tree with changes that were committed afterwards: for S3 slice RTL,
-for T5 to T7 flow scripts only. S5's timing is after the clock tree and its
+for T5 to T7, S23 and T25 flow scripts only. S5's timing is after the clock tree and its
 repair (setup met, hold met with 8,952 hold buffers); its placed figures are
 -36.8 ps and -0.146 ns. T4 and T5 are read with the flow's constraints,
 scan_en free, and their worst paths are functional ones. T6 and T7 are read
@@ -245,3 +248,6 @@ and its DRC count the router's. ``runs/rtl_repairs.rst`` has both.
 * :doc:`probe_admission` covers the probe admission of commit 4ff5535 and
   its test, S21 (S20 with the flow's repair at global route), S22 and
   T23.
+* :doc:`core_ready_crossing` covers both levels made again from an empty
+  build, the link agent's ``core_ready`` path to the APB registers (T24)
+  and its channel repeaters (T25), and the register-file pads (S23).

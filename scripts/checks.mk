@@ -36,14 +36,14 @@ CHECK_PLACED = $(CHECKS_OUT)/placed
         check-chain-length check-chain-length-slice check-chain-length-top check-chain-length-bad \
         check-utilization check-utilization-floorplan check-utilization-final check-utilization-bad \
         check-flat-timing check-flat-timing-trial check-flat-timing-bad \
-        check-rail-vias check-rail-vias-bad
+        check-rail-vias check-rail-vias-bad check-regfile-drc check-regfile-drc-bad
 
 # Every check on the final databases, and every check's bad input
 checks: check-scan-flush check-reset-x check-slvt-share check-chain-length check-utilization check-flat-timing \
-        check-rail-vias
+        check-rail-vias check-regfile-drc
 
 checks-bad: check-scan-flush-bad check-reset-x-bad check-slvt-share-bad check-chain-length-bad \
-            check-utilization-bad check-flat-timing-bad check-rail-vias-bad
+            check-utilization-bad check-flat-timing-bad check-rail-vias-bad check-regfile-drc-bad
 
 # The checks that read a netlist, on the slice's placed database
 checks-placed: placed-netlists
@@ -248,3 +248,24 @@ check-rail-vias-bad:
 	    { cat $(CHECKS_OUT)/rail_vias_bad.log; echo "check-rail-vias-bad: failed for another reason"; exit 1; }
 	@echo "check-rail-vias-bad: failed as expected"
 	@grep "rail_vias: VDD rail" $(CHECKS_OUT)/rail_vias_bad.log
+
+# -----------------------------------------------------------------------------
+# Register-file vias as the cluster sees them
+# -----------------------------------------------------------------------------
+# The flow's deck on the slice GDS around each register file, with the
+# macros' pins absent as at the cluster (scripts/regfile_drc.py). The bad
+# input is the slice's GDS from before the M4 pads, which the flow keeps.
+check-regfile-drc:
+	$(PYTHON) scripts/regfile_drc.py --gds $(CHECK_SLICE_RESULTS)/6_final.gds --def $(CHECK_SLICE_RESULTS)/6_final.def \
+	    --out $(CHECKS_OUT)/regfile_drc
+
+check-regfile-drc-bad:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(PYTHON) scripts/regfile_drc.py --gds $(CHECK_SLICE_RESULTS)/6_final_unpadded.gds \
+	        --def $(CHECK_SLICE_RESULTS)/6_final.def --out $(CHECKS_OUT)/regfile_drc_bad > $(CHECKS_OUT)/regfile_drc_bad.log 2>&1; then \
+	    cat $(CHECKS_OUT)/regfile_drc_bad.log; echo "check-regfile-drc-bad: the check passed the unpadded GDS"; exit 1; \
+	fi
+	@grep -q "regfile_drc: FAIL [0-9]* M4.W.3 markers" $(CHECKS_OUT)/regfile_drc_bad.log || \
+	    { cat $(CHECKS_OUT)/regfile_drc_bad.log; echo "check-regfile-drc-bad: failed for another reason"; exit 1; }
+	@echo "check-regfile-drc-bad: failed as expected"
+	@grep "regfile_drc: FAIL" $(CHECKS_OUT)/regfile_drc_bad.log

@@ -112,6 +112,12 @@ export NETTLE_LINK_BUSES             = 0
 # resizer had put up to 16 buffers on such a net, 47 um apart along the
 # west strip, and slice 0's link request came 265 ps late.
 export NETTLE_LINK_REPEATERS         = 1
+# The link agent's core_ready drives the APB registers' read capture and the
+# APB hold gate's enable in the south region, 915 um away, in the cycle after
+# it is clocked. The resizer left it 514 ps late at placement in T24 (28
+# BUFx4f about 33 um apart); with a repeater in every channel, as on the link
+# nets, it had 196 ps to spare (flow/scripts/top_crossing_repeaters.tcl).
+export NETTLE_CROSSING_REGS          = u_link_agent.core_ready
 
 # -----------------------------------------------------------------------------
 # Clock tree

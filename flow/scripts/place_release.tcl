@@ -40,4 +40,7 @@ if {[info exists ::env(NETTLE_LINK_BUSES)] && $::env(NETTLE_LINK_BUSES)} {
 # At the top, each link net gets a repeater in every channel it crosses.
 if {[info exists ::env(NETTLE_LINK_REPEATERS)] && $::env(NETTLE_LINK_REPEATERS)} {
     source $::env(NETTLE_ROOT)/flow/scripts/top_link_repeaters.tcl
+    if {[info exists ::env(NETTLE_CROSSING_REGS)]} {
+        source $::env(NETTLE_ROOT)/flow/scripts/top_crossing_repeaters.tcl
+    }
 }

@@ -115,14 +115,28 @@ only on a pending row that no longer matched, now removed. Routing (5
 router markers), lvs (1 short), slack (setup -55.6 ps at SS, hold -45.8
 ps at FF), clocks (1 of 785 port registers outside the window) and
 electrical (14 slew pins) are open. S22's abstract LEF matches S20's line
-for line, and its GDS and views now stand in the build for the top. The
-top is being laid out again as run T23, on S20's final views, with the
-global-route grid moved off the slices' edges, 40 ps of setup margin,
-a fanout limit of 32 and 60% of each capacitance limit in its repairs
-(`flow/nettle_l2/config.mk`). T23's detailed route ended with no marker
-after seven passes, so no net now reaches the slices' straps. Its sign-off
-run on S22's views and GDS is still to be made, so T22's figures stand for
-the top's other checks.
+for line. T23, the top on S20's final views with the global-route grid
+moved off the slices' edges, 40 ps of setup margin, a fanout limit of 32
+and 60% of each capacitance limit in its repairs, ended its detailed route
+with no marker after seven passes, so no net now reaches the slices'
+straps.
+
+The build was then made again from an empty folder
+(`runs/core_ready_crossing.rst`). The slice repeated S22 stage by stage
+(the same hold buffers after the tree, clock-leaf splits and router
+markers after each pass) and, as run S23, gets M4 pads on its register
+files' supply vias, which the cluster's drc had reported as 1,080 M4.W.3
+markers in T22. The top on the slice's tree views (T24) showed a path
+that T22's sign-off had not: the link agent's `core_ready`, in the north
+region, reaches the APB hold gate's enable in the south region 915 um
+away through 28 small buffers, 385.9 ps late after the tree and 457.9 ps
+late after the global route's repair. T24 was stopped there. The flow now
+gives that net a repeater in every channel, as the link nets have
+(`flow/scripts/top_crossing_repeaters.tcl`), and the top is being laid
+out again as run T25. S23's whole sign-off run ended **SIGNOFF OPEN**
+with 21 checks passing and every figure equal to S22's, drc passing. T25
+has had no sign-off run, so T22's figures stand for the top in the table
+below and in `signoff/pending`.
 
 The table below gives each target against its measured result, with the run
 that made it. Runs are described in `runs/runs.rst`. Timing is at the slow
@@ -135,15 +149,15 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
 | sector write interval a slice | at most 2.0 cycles | 2.0 | bench `test=stream`, as above |
 | far-atomic interval a slice, peak workload (atomics of a slice in one bank, a probe every other cycle) | at most 2.0 cycles | **2.002** on the worst slice (2.002 with each probe to a random slice; 2.015 and 2.026 on 52a0482) | bench `test=workload` on 4ff5535 (`signoff run --only bench`) |
 | answer to a miss whose victim needs write-back entries 20 to 23, under a stream of misses | within 20 turns of being taken, each at most one WB_ACK latency and 50 cycles, plus the `lnk_rsp_` drain (Interface Specification, section 4.3) | 421 cycles with WB_ACK after 150 and 145 after 10, with two misses ahead of it (the test fails it beyond 8 latencies and 200 cycles) | bench `test=collide_pipe`, as above |
-| port-register clock spread, slice | within 55.6 ps of the mean | 1 of 785 outside at SS (u_data_path.dp1_mask_q[11] at 595.2 ps against a mean of 514.0 ps), extracted | S22, `signoff run` |
+| port-register clock spread, slice | within 55.6 ps of the mean | 1 of 785 outside at SS (u_data_path.dp1_mask_q[11] at 595.2 ps against a mean of 514.0 ps), extracted | S22 and S23, `signoff run` |
 | clock pins over 55 ps at SS, slice, global route | 60 ps at sign-off (TT) | 257 on 50 leaf nets, worst 212.3 ps; 10 after 50 leaf splits, worst 106.4 ps; clock-pin slew passes at sign-off | S22 |
 | setup and hold, slice, at global route | 0 at sign-off | setup -4.5 ps, hold -38.9 ps after the repair and the leaf splits | S22 |
 | global route overflow, slice | 0 | 0 | S22 |
-| setup, slice, sign-off (SS, extracted) | 0 | -55.6 ps on 23 endpoints, TNS -0.371 ns (S21: -83.6 ps; S20 without repair: -271.0 ps) | S22, `signoff run` |
+| setup, slice, sign-off (SS, extracted) | 0 | -55.6 ps on 23 endpoints, TNS -0.371 ns (S21: -83.6 ps; S20 without repair: -271.0 ps) | S22 and S23, `signoff run` |
 | detailed route violations, slice | 0 | 5 after ten passes (S21: 113 after six) | S22 |
-| hold, slice, sign-off (SS and FF, extracted) | 0 | -24.2 ps at SS on 25 endpoints, -45.8 ps at FF on 121 (S20: -51.1 and -78.4 ps) | S22, `signoff run` |
-| static IR drop at peak power, slice | 0.4% | **0.446%** (3.12 mV, at a clock-leaf split buffer beside the operand register file; S20: 0.398%) | S22, `signoff run` |
-| slice power at the peak workload (TT) | | 68.66 mW, SRAMs at the specification's estimates (53.24 mW of it) | S22, `signoff run` |
+| hold, slice, sign-off (SS and FF, extracted) | 0 | -24.2 ps at SS on 25 endpoints, -45.8 ps at FF on 121 (S20: -51.1 and -78.4 ps) | S22 and S23, `signoff run` |
+| static IR drop at peak power, slice | 0.4% | **0.446%** (3.12 mV, at a clock-leaf split buffer beside the operand register file; S20: 0.398%) | S22 and S23, `signoff run` |
+| slice power at the peak workload (TT) | | 68.66 mW, SRAMs at the specification's estimates (53.24 mW of it) | S22 and S23, `signoff run` |
 | setup and hold, top, at global route after repair | 0 at sign-off | setup +0.6 ps, hold -3.8 ps against the repair's 10 ps margin; 2,495 hold buffers after the tree and 184 at global route | T22 (global-route parasitics) |
 | global route overflow, top | 0 | 0 | T23 |
 | detailed route violations, top | 0 | 0 after seven passes, with the global-route grid moved off the slices' edges (T22: 38 at slice 1's top M6 supply straps) | T23 |
@@ -172,7 +186,18 @@ latencies that the specification lists.
 ## Open items
 
 - Neither level is signed off. The open checks of S22 and T22 (their
-  whole sign-off runs) are listed in `signoff/pending`.
+  whole sign-off runs) are listed in `signoff/pending`. S23 repeats S22's
+  figures in its own whole run, with drc passing.
+- T25, the top with the crossing repeaters, was in its global route's
+  repair when this was written; its detailed route, GDS and whole sign-off
+  run are the next steps. After its tree the APB hold gate's enable read
+  -14.6 ps and the read acknowledge -26.7 ps at SS on placement parasitics
+  (T24: -395.6 and -378.6 ps). Why T22's sign-off run did not report the
+  `core_ready` path is not known, since T22's database no longer exists.
+- The register-file pads are checked by `make check-regfile-drc` on the
+  slice's GDS cut around each register file (M4.W.3 markers 4 before the
+  pads, 0 after); the cluster's own drc on a GDS with the pads has not
+  been run.
 - The far-atomic rate with a slice's atomics in one bank (bench
   `test=workload`, the peak workload): 2.002 cycles on the worst slice
   against 2.0, from the 41st to the 500th atomic, with a probe every other
@@ -290,7 +315,7 @@ Other entry points:
 | `make abstract-top` | `final-top`, then the cluster's abstract LEF (`nettle_l2.lef`, beside its GDS) and its timing views (`build/views/nettle_l2_{slow,fast,typical}.lib`) |
 | `make signoff` | both levels to GDS with their hand-off views, `signoff run` on each, then the own checks |
 | `make eco-slice` | outside the build: the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS. It was last part of `abstract-slice` at commit 764cb78 and last run in S17F (commit 4ebe94c) and S18E (e6ec558); the flow now gives the chain heads their delay lines and splits the slow clock leaves before the route |
-| `make checks`, `make checks-bad` | the own checks on the final databases (and `check-rail-vias` on both floorplans), and each on its bad input |
+| `make checks`, `make checks-bad` | the own checks on the final databases (and `check-rail-vias` on both floorplans, `check-regfile-drc` on the slice GDS), and each on its bad input |
 | `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
 
