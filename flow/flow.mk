@@ -68,7 +68,7 @@ else
 $(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final, cts or placed)
 endif
 
-.PHONY: synth-slice place-slice eco-slice abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top abstract-top outline \
+.PHONY: synth-slice place-slice eco-slice eco-slice-route abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top abstract-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top \
         congestion-map-slice congestion-map-top congestion-map-top-trial
 
@@ -88,10 +88,7 @@ place-slice:
 # check-regfile-drc. Each corner's timing view is then written in a
 # session with that corner alone, since with several loaded the fast view
 # takes the slow clock-to-output.
-abstract-slice:
-	$(ORFS_SLICE) grt
-	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
-	$(ORFS_SLICE) finish
+define SLICE_HANDOFF
 	[ -f $(SLICE_RESULTS)/6_final_unpadded.gds ] || cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final_unpadded.gds
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/regfile_pads.tcl RUN_LOG_NAME_STEM=6_2_regfile_pads \
 	    NETTLE_PADS_DB=$(CURDIR)/$(SLICE_RESULTS)/6_final.odb
@@ -104,6 +101,13 @@ abstract-slice:
 	        RUN_LOG_NAME_STEM=7_views_$${corner%%:*} CORNERS=$${corner%%:*} NETTLE_VIEW_STAGE=6_final \
 	        NETTLE_VIEW_OUT=$(CURDIR)/build/views/l2_slice_$${corner##*:}.lib || exit 1; \
 	done
+endef
+
+abstract-slice:
+	$(ORFS_SLICE) grt
+	$(ORFS_SLICE_DRT) $(CURDIR)/$(SLICE_RESULTS)/5_2_route.odb
+	$(ORFS_SLICE) finish
+	$(SLICE_HANDOFF)
 
 # The same views from the placed database, written into build/views/placed.
 # ORFS writes the abstract LEF (and a view this flow does not use) beside the
@@ -141,25 +145,32 @@ outline: synth-slice
 # -----------------------------------------------------------------------------
 # Post-route ECO
 # -----------------------------------------------------------------------------
-# Outside the build: the flow gives the chain heads their delay lines and
-# splits the slow clock leaves before the route, and the stage's full
-# re-route lost more than its repair gained (run S17F). It repairs the
-# slice's detailed-routed database in place, keeping the input as
-# 5_2_route_pre_eco.odb, and carries the result on to the final database and
-# GDS. Three sessions: the extraction (slice_eco_extract.tcl) writes the
-# input's SPEF and no database, since OpenRCX drops the router's patch wires
-# from the database it reads; the repair (slice_eco.tcl) reads that SPEF and
-# writes 5_2_route_eco_placed.odb; the route (slice_eco_route.tcl) routes
-# the nets the repair changed, so that a stage can be restarted at the
-# route. It runs on exactly ten threads, as the detailed route does, so that
-# its result is repeatable.
+# Outside the build: abstract-slice goes from the detailed route to the fill
+# without it. It repairs the slice's routed database in place, keeping the
+# input as 5_2_route_pre_eco.odb. Three sessions: the extraction
+# (slice_eco_extract.tcl) writes the input's SPEF and no database, since
+# OpenRCX drops the router's patch wires from the database it reads; the
+# repair (slice_eco.tcl) reads that SPEF, repairs slew, capacitance, setup
+# and hold, moves the cells named in NETTLE_ECO_DROP_CELLS off the supply
+# drop's worst points and writes 5_2_route_eco_placed.odb; the route
+# (slice_eco_route.tcl) routes the nets that the repair changed
+# (NETTLE_ECO_ROUTE = incremental in the slice's config.mk), so that a
+# stage can be restarted at the route. It runs on exactly ten threads, as
+# the detailed route does, so that its result is repeatable. A second run
+# starts again from 5_2_route_pre_eco.odb. eco-slice carries the result on
+# to the fill, the final database and the hand-off files as abstract-slice
+# does, with the register-file check's unpadded GDS written again.
 ORFS_SLICE_ECO = $(ORFS) NUM_CORES=10 DESIGN_CONFIG=$(CURDIR)/flow/l2_slice/config.mk
 
-eco-slice:
+eco-slice-route:
 	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS_SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+
+eco-slice: eco-slice-route
 	$(ORFS_SLICE_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final_unpadded.gds
+	$(SLICE_HANDOFF)
 
 # -----------------------------------------------------------------------------
 # Top

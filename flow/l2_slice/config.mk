@@ -139,6 +139,19 @@ export DETAILED_ROUTE_END_ITERATION = 9
 export OR_SEED = 4711
 
 # -----------------------------------------------------------------------------
+# Post-route ECO
+# -----------------------------------------------------------------------------
+# The ECO stage (flow/scripts/slice_eco*.tcl) routes only the nets it
+# changed; a full route of every net lost more than the repair gained
+# (run S17F).
+export NETTLE_ECO_ROUTE = incremental
+# Cells moved beside a strap whose vias reach the rails, from S23's worst
+# drop points (slice_eco.tcl): the register files' clock splits next to the
+# VDD strap at x = 247.2 um, and the clock-tree buffer in the channel
+# between banks 0 and 1 next to the VSS strap at x = 163.3 um.
+export NETTLE_ECO_DROP_CELLS = clock_split_6:246.96 clock_split_7:246.96 clkbuf_5_16__f_clk:163.05
+
+# -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
 export NUM_CORES ?= 4

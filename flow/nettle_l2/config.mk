@@ -144,6 +144,12 @@ export POST_CTS_TCL           = $(NETTLE_ROOT)/flow/scripts/post_cts.tcl
 # that lost more than that in T22 get more in the constraints.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 40
+# At global route the hold repair works to 5 ps (top_grt_layers.tcl). With
+# 10 ps, T25's first try was still repairing hold when it was ended, 116
+# minutes into the step and 2,330 hold rounds in: the worst endpoint had
+# reached +5.1 ps after 2,040 rounds and stayed at +5.4 ps while 180 more
+# buffers went to others. With 5 ps the step took 100 minutes (T25).
+export NETTLE_GRT_HOLD_MARGIN = 5
 # T22 left 316 pins over the 320 ps slew limit (a scan enable net of 160
 # flops, now split by the flow's fanout limit in the constraints) and 11
 # slice response pins at up to 13.2 fF against their 10 fF, so the

@@ -47,8 +47,15 @@ timed read_parasitics {
 # Slews are read in the session's time unit (ps).
 set split_threshold [expr {[env_var_or_empty NETTLE_ECO_CLOCK_SLEW_PS] eq "" ? 70.0 : $::env(NETTLE_ECO_CLOCK_SLEW_PS)}]
 set split_cell [expr {[env_var_or_empty NETTLE_ECO_CLOCK_BUFFER] eq "" ? "BUFx8_ASAP7_75t_R" : $::env(NETTLE_ECO_CLOCK_BUFFER)}]
+# Macro clock pins are left out: a register file's two clock pins take 25 fF
+# each, so their slew is set by the driver and not by the wire, and a buffer
+# at their centre would stand inside the macro (run S24's first repair put
+# one there, in series with the flow's own split buffer).
 set slow_sinks [dict create]
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $split_threshold} {
         dict lappend slow_sinks [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
@@ -308,6 +315,83 @@ timed resize_drivers {
     }
 }
 
+# A scan flop's only output drives its functional loads and the next
+# flop's scan input, and the flow's scan flops cannot be sized (SDF* is
+# kept from the resizer). Where such a net is long, repair_design, which
+# buffers on Steiner estimates, leaves it over the slew limit on its
+# extracted wires (S23: 0.469 ns at u_data_path.g_late[1].data_q[31] SI
+# against 0.32 ns). Each net still over the limit on the extracted
+# parasitics gets one buffer beside its driver, which takes all its loads.
+set slew_cell [expr {[env_var_or_empty NETTLE_ECO_SLEW_BUFFER] eq "" ? "BUFx4_ASAP7_75t_R" : $::env(NETTLE_ECO_SLEW_BUFFER)}]
+set slew_master [[ord::get_db] findMaster $slew_cell]
+if {$slew_master eq "NULL"} {
+    utl::error FLW 977 "slice_eco: no cell $slew_cell"
+}
+proc eco_find_iterm {block name} {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set term_name [string range $name [expr {$slash + 1}] end]
+    foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return [$inst findITerm $term_name]
+        }
+    }
+    return NULL
+}
+set slew_buffers {}
+timed buffer_slew_nets {
+    report_check_types -max_slew -violators > $reports/5_2_eco_slew_left.rpt
+    set slew_nets [dict create]
+    set channel [open $reports/5_2_eco_slew_left.rpt]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        if {[string first / $pin_name] < 0} {
+            note "slew miss at port $pin_name, left as it is"
+            continue
+        }
+        set iterm [eco_find_iterm $block $pin_name]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 978 "slice_eco: slew miss at $pin_name, which is not found in the database"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+            note "slew miss at $pin_name on a clock or held net, left as it is"
+            continue
+        }
+        dict set slew_nets [$net getName] $net
+    }
+    close $channel
+    set number 0
+    dict for {name net} $slew_nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            note "slew miss on $name, which no cell drives, left as it is"
+            continue
+        }
+        set buffer [odb::dbInst_create $block $slew_master eco_slew_buf_$number]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set driver_net [odb::dbNet_create $block eco_slew_net_$number]
+        $driver disconnect
+        $driver connect $driver_net
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $net
+        lappend slew_buffers [$buffer getName]
+        note [format "slew buffer %d: %s after %s/%s, %d loads" $number $name [[$driver getInst] getName] \
+            [[$driver getMTerm] getName] [expr {[llength [$net getITerms]] - 1}]]
+        incr number
+    }
+}
+note "slew buffers: [llength $slew_buffers]"
+
 foreach check {setup hold} {
     timed repair_$check {
         if {[catch {repair_timing_helper -$check} message]} {
@@ -379,6 +463,41 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 note "input router markers: $marker_count, cells moved off them: [dict size $marker_cells]"
+
+# -----------------------------------------------------------------------------
+# Cells at the supply drop's worst points
+# -----------------------------------------------------------------------------
+# Where a row ends at a macro's halo, the nearest M5 strap of one supply can
+# lie past the row's end, so that it has no via down to the rails, and the
+# row's last cells are fed through the rail from the strap before it. S23's
+# sign-off drop was worst at three clock buffers in such places: the two
+# register files' clock splits, 26 uW each, with the VDD strap at x = 249.9
+# um beyond the row's end at 249.86 um (3.12 mV against 2.80 mV), and a
+# clock-tree buffer in the 2.6 um channel between banks 0 and 1, whose
+# nearest VSS strap with vias stands 1.3 um to its east (2.85 mV).
+# NETTLE_ECO_DROP_CELLS names each such cell with the x, in um, to which it
+# is moved, beside a strap of that supply whose vias reach the rails;
+# detailed placement then puts it on the nearest free sites. The wires of
+# its nets are made again with the other changed nets.
+set drop_cells 0
+foreach entry [env_var_or_empty NETTLE_ECO_DROP_CELLS] {
+    if {![regexp {^(.+):([0-9.]+)$} $entry -> name x_um]} {
+        utl::error FLW 975 "slice_eco: NETTLE_ECO_DROP_CELLS entry '$entry' is not name:x"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 976 "slice_eco: NETTLE_ECO_DROP_CELLS names $name, which is not in the design"
+    }
+    lassign [$inst getLocation] x y
+    set new_x [expr {round($x_um * $units)}]
+    $inst setLocation $new_x $y
+    $inst setPlacementStatus PLACED
+    dict set marker_cells $name 1
+    incr drop_cells
+    note [format "drop cell %s (%s) moved from x = %.3f to %.3f um" $name [[$inst getMaster] getName] \
+        [expr {$x / double($units)}] $x_um]
+}
+note "cells moved for the supply drop: $drop_cells"
 
 # -----------------------------------------------------------------------------
 # Legalization of new and resized cells

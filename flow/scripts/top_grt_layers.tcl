@@ -83,3 +83,11 @@ if {[info commands ::nettle_stock_global_route] eq ""} {
         }
     }
 }
+
+# The repair after the global route keeps its own hold margin,
+# NETTLE_GRT_HOLD_MARGIN, in place of the tree's HOLD_SLACK_MARGIN. The
+# flow's procedure reads the margin when it is called, after this hook.
+if {[info exists ::env(NETTLE_GRT_HOLD_MARGIN)] && $::env(NETTLE_GRT_HOLD_MARGIN) ne ""} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(NETTLE_GRT_HOLD_MARGIN)
+    puts "top_grt_layers: hold margin of the repair at global route $::env(HOLD_SLACK_MARGIN) ps"
+}
