@@ -68,7 +68,7 @@ else
 $(error SLICE_ABSTRACT is '$(SLICE_ABSTRACT)': final, cts or placed)
 endif
 
-.PHONY: synth-slice place-slice eco-slice eco-slice-route abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top abstract-top outline \
+.PHONY: synth-slice place-slice eco-slice eco-slice-route eco-top eco-top-route abstract-slice abstract-slice-placed abstract-slice-cts synth-top place-top final-top abstract-top outline \
         ci-flow check-floorplan check-floorplan-top check-floorplan-bad flow-images flow-images-top \
         congestion-map-slice congestion-map-top congestion-map-top-trial
 
@@ -191,6 +191,27 @@ final-top: synth-top
 # The cluster's hand-off views beside its GDS, netlist, SPEF and SDC: the
 # abstract LEF and one timing view for each corner, written as the slice's.
 abstract-top: final-top
+	$(ORFS_TOP) do-generate_abstract
+	mkdir -p build/views
+	for corner in WC:slow BC:fast TC:typical; do \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_$${corner%%:*} CORNERS=$${corner%%:*} NETTLE_VIEW_STAGE=6_final \
+	        NETTLE_VIEW_OUT=$(CURDIR)/build/views/nettle_l2_$${corner##*:}.lib || exit 1; \
+	done
+
+# The same ECO stage on the top's routed database, outside the build
+# (settings in the top's config.mk), then fill, GDS and the cluster's
+# abstract and views as abstract-top writes them. It routes on 14 threads,
+# as the top's detailed route does.
+ORFS_TOP_ECO = $(ORFS) NUM_CORES=14 DESIGN_CONFIG=$(CURDIR)/flow/nettle_l2/config.mk
+
+eco-top-route:
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+
+eco-top: eco-top-route
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(ORFS_TOP) do-generate_abstract
 	mkdir -p build/views
 	for corner in WC:slow BC:fast TC:typical; do \

@@ -126,6 +126,70 @@ against the 10 ps margin. Read on the tree database at SS with placement
 parasitics, the APB hold gate's enable is now 14.6 ps late and the read
 acknowledge 26.7 ps late (T24: 395.6 and 378.6 ps), which the global
 route's repair has still to take up; the worst path of the clock is
-slice 0's ``lnk_gnt_valid`` at -30.3 ps. The global route and its repair were still
-running when this record was written, and T25's detailed route, GDS and
-sign-off run are still to be made.
+slice 0's ``lnk_gnt_valid`` at -30.3 ps.
+
+The global route ended with no overflow after four extra rounds (4
+minutes). The flow's repair then took 46 buffers, 833 resized cells, 63
+pin swaps and 13 clones for setup, and ended at -13.2 ps on the link
+agent's ``out_slice[0]`` response register, with 40 ps of margin asked
+(T22: +0.6 ps). Hold stood at -45.2 ps (TNS -9.59 ns) on the slices'
+request port registers. The first try, with the tree's hold margin of
+10 ps, was still in its hold repair when it was ended, 116 minutes into the
+step: the worst endpoint had reached +5.1 ps after 2,040 rounds and stayed
+at +5.4 ps for 290 more rounds while 180 more buffers went to others. The
+second try (variant ``g5``, the same tree database) worked hold to 5 ps,
+which the flow now keeps for the global route alone
+(``NETTLE_GRT_HOLD_MARGIN``): 1,533 hold buffers, hold +4.7 ps, 86,851
+cells, 100 minutes for the whole step on 4 threads. Its database went on
+to the detailed route on 14 threads. The slice's clock-tree views serve
+its placement, tree and global route; the detailed route and what follows
+read the slice's final views (``SLICE_ABSTRACT=final``), whose abstract
+LEF is the same file.
+
+5 Run S24, the slice's post-route ECO
+=====================================
+
+S24 is the ECO stage (``make eco-slice``, ``flow/scripts/slice_eco*.tcl``)
+on S23's routed database. Its extraction read S23's sign-off figures
+again: setup -55.6 ps at SS on 23 endpoints (TNS -0.371 ns), hold -36.2
+ps at SS on 43 endpoints and -45.8 ps at FF on 194, and 14 slew misses at
+SS.
+
+The first repair found two clock nets with sinks over 70 ps: the nets of
+the flow's own splits to the register files' ``rclk`` and ``wclk`` pins.
+It put a second buffer at the centre of the two pins, inside the macro,
+in series with the flow's split. Macro clock pins are now left out of the
+stage's splits. The second repair left 4 slew misses on 2 nets, both
+driven by a scan flop, which the resizer cannot size (``SDF*`` is kept
+from it), on long extracted wires. Each net still over the limit on its
+extracted wires now gets a buffer beside its driver.
+
+S23's worst drop points were three clock buffers at the end of a row next
+to a macro's halo. There the nearest M5 strap of one supply lies past the
+row's end, so it has no via to the rails:
+
+- the two register files' clock splits (26 uW each): the VDD strap at
+  x = 249.9 um lies past the row's end at 249.86 um, and VDD drops 3.12 mV
+  against the 2.80 mV limit;
+- ``clkbuf_5_16__f_clk`` in the 2.6 um channel between banks 0 and 1: the
+  nearest VSS strap with vias stands 1.3 um to its east, and VSS drops
+  2.85 mV.
+
+``NETTLE_ECO_DROP_CELLS`` in the slice's ``config.mk`` moves each beside a
+strap of that supply with vias (x = 246.96 um for the splits, beside the
+VDD strap at 247.2 um, and 163.05 um for the tree buffer, beside the VSS
+strap at 163.3 um). The drop after the move has not been measured.
+
+The third repair (commit 78dd29d) added 944 cells (825 hold buffers, 64
+slew and capacitance buffers, 31 setup buffers, 22 stages of delay line on
+19 scan-chain heads and the 2 slew buffers beside scan flops), resized
+109 and moved the 5 cells under S23's router markers and the 3 drop
+cells. On global-route estimates for the 2,175 changed nets it read setup
++30.0 ps and hold +10.1 ps at SS, hold +10.0 ps at FF, and no slew or
+capacitance miss. The route of the changed nets (1,237 wires destroyed, 10
+threads) ended its first pass after 31 minutes with 9,632 markers, at 26
+GB, and was stopped at the start of the second pass, since the top's
+detailed route needs about 31 GB of the machine's 48. The repaired
+database (``5_2_route_eco_placed.odb``) is kept, and the route step can be
+run again from it. S18E's route of its changed nets had ended at 8,229
+markers after its passes.

@@ -193,6 +193,18 @@ export DETAILED_ROUTE_ARGS  = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_st
 export PRE_DETAIL_ROUTE_TCL = $(NETTLE_ROOT)/flow/scripts/top_drt_layers.tcl
 
 # -----------------------------------------------------------------------------
+# Post-route ECO
+# -----------------------------------------------------------------------------
+# The slice's ECO stage (flow/scripts/slice_eco*.tcl) on the top's routed
+# database, outside the build (make eco-top): the top's global-route hook
+# serves its incremental routes, with the hold margin of 5 ps that the
+# global route's repair keeps, and the route takes the top's detailed-route
+# arguments and layers. Not yet run.
+export NETTLE_ECO_GRT_HOOK    = 1
+export NETTLE_ECO_HOLD_MARGIN = 5
+export NETTLE_ECO_ROUTE       = incremental
+
+# -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
 export NUM_CORES ?= 4

@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_eco.tcl : post-route timing and electrical repair of the slice
+# slice_eco.tcl : post-route timing and electrical repair (slice; top by eco-top)
 # =============================================================================
 # The second step of the ECO stage: repair on the routed database, new and
 # resized cells legalized, global routes for the changed nets, and the
@@ -260,7 +260,16 @@ foreach net [$block getNets] {
 # from new global routes on a routed design; should it meet such a net, it
 # is run again without buffering. Every other net keeps its extracted
 # parasitics.
-global_route -start_incremental
+# A level whose global route has its own grid origin (GLOBAL_ROUTE_ARGS)
+# keeps it for the incremental route.
+set grt_origin {}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    set position [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -grid_origin]
+    if {$position >= 0} {
+        set grt_origin [list -grid_origin [lindex $::env(GLOBAL_ROUTE_ARGS) [expr {$position + 1}]]]
+    }
+}
+global_route -start_incremental {*}$grt_origin
 
 # repair_design judges slew at the driver, which misses the slew that a long
 # routed net adds on its way (net12753 of S10: 358 ps at its far loads against

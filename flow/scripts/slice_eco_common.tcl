@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_eco_common.tcl : procedures of the slice's post-route ECO
+# slice_eco_common.tcl : procedures of the post-route ECO (slice; top by eco-top)
 # =============================================================================
 # Sourced by slice_eco.tcl (repair) and slice_eco_route.tcl (route).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -101,9 +101,22 @@ proc write_eco_report {file} {
     close $channel
 }
 
-# The session's constraints on a loaded database.
+# The session's constraints on a loaded database. A level whose global
+# route needs its own hook (the top's layers and vias, top_grt_layers.tcl)
+# names it by NETTLE_ECO_GRT_HOOK = 1, and the hook is sourced as the
+# flow's global route sources it. The hook may set the hold margin of the
+# flow's repair; NETTLE_ECO_HOLD_MARGIN, where set, is the ECO's own.
 proc eco_constraints {} {
     source $::env(FASTROUTE_TCL)
+    if {[env_var_equals NETTLE_ECO_GRT_HOOK 1]} {
+        if {![env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+            utl::error FLW 979 "slice_eco: NETTLE_ECO_GRT_HOOK is 1 and PRE_GLOBAL_ROUTE_TCL is not set"
+        }
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    if {[env_var_exists_and_non_empty NETTLE_ECO_HOLD_MARGIN]} {
+        set ::env(HOLD_SLACK_MARGIN) $::env(NETTLE_ECO_HOLD_MARGIN)
+    }
     set ::clock_tree_built 1
     source $::env(NETTLE_SDC)
     set_propagated_clock [all_clocks]

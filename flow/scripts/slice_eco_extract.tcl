@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_eco_extract.tcl : parasitics of the slice's routed database, for the ECO
+# slice_eco_extract.tcl : parasitics of a routed database for the ECO (slice; top)
 # =============================================================================
 # The first step of the ECO stage. OpenRCX's extraction drops the router's
 # patch wires from the database it reads (S17F: the route written after it

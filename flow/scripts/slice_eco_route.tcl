@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_eco_route.tcl : detailed route of the slice's repaired database
+# slice_eco_route.tcl : detailed route of a repaired database (slice; top by eco-top)
 # =============================================================================
 # The third step of the ECO stage (slice_eco.tcl writes its input).
 source $::env(NETTLE_ROOT)/flow/scripts/slice_eco_common.tcl
@@ -101,16 +101,28 @@ if {$unguided} {
     error "slice_eco: $unguided nets without wires have no guides for the detailed route"
 }
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $reports/5_2_eco_drc.rpt
+# The arguments of the flow's detailed route: the level's own
+# DETAILED_ROUTE_ARGS where it sets them (the top), else the flow's list.
+# A level's PRE_DETAIL_ROUTE_TCL (the top's routing layers) is sourced as
+# the flow sources it.
+if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
+    source $::env(PRE_DETAIL_ROUTE_TCL)
+}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend route_args -verbose 1
+}
+lappend route_args -output_drc $reports/5_2_eco_drc.rpt
 
 # DRT-1231 (a pin without access point) can stop an ECO route on nets that
 # were not touched (S18's ECO: a scan flop's SE pin beside new cells, nine

@@ -314,7 +314,8 @@ Other entry points:
 | `make final-top` | the top to GDS, netlist (`6_final.v`), SPEF (`6_final.spef`) and SDC (`6_final.sdc`) on the slice's views |
 | `make abstract-top` | `final-top`, then the cluster's abstract LEF (`nettle_l2.lef`, beside its GDS) and its timing views (`build/views/nettle_l2_{slow,fast,typical}.lib`) |
 | `make signoff` | both levels to GDS with their hand-off views, `signoff run` on each, then the own checks |
-| `make eco-slice` | outside the build: the post-route ECO on the slice's routed database (repair, then a full route on the kept guides), then fill and GDS. It was last part of `abstract-slice` at commit 764cb78 and last run in S17F (commit 4ebe94c) and S18E (e6ec558); the flow now gives the chain heads their delay lines and splits the slow clock leaves before the route |
+| `make eco-slice` | outside the build: the post-route ECO on the slice's routed database (extraction; repair of slew, capacitance, setup and hold; the cells named in `NETTLE_ECO_DROP_CELLS` moved beside a strap whose vias reach the rails; a route of the changed nets only), then fill, GDS and the hand-off views as `abstract-slice` writes them. Its repair ran on S23 as run S24 (commit 78dd29d); its route was stopped after the first pass, and no S24 result exists. Earlier runs: S17F (commit 4ebe94c, full route) and S18E (e6ec558, route of the changed nets, 8,229 markers after its passes) |
+| `make eco-top` | outside the build: the same ECO stage on the top's routed database, with the top's global-route hook, a hold margin of 5 ps and the top's detailed-route arguments and layers, then fill, GDS and the cluster's abstract and views. Not yet run |
 | `make checks`, `make checks-bad` | the own checks on the final databases (and `check-rail-vias` on both floorplans, `check-regfile-drc` on the slice GDS), and each on its bad input |
 | `make latency` | the link agent's and counters' latencies |
 | `make check-floorplan` | the floorplan and scan rules on the placed slice |
