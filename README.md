@@ -134,9 +134,16 @@ late after the global route's repair. T24 was stopped there. The flow now
 gives that net a repeater in every channel, as the link nets have
 (`flow/scripts/top_crossing_repeaters.tcl`), and the top is being laid
 out again as run T25. S23's whole sign-off run ended **SIGNOFF OPEN**
-with 21 checks passing and every figure equal to S22's, drc passing. T25
-has had no sign-off run, so T22's figures stand for the top in the table
-below and in `signoff/pending`.
+with 21 checks passing and every figure equal to S22's, drc passing.
+T25's global route ended with no overflow; its repair, which now keeps 5
+ps of hold margin at the global route, left setup at -13.2 ps and hold at
++4.7 ps on global-route parasitics. Its detailed route was running when
+this was written, and T25 has had no sign-off run, so T22's figures stand
+for the top in the table below and in `signoff/pending`. S24, the slice's
+post-route ECO on S23 (`make eco-slice`), repaired setup, hold and slew on
+estimates and moved the three clock buffers at the worst drop points; its
+route was stopped after the first pass to leave the memory to T25's
+detailed route, so S23 stands for the slice.
 
 The table below gives each target against its measured result, with the run
 that made it. Runs are described in `runs/runs.rst`. Timing is at the slow
@@ -158,8 +165,8 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
 | hold, slice, sign-off (SS and FF, extracted) | 0 | -24.2 ps at SS on 25 endpoints, -45.8 ps at FF on 121 (S20: -51.1 and -78.4 ps) | S22 and S23, `signoff run` |
 | static IR drop at peak power, slice | 0.4% | **0.446%** (3.12 mV, at a clock-leaf split buffer beside the operand register file; S20: 0.398%) | S22 and S23, `signoff run` |
 | slice power at the peak workload (TT) | | 68.66 mW, SRAMs at the specification's estimates (53.24 mW of it) | S22 and S23, `signoff run` |
-| setup and hold, top, at global route after repair | 0 at sign-off | setup +0.6 ps, hold -3.8 ps against the repair's 10 ps margin; 2,495 hold buffers after the tree and 184 at global route | T22 (global-route parasitics) |
-| global route overflow, top | 0 | 0 | T23 |
+| setup and hold, top, at global route after repair | 0 at sign-off | setup -13.2 ps (40 ps of margin asked), hold +4.7 ps against the repair's 5 ps margin; 1,591 hold buffers after the tree and 1,533 at global route (T22: setup +0.6 ps, hold -3.8 ps against 10 ps, 2,495 and 184 buffers) | T25 (global-route parasitics) |
+| global route overflow, top | 0 | 0 | T23, T25 |
 | detailed route violations, top | 0 | 0 after seven passes, with the global-route grid moved off the slices' edges (T22: 38 at slice 1's top M6 supply straps) | T23 |
 | setup and hold, top, extracted after the detailed route | 0 | setup -39.9 ps at SS on 111 endpoints; hold -34.7 ps at FF on 96 (func) and -58.4 ps at FF on 122 (shift); output hold -1.5 ps at FF on 24 ports | T22, `signoff run` |
 | static IR drop at peak power, top | 2.0% | 1.30% on VDD (9.11 mV), 1.16% on VSS | T22, `signoff run` |
@@ -188,12 +195,21 @@ latencies that the specification lists.
 - Neither level is signed off. The open checks of S22 and T22 (their
   whole sign-off runs) are listed in `signoff/pending`. S23 repeats S22's
   figures in its own whole run, with drc passing.
-- T25, the top with the crossing repeaters, was in its global route's
-  repair when this was written; its detailed route, GDS and whole sign-off
-  run are the next steps. After its tree the APB hold gate's enable read
-  -14.6 ps and the read acknowledge -26.7 ps at SS on placement parasitics
-  (T24: -395.6 and -378.6 ps). Why T22's sign-off run did not report the
-  `core_ready` path is not known, since T22's database no longer exists.
+- T25, the top with the crossing repeaters, was in its detailed route
+  when this was written; its GDS, views and whole sign-off run are the next
+  steps. After its tree the APB hold gate's enable read -14.6 ps and the
+  read acknowledge -26.7 ps at SS on placement parasitics (T24: -395.6 and
+  -378.6 ps); after the global route's repair the worst setup path is the
+  link agent's `out_slice[0]` at -13.2 ps. Why T22's sign-off run did not
+  report the `core_ready` path is not known, since T22's database no
+  longer exists.
+- The slice's post-route ECO (S24) has not been routed to the end. Its
+  repair on S23 added 944 cells, 825 of them hold buffers, and its route of
+  the 2,175 changed nets left 9,632 markers after the first pass (31
+  minutes, 26 GB); S18E's route of its changed nets had stopped at 8,229.
+  Whether the later passes clear them, and what the drop is after the
+  three clock buffers' moves, is not known. The top's ECO (`make eco-top`)
+  has not been run.
 - The register-file pads are checked by `make check-regfile-drc` on the
   slice's GDS cut around each register file (M4.W.3 markers 4 before the
   pads, 0 after); the cluster's own drc on a GDS with the pads has not
@@ -252,8 +268,8 @@ latencies that the specification lists.
   since the repair stopped at once with EST-0104 when it was called there
   (run S19d); in S22 they moved hold at global route from -21.1 ps to
   -38.9 ps, and the worst extracted hold paths are scan hops behind split
-  leaves. A post-route ECO on S22 is the next step for the slice's setup,
-  hold, slew and drop.
+  leaves. The post-route ECO (S24, below) takes the slice's setup, hold,
+  slew and drop.
 - T22 was built on S20's clock-tree views (`SLICE_ABSTRACT=cts`), so that
   its placement, tree and global route ran beside the slice's route; `make`
   builds the top on the slice's final views. Sign-off reads the final
