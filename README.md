@@ -268,7 +268,7 @@ latencies that the specification lists.
   since the repair stopped at once with EST-0104 when it was called there
   (run S19d); in S22 they moved hold at global route from -21.1 ps to
   -38.9 ps, and the worst extracted hold paths are scan hops behind split
-  leaves. The post-route ECO (S24, below) takes the slice's setup, hold,
+  leaves. The post-route ECO (S24, above) takes the slice's setup, hold,
   slew and drop.
 - T22 was built on S20's clock-tree views (`SLICE_ABSTRACT=cts`), so that
   its placement, tree and global route ran beside the slice's route; `make`
