@@ -147,10 +147,11 @@ read the slice's final views (``SLICE_ABSTRACT=final``), whose abstract
 LEF is the same file.
 
 The global route's congestion after the repair is shown below
-(``make congestion-map-top`` on T25's ``5_1_grt.odb``: the highest usage
-of M2 to M7 in each gcell, 1,460,340 gcells, none over capacity). The
-slices read high where the top's M7 crosses them; the band under the
-north edge is the link agent's region.
+(``make congestion-map-top`` on T25's ``5_1_grt.odb``: each gcell's
+usage over its capacity, summed over M2 to M7; 1,460,340 gcells, none with
+a layer over capacity). Over the slices only M7 is free, and the top's
+buses and clock trunk take much of it; the band under the north edge is
+the link agent's region.
 
 .. image:: images/nettle_l2_congestion_t25.png
 
