@@ -155,6 +155,25 @@ the link agent's region.
 
 .. image:: images/nettle_l2_congestion_t25.png
 
+The detailed route (14 threads, seven passes) took 3 hours 3 minutes and
+peaked at 30.4 GB. Its passes left these markers:
+
+=====  =========  ==========
+pass   markers    minutes
+=====  =========  ==========
+0      19,625     88
+1      2,765      80
+2      1,549      9
+3      24         5
+4      3          0.3
+5      3          0.1
+6      0          0.6
+=====  =========  ==========
+
+No marker is left, as in T23. Fill, the final report, the GDS, the
+abstract and the views followed, and then the whole sign-off run; neither
+had ended when this record was written.
+
 5 Run S24, the slice's post-route ECO
 =====================================
 

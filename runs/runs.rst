@@ -76,7 +76,7 @@ S22    l2_slice    4ff5535+   GDS, sign-off     -55.6     -0.371       -45.8   0
 T23    nettle_l2   f188901    detailed route    n/a       n/a          n/a     0         0       grid origin moved
 T24    nettle_l2   36f7f17    global route      -457.9    n/a          n/a     n/a       n/a     stopped, core_ready
 S23    l2_slice    36f7f17+   GDS, sign-off     -55.6     -0.371       -45.8   0         5       S22 + register-file pads
-T25    nettle_l2   36f7f17+   global route      -13.2     n/a          +4.7    0         n/a     crossing repeaters
+T25    nettle_l2   36f7f17+   detailed route    -13.2     n/a          +4.7    0         0       crossing repeaters
 S24    l2_slice    78dd29d    ECO, stopped      +30.0     0.000        +10.0   n/a       9,632   S23 + 944 cells
 =====  ==========  =========  ================  ========  ===========  ======  ========  ======  ===============
 
@@ -208,7 +208,8 @@ is worst; at global route, after repair, setup +0.6 ps and hold -3.8 ps),
 and its DRC count the router's. ``runs/rtl_repairs.rst`` has both.
 
 T25's timing is the global route's repair report (setup at SS with
-global-route parasitics, hold after the repair to its 5 ps margin). S24 is
+global-route parasitics, hold after the repair to its 5 ps margin), and
+its DRC count the detailed router's after its seventh pass. S24 is
 the post-route ECO on S23's routed database; its timing is the repair's
 report, with global-route estimates for the changed nets, and its DRC
 count is the route's first pass, after which it was stopped.

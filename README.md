@@ -137,8 +137,9 @@ out again as run T25. S23's whole sign-off run ended **SIGNOFF OPEN**
 with 21 checks passing and every figure equal to S22's, drc passing.
 T25's global route ended with no overflow; its repair, which now keeps 5
 ps of hold margin at the global route, left setup at -13.2 ps and hold at
-+4.7 ps on global-route parasitics. Its detailed route was running when
-this was written, and T25 has had no sign-off run, so T22's figures stand
++4.7 ps on global-route parasitics. Its detailed route ended with no
+marker after seven passes; its fill, GDS, views and whole sign-off run
+were running when this was written, so T22's figures stand
 for the top in the table below and in `signoff/pending`. S24, the slice's
 post-route ECO on S23 (`make eco-slice`), repaired setup, hold and slew on
 estimates and moved the three clock buffers at the worst drop points; its
@@ -167,7 +168,7 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty.
 | slice power at the peak workload (TT) | | 68.66 mW, SRAMs at the specification's estimates (53.24 mW of it) | S22 and S23, `signoff run` |
 | setup and hold, top, at global route after repair | 0 at sign-off | setup -13.2 ps (40 ps of margin asked), hold +4.7 ps against the repair's 5 ps margin; 1,591 hold buffers after the tree and 1,533 at global route (T22: setup +0.6 ps, hold -3.8 ps against 10 ps, 2,495 and 184 buffers) | T25 (global-route parasitics) |
 | global route overflow, top | 0 | 0 | T23, T25 |
-| detailed route violations, top | 0 | 0 after seven passes, with the global-route grid moved off the slices' edges (T22: 38 at slice 1's top M6 supply straps) | T23 |
+| detailed route violations, top | 0 | 0 after seven passes, with the global-route grid moved off the slices' edges (T22: 38 at slice 1's top M6 supply straps); T25 likewise, in 3 hours 3 minutes on 14 threads, 30.4 GB at its peak | T23, T25 |
 | setup and hold, top, extracted after the detailed route | 0 | setup -39.9 ps at SS on 111 endpoints; hold -34.7 ps at FF on 96 (func) and -58.4 ps at FF on 122 (shift); output hold -1.5 ps at FF on 24 ports | T22, `signoff run` |
 | static IR drop at peak power, top | 2.0% | 1.30% on VDD (9.11 mV), 1.16% on VSS | T22, `signoff run` |
 | top power at the peak workload (TT) | | 575.6 mW, of which 550.6 mW in the eight slices (their timing views, with the SRAMs at the specification's estimates) | T22, `signoff run` |
@@ -195,9 +196,9 @@ latencies that the specification lists.
 - Neither level is signed off. The open checks of S22 and T22 (their
   whole sign-off runs) are listed in `signoff/pending`. S23 repeats S22's
   figures in its own whole run, with drc passing.
-- T25, the top with the crossing repeaters, was in its detailed route
-  when this was written; its GDS, views and whole sign-off run are the next
-  steps. After its tree the APB hold gate's enable read -14.6 ps and the
+- T25, the top with the crossing repeaters, is routed with no marker; its
+  fill, GDS, views and whole sign-off run were running when this was
+  written, and their results are the next step. After its tree the APB hold gate's enable read -14.6 ps and the
   read acknowledge -26.7 ps at SS on placement parasitics (T24: -395.6 and
   -378.6 ps); after the global route's repair the worst setup path is the
   link agent's `out_slice[0]` at -13.2 ps. Why T22's sign-off run did not
