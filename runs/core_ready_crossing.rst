@@ -170,7 +170,14 @@ pass   markers    minutes
 6      0          0.6
 =====  =========  ==========
 
-No marker is left, as in T23. Fill, the final report, the GDS, the
+No marker is left, as in T23. The routed top is shown below
+(``flow/scripts/layout_image.tcl`` on T25's ``6_final.odb``, 1,200 pixels
+wide): the eight slices, the link agent's region under the north edge,
+the port registers beside each slice's west and east pins and the
+channels' repeaters between the slices.
+
+.. image:: images/nettle_l2_route_t25.png
+ Fill, the final report, the GDS, the
 abstract and the views followed, and then the whole sign-off run; neither
 had ended when this record was written.
 
