@@ -177,9 +177,10 @@ the port registers beside each slice's west and east pins and the
 channels' repeaters between the slices.
 
 .. image:: images/nettle_l2_route_t25.png
- Fill, the final report, the GDS, the
-abstract and the views followed, and then the whole sign-off run; neither
-had ended when this record was written.
+ Fill, the final report and the GDS took 25
+minutes, the abstract and the three views 12; the whole sign-off run
+(``-j 10``, beside S24's second route) had not ended when this record was
+written.
 
 5 Run S24, the slice's post-route ECO
 =====================================
@@ -227,4 +228,6 @@ GB, and was stopped at the start of the second pass, since the top's
 detailed route needs about 31 GB of the machine's 48. The repaired
 database (``5_2_route_eco_placed.odb``) is kept, and the route step can be
 run again from it. S18E's route of its changed nets had ended at 8,229
-markers after its passes.
+markers after its passes. The route was started again from the repaired
+database once T25's detailed route had ended; its first pass left the
+same 9,632 markers, and it was still running when this record was written.

@@ -138,8 +138,9 @@ with 21 checks passing and every figure equal to S22's, drc passing.
 T25's global route ended with no overflow; its repair, which now keeps 5
 ps of hold margin at the global route, left setup at -13.2 ps and hold at
 +4.7 ps on global-route parasitics. Its detailed route ended with no
-marker after seven passes; its fill, GDS, views and whole sign-off run
-were running when this was written, so T22's figures stand
+marker after seven passes, and its GDS, netlist, SPEF, SDC, abstract LEF
+and views for each corner were written; its whole sign-off run was
+running when this was written, so T22's figures stand
 for the top in the table below and in `signoff/pending`. S24, the slice's
 post-route ECO on S23 (`make eco-slice`), repaired setup, hold and slew on
 estimates and moved the three clock buffers at the worst drop points; its
@@ -196,9 +197,9 @@ latencies that the specification lists.
 - Neither level is signed off. The open checks of S22 and T22 (their
   whole sign-off runs) are listed in `signoff/pending`. S23 repeats S22's
   figures in its own whole run, with drc passing.
-- T25, the top with the crossing repeaters, is routed with no marker; its
-  fill, GDS, views and whole sign-off run were running when this was
-  written, and their results are the next step. After its tree the APB hold gate's enable read -14.6 ps and the
+- T25, the top with the crossing repeaters, is routed with no marker and
+  has its GDS and hand-off views; its whole sign-off run was running when
+  this was written, and its result is the next step. After its tree the APB hold gate's enable read -14.6 ps and the
   read acknowledge -26.7 ps at SS on placement parasitics (T24: -395.6 and
   -378.6 ps); after the global route's repair the worst setup path is the
   link agent's `out_slice[0]` at -13.2 ps. Why T22's sign-off run did not
@@ -208,6 +209,8 @@ latencies that the specification lists.
   repair on S23 added 944 cells, 825 of them hold buffers, and its route of
   the 2,175 changed nets left 9,632 markers after the first pass (31
   minutes, 26 GB); S18E's route of its changed nets had stopped at 8,229.
+  The route was started again from the repaired database after T25's
+  detailed route and was running when this was written.
   Whether the later passes clear them, and what the drop is after the
   three clock buffers' moves, is not known. The top's ECO (`make eco-top`)
   has not been run.
